@@ -59,3 +59,7 @@ load_ff = 20
 [[goal]]
 figure = "bench_repetition_cycles"
 max = 14400
+
+[[goal]]
+figure = "die_area_um2"
+max = 9965000
