@@ -27,22 +27,33 @@ $(foreach level,$(LEVELS),xcheck-$(level)): xcheck-%:
 	SIM_RUN="$(SIM_RUN)" python3 scripts/xcheck/xcheck.py --level $* --threads $(CHECK_THREADS)
 
 # FLAT TIMING
-# Both routed levels in one timer session for each corner, with every
-# partition linked as its netlist and given its own parasitics. The inputs
-# are each level's sign-off outputs.
+# Both routed levels in one timer session for each mode and corner, with
+# every partition linked as its netlist and given its own parasitics. The
+# inputs are each level's sign-off outputs. The functional logs keep the
+# corner's name alone and the others take the mode's name in front. A run
+# passes only with a clean exit and a closing count without a miss.
 FLAT_TOP_SIGNOFF ?= build/signoff/bluetail_prach
 FLAT_PARTITION_SIGNOFF ?= build/signoff/prach_antenna
+FLAT_CONSTRAINTS ?= constraints
 FLAT_OUT ?= build/flat
 FLAT_SCRIPT ?= scripts/flat_timing/flat_timing.tcl
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast typ
 
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@failed=""; \
-	for corner in slow fast; do \
-	    FLAT_CORNER=$$corner FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_PARTITION_SIGNOFF=$(FLAT_PARTITION_SIGNOFF) \
-	    $(PNR) -no_init -no_splash -exit -threads $(CHECK_THREADS) $(FLAT_SCRIPT) > $(FLAT_OUT)/$$corner.log 2>&1 \
-	        || failed="$$failed $$corner"; \
-	    echo "=== flat timing, $$corner corner ($(FLAT_OUT)/$$corner.log)"; \
-	    grep -E '^(PASS|FAIL) |^clock sinks |^group |^(lane|coef|seq|rst|res|sts)_ |passed, .* failed$$|^Error' $(FLAT_OUT)/$$corner.log; \
+	for mode in $(FLAT_MODES); do \
+	    for corner in $(FLAT_CORNERS); do \
+	        log=$(FLAT_OUT)/$$corner.log; \
+	        [ $$mode = func ] || log=$(FLAT_OUT)/$${mode}_$$corner.log; \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
+	        FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_PARTITION_SIGNOFF=$(FLAT_PARTITION_SIGNOFF) \
+	        $(PNR) -no_init -no_splash -exit -threads $(CHECK_THREADS) $(FLAT_SCRIPT) > $$log 2>&1 \
+	            && grep -qE '^[0-9]+ passed, 0 failed$$' $$log \
+	            || failed="$$failed $$mode/$$corner"; \
+	        echo "=== flat timing, $$mode mode, $$corner corner ($$log)"; \
+	        grep -E '^(PASS|FAIL) |^clock sinks |^group |^(lane|coef|seq|rst|res|sts)_ |^scan_(in|out) |passed, .* failed$$|^Error' $$log; \
+	    done; \
 	done; \
 	[ -z "$$failed" ] || { echo "flat timing failed at:$$failed"; exit 1; }

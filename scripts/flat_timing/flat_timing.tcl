@@ -1,9 +1,18 @@
 # SETTINGS
+set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top_signoff $::env(FLAT_TOP_SIGNOFF)
 set partition_signoff $::env(FLAT_PARTITION_SIGNOFF)
+set constraints $::env(FLAT_CONSTRAINTS)
 set partitions {u_antenna_0 u_antenna_1 u_antenna_2 u_antenna_3}
-set port_groups {lane_ coef_ seq_ rst_ res_ sts_}
+
+# The data ports' budgets hold for the functional period, and the chains'
+# for the shift period, so each mode checks only its own groups.
+set mode_port_groups {
+    func {lane_ coef_ seq_ rst_ res_ sts_}
+    shift {scan_in scan_out}
+}
+
 set insertion_limit 5.1
 set skew_limit 0.8
 
@@ -47,10 +56,16 @@ proc ns {value} {
 }
 
 # INPUTS
-set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set sram_corner_names {slow slow_1p08V_125C fast fast_1p32V_m55C}
+if {![dict exists $mode_port_groups $mode]} {
+    result 0 inputs "no mode named '$mode', only [dict keys $mode_port_groups]"
+    finish
+}
+set port_groups [dict get $mode_port_groups $mode]
+
+set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+set sram_corner_names {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
 if {![dict exists $corner_names $corner]} {
-    result 0 inputs "no corner named '$corner', only slow and fast"
+    result 0 inputs "no corner named '$corner', only [dict keys $corner_names]"
     finish
 }
 set cell_corner [dict get $corner_names $corner]
@@ -67,12 +82,12 @@ set top_netlist $top_signoff/layout/final.v
 set top_parasitics $top_signoff/parasitics/$cell_corner.spef
 set partition_netlist $partition_signoff/layout/final.v
 set partition_parasitics $partition_signoff/parasitics/$cell_corner.spef
-set top_sdc constraints/bluetail_prach.func.sdc
-set partition_sdc constraints/prach_antenna.sdc
+set top_sdc $constraints/bluetail_prach.$mode.sdc
+set partition_sdc $constraints/prach_antenna.$mode.sdc
 
 set inputs [concat $liberty_files $top_netlist $top_parasitics $partition_netlist $partition_parasitics $top_sdc $partition_sdc]
 set missing [lmap file $inputs {expr {[file isfile $file] ? [continue] : $file}}]
-result [expr {$missing eq {}}] inputs "[llength $inputs] files at the $corner corner[expr {$missing eq {} ? {} : ", missing $missing"}]"
+result [expr {$missing eq {}}] inputs "[llength $inputs] files, $mode mode at the $corner corner[expr {$missing eq {} ? {} : ", missing $missing"}]"
 if {$missing ne {}} {
     finish
 }
@@ -152,7 +167,13 @@ foreach {check side} {setup max hold min} {
     set worst [number $text "worst slack $side (\\S+)" $check]
     with_output_to_variable text {report_tns -$side -digits 4}
     set total [number $text "tns $side (\\S+)" $check]
-    result [expr {$worst >= 0}] $check "worst slack [ns $worst] ns, total negative slack [ns $total] ns"
+    set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq {}} {
+        result 0 $check "no constrained path"
+        continue
+    }
+    result [expr {$worst >= 0}] $check "worst slack [ns $worst] ns, total negative slack [ns $total] ns,\
+        from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
 }
 
 # PATHS ACROSS THE PARTITION BOUNDARY
@@ -243,12 +264,20 @@ result [expr {$latest - $earliest <= $skew_limit}] skew "[ns [expr {$latest - $e
 # PARTITION BUDGETS
 # The partition's constraints are run in an interpreter of their own, which
 # records the port delays, the period and the uncertainties and skips every
-# other command.
+# other command and every file outside the constraints.
 set sandbox [interp create]
 $sandbox eval {
     set delays {}
     proc unknown {args} {}
-    proc source {file} {}
+
+    proc source {file} {
+        if {[string match constraints/* $file]} {
+            set channel [open $file]
+            set text [read $channel]
+            close $channel
+            uplevel #0 $text
+        }
+    }
     proc get_ports {patterns} { return $patterns }
     proc at_mean_arrival {clock} { return [list -clock $clock] }
 
@@ -353,7 +382,7 @@ foreach pin [concat $inward $outward] {
 result [expr {$untimed eq {}}] port_timing \
     "[llength [concat $inward $outward]] partition pins, [llength $unloaded] outputs without load ($unloaded), untimed [lrange $untimed 0 4]"
 
-puts [format "%-6s %-6s %9s %9s %9s %9s %9s %9s" group dir setup budget new hold budget new]
+puts [format "%-8s %-6s %9s %9s %9s %9s %9s %9s" group dir setup budget new hold budget new]
 foreach group $port_groups {
     if {![dict exists $measured $group]} {
         result 0 budget_$group "no timed pin"
@@ -365,7 +394,7 @@ foreach group $port_groups {
     set setup_new [expr {ceil(([lindex $setup 0] + $setup_margin) * 10) / 10}]
     set hold_new [expr {floor(([lindex $hold 1] - $hold_margin) * 20) / 20}]
     set direction [lindex $setup 5]
-    puts [format "%-6s %-6s %9s %9s %9s %9s %9s %9s" $group $direction \
+    puts [format "%-8s %-6s %9s %9s %9s %9s %9s %9s" $group $direction \
         [ns [lindex $setup 0]] [lindex $setup 2] [format %.1f $setup_new] \
         [ns [lindex $hold 1]] [lindex $hold 3] [format %.2f $hold_new]]
 
