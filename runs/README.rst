@@ -111,6 +111,16 @@ The record of each run is in the file named.
      - 8,192 (``metal1_pin_Offgrid``)
      - 3865.44 x 2577.96 um
      - ``top_backend.rst``, ``signoff/bluetail_prach.txt``
+   * - ``f02``
+     - both, flat, func and shift
+     - flat timing, three corners, one budget miss
+     - +0.500 / +16.575 (func / shift)
+     - 0
+     - +0.063 / +0.063 (func / shift, fast)
+     - n/a
+     - n/a
+     - n/a
+     - ``flat_timing.rst``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,
