@@ -42,6 +42,7 @@ placed_def = $(call PLACED_PREFIX,$(1)).def
 placed_netlist = $(call PLACED_PREFIX,$(1)).v
 
 -include flow/layout.mk
+-include flow/views.mk
 -include scripts/checks.mk
 
 .PHONY: all synth equivalence early signoff ci clean
