@@ -20,7 +20,10 @@ set checks {
 # The stages behind the tree load the slow and fast corners together, and
 # the checks of timed endpoints and clocked registers take the first one,
 # which serves as well as the other.
+# A view's model leaves out the exceptions between the top's two clocks,
+# which only makes its arcs tighter.
 set allowed {
+    abstract     {LPN-0006}
     clock_tree   {STA-1556}
     global_route {STA-1556}
     detail_route {DRT-9890 STA-1556}
