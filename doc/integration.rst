@@ -1,57 +1,281 @@
 Integration notes
 =================
 
-These notes are for the team that places Bluetail-PRACH in the baseband
-chip. The block is delivered as the top ``bluetail_prach`` with its four
-partitions already inside, plus the views that chip integration needs.
+Bluetail-PRACH is delivered as the top ``bluetail_prach`` with its four
+``prach_antenna`` partitions inside and the sample-link PHY as a black box
+(``u_phy``) on its west edge. The chip places the top as one hard block.
+The partition's own views are delivered as well, since the top's timing
+rests on them.
+
+Figures below name the run that made them (``runs/README.rst``). Unless a
+row says otherwise they come from the present layouts: the partition's
+routed database of runs ``b04`` and ``b05`` and the top's of runs ``t05``
+to ``t08``. Both layouts are being rebuilt with spare cells, and
+``make views`` then writes every view again from the new databases.
 
 Hand-off views
 --------------
+
+``make views`` writes every view into ``build/views/`` from the routed
+databases of both levels. ``flow/views.mk`` holds the rules.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - top
-     - partition
+     - files
+     - corner
+     - mode
+     - source
    * - GDS
-     - ``build/bluetail_prach/layout/final.gds``
-     - ``build/prach_antenna/layout/final.gds``
-   * - LEF
-     - written from the routed top
-     - written from the routed partition
+     - ``bluetail_prach.gds`` (top with the partitions merged in),
+       ``prach_antenna.gds``
+     - none
+     - none
+     - ``build/LEVEL/layout/final.gds``, written by ``flow/merge_gds.py``
+   * - LEF abstract
+     - ``bluetail_prach.lef``, ``prach_antenna.lef``
+     - none
+     - none
+     - ``flow/abstract.tcl``, in the slow-corner session
    * - Liberty
-     - one view a corner, each written in a session of its own
-     - one view a corner, each written in a session of its own
-   * - netlist, SPEF, SDC
-     - final netlist, extracted SPEF per corner, ``constraints/``
-     - the same
+     - ``bluetail_prach_CORNER.lib``, ``prach_antenna_CORNER.lib``
+     - slow, typ, fast, one file each
+     - every mode (test arcs kept)
+     - ``flow/abstract.tcl``, one session a corner
+   * - gate netlist
+     - ``bluetail_prach.v``, ``prach_antenna.v``
+     - none
+     - with scan chains stitched
+     - ``build/LEVEL/layout/final.v`` (``flow/finish.tcl``), without fill
+       cells
+   * - SPEF
+     - ``bluetail_prach.spef``, ``prach_antenna.spef``
+     - one extraction for every corner
+     - none
+     - ``build/LEVEL/layout/final.spef`` (``flow/finish.tcl``)
+   * - SDC
+     - ``LEVEL.MODE.CORNER.sdc``, twelve files
+     - slow, typ, fast
+     - func, shift
+     - ``flow/deliver_sdc.tcl`` from ``constraints/LEVEL.MODE.sdc``
    * - PHY
-     - ``views/sample_link_phy.lef``, the three Liberty files and the
-       simulation model
+     - ``sample_link_phy.lef``, ``sample_link_phy_*.lib``,
+       ``sample_link_phy_model.v``, ``sample_link_stimulus.sv``
+     - slow, typ, fast
+     - none
+     - copies of ``views/`` and of the lane stimulus package in ``tb/``
+   * - manifest
+     - ``manifest.txt``
      -
+     -
+     - SHA-256 of every file above, written once the check below passes
 
-``make signoff`` rebuilds all of them from the checkout. The PHY has no
-GDS in this project: the mixed-signal team's layout is merged at chip
-level, and its LEF here is the abstract that the block was routed
-against.
+The Liberty files of both levels are written in the same way. Each
+session loads one corner's libraries, reads the routed database, extracts
+its parasitics with the flow's rules and reads the level's base SDC
+(``constraints/LEVEL.sdc``, at the top with the flow's additions in
+``flow/top_constraints.tcl``) without its ``set_driving_cell`` lines. The
+clock-to-output and hold arcs are therefore neither mixed between corners
+nor padded by the port driver. The test controls are not held, so the
+views keep the arcs of the shift mode. The partition's files keep the
+names ``build/prach_antenna/layout/prach_antenna_CORNER.lib`` and
+``.lef``, which the top's layout and sign-off read.
 
-Clocks and resets
------------------
+The top's Liberty rests on the partition's views and on the PHY's, so its
+arcs through them are estimates, and each file says so in its comment. Its
+timing model leaves out the exceptions between ``clk_core`` and ``hclk``,
+which only makes its arcs tighter.
 
-- ``clk_core`` is 115.2 MHz. The block's tree reaches every sink within
-  5.1 ns of the ``clk_core`` pin at the slow corner, with 0.8 ns of skew.
-  Port budgets count from the mean arrival at the registers, so the chip's
-  tree must balance the block's pin against that mean arrival, which the
-  block's Liberty view gives as the clock pin's insertion.
-- ``hclk`` is 50 MHz and unrelated to ``clk_core``. Every path between
-  them is bounded at one period of the destination clock.
-- ``rst_core_n`` is asynchronous and is synchronized inside.
-  ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
-  requires.
+The LEF abstracts give the outline, every signal pin with its layer, the
+supply pins on their straps and obstructions on every routing layer over
+the whole outline (Metal1 to TopMetal1 for the partition, Metal1 to
+TopMetal2 for the top).
 
-I/O timing
-----------
+The flow extracts with the flow platform's pattern rules for IHP SG13G2,
+which hold one process corner, so each level has one SPEF and it serves
+every corner. The top's SPEF covers its own nets only. Each partition
+instance takes ``prach_antenna.spef`` (``read_spef -path u_antenna_N``).
+Sign-off extracts again for each corner, so its figures differ a little
+from those of the delivered set.
+
+Stand-alone SDC
+~~~~~~~~~~~~~~~
+
+The committed constraints count every port delay from the mean clock
+arrival at the registers, through a helper that they source from the
+sign-off installation. The delivered SDC sources nothing. It is the
+timer's own set of constraints, written back after the committed SDC of
+the mode has been read on the routed database with its parasitics, so
+every variable and helper call is resolved. Each port delay refers to a
+register clock pin (``-reference_pin``) whose arrival stands for the mean.
+That pin differs between corners, hence one file per corner. The header
+of each file names its generator, source and reference pins, with their
+arrival, and the slack that the source constraints gave. The rule fails
+if a delivered file still sources a file or names the helper.
+
+The top's reference pins at the slow, typical and fast corners arrive at
+2.527, 1.643 and 1.127 ns for ``clk_core`` and at 0.382, 0.245 and
+0.164 ns for ``hclk`` (``make views`` on the present layouts).
+
+Check of the views
+~~~~~~~~~~~~~~~~~~
+
+``make views`` ends with ``flow/check_views.tcl``, one session for each
+level, mode and corner, twelve in all. A session reads every LEF and
+Liberty view of its corner, links the delivered netlist, reads the
+delivered SPEF and SDC and compares the worst setup and hold slack, and
+the sums of the worst slack at every port, with the figures that the
+source constraints gave on the routed database (1 ps and 10 ps allowed).
+The check was seen to fail on a Liberty file cut short, which did not
+read, and on a delivered SDC with one frame input's setup budget moved
+from 4.5 to 5.5 ns, whose port sum moved by 1.000 ns while the worst
+slack did not.
+
+On the present layouts ``make views`` built 32 files and passed all twelve
+sessions, ten items each, in 46 s with 4 threads. Liberty views read with
+94 pins (partition), 212 pins (top) and 34 pins (PHY) at every corner.
+
+PHY views
+---------
+
+The PHY views are ours, written from the mixed-signal team's data sheet.
+The data sheet gives figures at the slow corner only, and the other
+corners are our estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - internal clock insertion (ns)
+     - 0.9, data sheet
+     - 0.585
+     - 0.387
+   * - clock to ``rx_data``, ``rx_valid`` (ns)
+     - 2.0, data sheet
+     - 1.3
+     - 0.86
+   * - setup on ``cfg_enable``, ``cfg_lane_enable`` (ns)
+     - 0.5, data sheet
+     - 0.325
+     - 0.215
+   * - hold on the configuration inputs (ns)
+     - 0.1, our margin
+     - 0.065
+     - 0.043
+   * - output transition (ns)
+     - 0.15, ours
+     - 0.10
+     - 0.065
+   * - ``VDD`` current
+     - 4 mA, data sheet
+     - 4 mA
+     - 4 mA
+   * - ``VDDPHY`` current
+     - 18 mA, data sheet
+     - 18 mA
+     - 18 mA
+
+The typical and fast times are the slow ones scaled by 0.65 and 0.43, the
+ratios of the kit flip-flop's clock-to-output at those corners to its
+slow one. The currents are the slow ones at every corner. Leakage power is
+the current times the corner's supply, 25.9 mW at slow, 26.4 mW at
+typical and 26.9 mW at fast. Pin capacitances and transition limits are
+our own.
+
+The LEF outline is 240 x 360 um. The lane inputs are on Metal3 on the
+west edge, the clock, ``rx_*`` and ``cfg_*`` pins on Metal3 on the east
+edge, and the supply pins on TopMetal2 (``VDDPHY`` at the west corners,
+``VDD`` and ``VSS`` at the east ones). Metal1 to Metal5 are obstructed,
+except for pin access on Metal3. The pin positions are ours, and the
+mixed-signal team's layout must match them.
+
+The simulation model registers ``rx_data`` and ``rx_valid`` on ``clk`` from
+the lane stimulus package of the testbench (``sample_link_stimulus.sv``),
+gated by the configuration inputs. The serial lanes are not modelled.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+     - run
+   * - partition tree, ``clk_core`` pin to its sinks (ns)
+     - 0.96 to 1.29
+     -
+     -
+     - ``b03``
+   * - partition view, clock-pin insertion over its slew table (ns)
+     - 1.03 to 1.27
+     - 0.68 to 0.85
+     - 0.46 to 0.58
+     - ``make views``
+   * - top, ``clk_core`` pin to any sink, flat (ns)
+     - 2.889
+     - 1.894
+     - 1.321
+     - ``f02``
+   * - skew over every sink, flat (ns)
+     - 0.349
+     - 0.262
+     - 0.206
+     - ``f02``
+   * - top, ``hclk`` pin to its 96 registers (ns)
+     - 0.379 to 0.385
+     -
+     -
+     - ``t04``
+
+The specification allows 5.1 ns of insertion and 0.8 ns of skew from the
+``clk_core`` pin. Each partition builds its own tree from its pin, and
+the top's tree builder reads the partitions' and the PHY's clock-pin
+insertion from their Liberty views and balances the sinks behind them.
+
+The PHY's capture flops lie 0.9 ns inside its ``clk`` pin at the slow
+corner. The top's tree reaches that pin at 1.653 ns, about 0.85 ns before
+the mean register arrival (``t04``), so the capture flops sit at 2.55 ns,
+among the registers. Flat timing put them at 2.541 ns at slow and
+1.126 ns at fast (``f01``), the fast figure on the estimated 0.387 ns.
+
+For the chip-level tree:
+
+- The port budgets count from the mean arrival at the block's port
+  registers, so the chip must balance the ``clk_core`` pin as a sink with
+  2.53 ns of insertion at slow (1.64 ns typical, 1.13 ns fast) against the
+  registers that the frame and report ports talk to. The Liberty view's
+  clock-pin arcs give the same to a tree builder.
+- The uplink demodulator and frame timer are built to the same 5.1 ns cap.
+  Where the chip counts that cap from a common point, the chip tree must
+  reach the block's ``clk_core`` pin within 5.1 - 2.889 = 2.21 ns of that
+  point at slow.
+- ``hclk`` has no insertion cap. The AHB-Lite budgets count from the mean
+  arrival at the bus registers, so the fabric's tree must balance the
+  ``hclk`` pin with 0.38 ns of insertion at slow (0.25 ns typical,
+  0.16 ns fast).
+
+Resets
+------
+
+- ``rst_core_n`` is asserted asynchronously and released through a
+  two-stage synchronizer at the top, whose output reaches all four
+  partitions through buffers in the same cycle. The core leaves reset on
+  the second ``clk_core`` edge after the pin rises. The pin's path is
+  bounded at one core period and has no hold check.
+- ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
+  requires. It is timed as an AHB-Lite input (10 ns).
+- Either reset may be used alone. What each one does is given in
+  ``interface.rst``.
+
+Port timing
+-----------
 
 .. list-table::
    :header-rows: 1
@@ -62,46 +286,257 @@ I/O timing
    * - ``frm_*``
      - ``clk_core``
      - 4.5 ns input delay
-   * - ``rpt_valid``, ``rpt_data``, ``rpt_ready``
+   * - ``rpt_valid``, ``rpt_data``
      - ``clk_core``
-     - 3.5 ns output and input delay
+     - 3.5 ns output delay
+   * - ``rpt_ready``
+     - ``clk_core``
+     - 3.5 ns input delay
    * - AHB-Lite inputs, ``hresetn``
      - ``hclk``
      - 10 ns input delay
    * - AHB-Lite outputs
      - ``hclk``
      - 9 ns output delay
-   * - ``scan_in``, ``scan_out``
-     - the shift clock of the chain
-     - half of the 40 ns shift period
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - shift clock of the chain
+     - half of the period
 
-Every port is driven by a register inside the block or lands in one, and
-is modelled with an ``sg13g2_buf_4`` driver and a 20 fF load.
+Delays count from the mean clock arrival at the port registers. Every
+input is modelled with an ``sg13g2_buf_4`` driver and every output with a
+20 fF load. Hold is checked against a ``-min`` of 0 ns. The lanes
+(``lane_rxp``, ``lane_rxn``) run from their pads straight to the PHY's
+receivers and have no timing.
 
-Supplies
---------
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
 
-The block has ``VDD`` and ``VSS`` for the core and ``VDDPHY`` (1.2 V) for
-the PHY. ``VSS`` is shared. ``VDDPHY`` enters at the west edge on
-TopMetal2 and runs only to the PHY. The core grid's top straps are
-TopMetal1 and TopMetal2. The static drop inside the block is budgeted at
-1.0% at the top and 2.0% in a partition, so the chip grid may drop the
-remaining share of its own limit to the block's supply pins.
+The first budgets gave every port 55% of the period outside the
+partition, 4.774 ns of setup, and a 0.3 ns hold window on each side of the
+mean clock edge. They were derived again once, from flat timing of both
+routed levels with their extracted parasitics (run ``f01``,
+``runs/flat_timing.rst``). A setup budget is the time that the flat run
+used outside the partition, plus 0.5 ns, rounded up to 0.1 ns. The hold
+figure is the ``-min`` that the flat design needs at the fast corner.
 
-Pins and placement
-------------------
+.. list-table::
+   :header-rows: 1
 
-The PHY sits in the north-west corner against the west edge, so the lane
-pads must face the block's west edge. Clocks, resets, AHB-Lite, frame,
-test and scan pins are on the north edge and reports on the east edge. No
-core strap crosses the PHY, and its 25 um halo holds no cells.
+   * - group
+     - ports
+     - used outside, ``f01`` (ns)
+     - setup budget (ns)
+     - moved from 4.774 ns
+     - hold figure, ``f01`` (ns)
+     - hold budget (ns)
+   * - lane
+     - ``lane_data``, ``lane_valid``
+     - 1.317
+     - 1.9
+     - -2.874
+     - 0.008
+     - -0.3
+   * - coefficient
+     - ``coef_data``, ``coef_valid``
+     - 0.773
+     - 1.3
+     - -3.474
+     - -0.006
+     - -0.3
+   * - command
+     - ``seq_cmd``
+     - 0.856
+     - 1.4
+     - -3.374
+     - 0.013
+     - -0.3
+   * - reset
+     - ``rst_core_n``
+     - 3.708
+     - 4.3
+     - -0.474
+     - 0.834
+     - -0.3
+   * - result
+     - ``res_data``, ``res_valid``, ``res_kind``
+     - 0.574
+     - 1.1
+     - -3.674
+     - 0.045
+     - -0.3
+   * - status
+     - ``sts_busy``, ``sts_saturated``
+     - 0.493
+     - 1.0
+     - -3.774
+     - 0.064
+     - -0.3
+   * - test and scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - not timed in ``f01``
+     - 55% of the period (4.774 ns, 22 ns in shift)
+     - none
+     -
+     - -0.3
+
+The hold window did not move. The shift-mode flat run (``f02``) met the
+scan budgets at every corner, using at most 21.333 ns of the 22 ns at
+slow. On the present layouts the result group uses 1.234 ns of its
+1.1 ns (``f02``), which is listed below.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` are static in a mode. With ``test_mode`` high
-the resets bypass their synchronizers, the PHY's configuration inputs and
-the SRAM enables are held idle and every clock gate is open. There are 21
-chains: ``scan_in[4N+c]`` to ``scan_out[4N+c]`` for chain ``c`` of partition
-``N``, four on ``clk_core`` at bits 16 to 19, and the ``hclk`` chain at
-bit 20.
+With ``test_mode`` high the resets bypass their synchronizers, the PHY's
+configuration inputs and every SRAM's enables are held at their idle
+values and every clock gate is enabled. ``test_mode`` and ``scan_en`` are
+static in a mode: functional mode holds both low and shift mode both high,
+at 25 MHz (40 ns on both clocks). Scan replaces every flop but the reset
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - clock
+     - flops
+   * - partition ``N``, chain ``c`` (0 to 3)
+     - ``scan_in[4N+c]``, ``scan_out[4N+c]``
+     - ``clk_core``
+     - 367, 367, 367 and 366
+   * - top, 16 to 19
+     - ``scan_in[19:16]``, ``scan_out[19:16]``
+     - ``clk_core``
+     - 952, 953, 952 and 953
+   * - top, 20
+     - ``scan_in[20]``, ``scan_out[20]``
+     - ``hclk``
+     - 96
+
+Chain lengths are those that the stitch stage reported on the present
+layouts. Chain ``c`` of a partition has the same length in every copy.
+``scan_en`` reaches every scan flop through its own buffer tree (559
+buffers at the top, 210 in each partition). The capture cycle
+(``test_mode`` high, ``scan_en`` low) is not timed.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - where the chip grid joins it
+     - static drop, partition ``b03``
+     - static drop, top ``t07``
+   * - ``VDD`` (1.2 V core)
+     - 51 horizontal TopMetal2 straps, 6 um wide at a 50.4 um pitch
+     - 0.021%
+     - 0.755%
+   * - ``VSS``
+     - 51 TopMetal2 straps as for ``VDD``, and one 2 um strap at
+       y = 1116.8 um
+     - 0.025%
+     - 0.885%
+   * - ``VDDPHY`` (1.2 V, PHY only)
+     - two 10 x 10 um TopMetal2 pins on the west edge, at y = 2238 and
+       2548 um
+     -
+     - 0.014%
+
+The straps run from 5.28 um inside the west edge (249.8 or 334.8 um
+beside the PHY) to 5.28 um inside the east edge. Inside the top each
+partition's supply pins are TopMetal1 straps, 4 um wide at a 50.4 um
+pitch, which the top joins from TopMetal2. ``VSS`` is shared by the core
+and the PHY. ``VDDPHY`` runs on TopMetal2 from its pins to ``u_phy`` only,
+and no core strap crosses the PHY.
+
+The specification's 3% for the core is shared out as 2.0% in a partition
+and 1.0% at the top, and ``VDDPHY`` is held to the top's 1.0% of its 2%.
+Each drop was measured with every strap of the level as an ideal source,
+so the chip grid must feed every strap, and its own drop to the straps
+adds to the figures above. Measured, the two levels take 0.91% of the 3%
+(``VSS``) and 0.014% of the 2% on ``VDDPHY``.
+
+Power on the testbench's workload is 120.8 mW at the typical corner
+(``t08``), with each partition counted at the 16.4 mW of its own run
+(``b04``). Of the remaining 55.2 mW at the top, 26.4 mW is the PHY's typical
+Liberty figure (the data sheet's slow-corner currents at 1.2 V), so the
+total and the drop at the PHY's pins are estimates.
+
+Pins and placement
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - position
+   * - north
+     - Metal2
+     - ``clk_core``, ``hclk``, resets, AHB-Lite, ``frm_*``,
+       ``test_mode``, ``scan_en``
+     - x = 443 to 2011 um
+   * - north
+     - Metal2
+     - ``scan_in``, ``scan_out`` (42), at the north corner of each
+       partition's chains
+     - x = 280 to 3734 um
+   * - east
+     - Metal3
+     - ``rpt_valid``, ``rpt_ready``, ``rpt_data``
+     - y = 2223 to 2326 um
+   * - west
+     - Metal3
+     - ``lane_rxp``, ``lane_rxn``
+     - y = 2366 to 2410 um
+   * - west
+     - TopMetal2
+     - ``VDDPHY``
+     - y = 2238 and 2548 um
+
+The block is 3865.44 x 2577.96 um. The PHY stands in the north-west
+corner, 4.8 um off the west edge, so the lane pads must face the block's
+west edge. Its 25 um halo holds no cells. The block's LEF obstructs every
+routing layer over the whole outline, so chip wires must not cross it.
+
+A partition is 1762.56 x 941.22 um with all its signal pins on Metal3 on
+its outer edge, between y = 621 and 919 um from its south edge. The west
+copies (``u_antenna_0``, ``u_antenna_2``) are placed R0 and the east copies
+(``u_antenna_1``, ``u_antenna_3``) MY.
+
+Spare cells
+-----------
+
+Spare cells named ``spare_*`` (about 1% of the cells: scan flops, NAND,
+NOR, inverters, buffers and multiplexers) are spread over both levels by
+query, with their inputs tied. Their count and locations are given here
+once the layouts have been rebuilt with them.
+
+Known limits and open items
+---------------------------
+
+- The design is not signed off. The merged top GDS has 8,192 DRC markers
+  of ``metal1_pin_Offgrid`` inside the mirrored partitions ``u_antenna_1``
+  and ``u_antenna_3``, 4 nm off the 5 nm grid (``t05``). The partition's
+  own GDS has none (``b05``). The delivered top GDS carries them.
+- The result group's setup budget is missed on the present layouts:
+  1.234 ns used at ``u_antenna_0/res_data[13]`` against 1.1 ns, through
+  three slew-repair buffers at the top, with +5.192 ns of slack on the
+  path (``f02``).
+- Power and the drop at the PHY's supply pins are estimates, since the
+  PHY's power is only what its Liberty view states (``t07``, ``t08``).
+- The PHY's typical and fast views are estimates scaled from its slow
+  figures, and its hold, capacitances and transitions are our margins.
+- The top's Liberty arcs through the partitions and the PHY are estimates.
+- The SPEF is one extraction for every corner. With it the top's slow
+  setup slack reads +0.610 ns (``make views``), where sign-off's own
+  extraction read +0.574 ns (``t05``).
+- Six partition outputs drive nothing at the top (``res_valid`` and
+  ``res_kind`` of ``u_antenna_1`` to ``u_antenna_3``), since synthesis of
+  the top merged them with those of ``u_antenna_0`` (``f01``).
+- The scan capture cycle is timed in no mode (``f02``).
+- All views come from the layouts before spare cells were added.
