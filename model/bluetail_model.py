@@ -58,6 +58,11 @@ STATUS_DISCARD = 1 << 5
 STATUS_SATURATED = 1 << 6
 STATUS_UNDERRUN = 1 << 7
 
+# test_mode in a slot: low, high from before the marker, or rising once the lanes have started
+TEST_MODE_LOW = 0
+TEST_MODE_HIGH = 1
+TEST_MODE_RISING = 2
+
 FORM_ADD = 0
 FORM_RESTART = 1
 FORM_START = 2
@@ -347,13 +352,14 @@ def report_words(report):
 # STIMULUS AND EXPECTATION FILES
 
 class Slot:
-    def __init__(self, gap, first, last, root, lane_starts, bins):
+    def __init__(self, gap, first, last, root, lane_starts, bins, test_mode=TEST_MODE_LOW):
         self.gap = gap
         self.first = first
         self.last = last
         self.root = root
         self.lane_starts = lane_starts
         self.bins = bins
+        self.test_mode = test_mode
 
 
 class Stimulus:
@@ -433,9 +439,12 @@ class Occasion:
 
 
 class Result:
-    def __init__(self, reports, powers, status, occasions, groups, angle):
+    def __init__(self, reports, powers, status, occasions, groups, angle, halves, abandoned, undefined):
         self.reports = reports
         self.powers = powers               # power half of every occasion searched
+        self.halves = halves               # half taken by every closed occasion, None without a dump
+        self.abandoned = abandoned         # half held by every abandoned occasion, None before its first dump
+        self.undefined = undefined         # reports, ANGLE, GROUPS and SATURATED are not predicted
         self.status = status
         self.occasions = occasions
         self.groups = groups
@@ -453,6 +462,9 @@ class Core:
         self.sums = [None] * PARTITIONS
         self.reports = []
         self.powers = []
+        self.halves = []
+        self.abandoned = []
+        self.undefined = False
         self.cycle = 0
         self.last_accepted = None
         self.slot_number = 0
@@ -491,9 +503,16 @@ class Core:
                              % (self.slot_number, self.cycle - self.last_accepted, SLOT_CYCLES))
         return None
 
+    # An abandoned occasion's half is free again at once. The half pointer is not
+    # wound back, so the next occasion takes the other half first.
     def open_occasion(self, slot):
         if self.occasion is not None:
-            self.log("  occasion %d abandoned" % self.occasion.number)
+            abandoned = self.occasion
+            self.abandoned.append(abandoned.half)
+            if abandoned.half is None:
+                self.log("  occasion %d abandoned" % abandoned.number)
+            else:
+                self.log("  occasion %d abandoned, half %d free" % (abandoned.number, abandoned.half))
         self.opened += 1
         self.occasion = Occasion(self.opened, slot.root, self.registers)
         self.sums = [None] * PARTITIONS
@@ -614,7 +633,7 @@ class Core:
 
         silent = 0
         for lane, start in enumerate(slot.lane_starts):
-            if start == SILENT or not self.lane_enabled(lane):
+            if start == SILENT or not self.lane_enabled(lane) or slot.test_mode == TEST_MODE_HIGH:
                 silent |= 1 << lane
             elif not 1 <= start <= LANE_WAIT:
                 raise ValueError("slot %d lane %d starts at %d" % (self.slot_number, lane, start))
@@ -624,8 +643,20 @@ class Core:
             self.set_status(silent)
             self.log("  dropped, silent lanes %s"
                      % " ".join(str(lane) for lane in range(PARTITIONS) if silent >> lane & 1))
-        else:
+        elif slot.test_mode == TEST_MODE_RISING:
+            self.set_status(STATUS_UNDERRUN)
+            self.undefined = True
+            self.log("  test_mode rises, lanes run dry and every SRAM holds its last read word")
+        elif not self.undefined:
             saturated |= self.repetition(slot, cs)
+
+        # Data stays undefined until the core is reset, which starts a new model.
+        if self.undefined:
+            if slot.last:
+                self.count(OCCASIONS)
+                self.log("  occasion %d closed, reports undefined" % occasion.number)
+                self.occasion = None
+            return
 
         if slot.last:
             if occasion.group.length >= 1:
@@ -643,6 +674,7 @@ class Core:
     def close_occasion(self):
         occasion = self.occasion
         self.count(OCCASIONS)
+        self.halves.append(occasion.half)
         if occasion.power is not None:
             threshold = self.registers[THRESHOLD]
             shift_window = self.registers[SHIFT_WINDOW]
@@ -659,7 +691,8 @@ class Core:
     def result(self):
         status = self.registers[STATUS] & 0xFF
         return Result(list(self.reports), list(self.powers), status, self.registers[OCCASIONS],
-                      self.registers[GROUPS], self.registers[ANGLE])
+                      self.registers[GROUPS], self.registers[ANGLE], list(self.halves), list(self.abandoned),
+                      self.undefined)
 
 
 def simulate(stimulus, discarded_occasions=(), trace=None):

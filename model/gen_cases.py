@@ -27,7 +27,7 @@ class Path:
 
 class OccasionPlan:
     def __init__(self, root, repetitions, paths, drift_step, jump=0, jump_at=None,
-                 silent=None, late=None):
+                 silent=None, late=None, abandoned=False):
         self.root = root
         self.repetitions = repetitions
         self.paths = paths                 # first path is the one the peak window follows
@@ -36,6 +36,7 @@ class OccasionPlan:
         self.jump_at = jump_at
         self.silent = silent or {}         # repetition: silent lanes
         self.late = late or {}             # repetition: {lane: start}
+        self.abandoned = abandoned         # no frm_last, so the next frm_first abandons it
 
     def accepted(self):
         return [r for r in range(self.repetitions) if not self.silent.get(r)]
@@ -130,6 +131,11 @@ CASES = {case.name: case for case in [
         OccasionPlan(250, 1, [Path(610, 12000), Path(200, 7000)], 0),
     ], slot_gaps(200, 1), noise=300, crafted={0: [0]}, saturating=True,
         clamps=[("butterfly", 0, "sum I")]),
+    Case("abandon", 1012, [
+        OccasionPlan(612, 3, [Path(350, 6000), Path(90, 4000)], 1000, jump=14000, jump_at=2, abandoned=True),
+        OccasionPlan(77, 2, [Path(354, 6000), Path(680, 4500)], -1500),
+        OccasionPlan(333, 1, [Path(346, 6000), Path(940, 4500), Path(150, 4000)], 0),
+    ], slot_gaps(200, 6), noise=2000),
 ]}
 
 
@@ -204,8 +210,8 @@ def build_slots(case, rng):
             for lane in case.crafted.get(len(slots), []):
                 craft_block(bins[lane], plan.root)
             starts = lane_starts(case, plan, repetition, len(slots), rng)
-            slots.append(model.Slot(next(gaps), repetition == 0, repetition == plan.repetitions - 1,
-                                    plan.root, starts, bins))
+            last = repetition == plan.repetitions - 1 and not plan.abandoned
+            slots.append(model.Slot(next(gaps), repetition == 0, last, plan.root, starts, bins))
     return slots, gains_by_occasion
 
 
@@ -368,7 +374,7 @@ def planted(case):
     """Window and bin of every planted path, per occasion that reports."""
     occasions = []
     for number, plan in enumerate(case.occasions, start=1):
-        if number in case.discarded_occasions or not plan.groups():
+        if number in case.discarded_occasions or plan.abandoned or not plan.groups():
             continue
         occasions.append(sorted((path.delay // case.win_len, path.delay) for path in plan.paths))
     return occasions
@@ -511,8 +517,13 @@ def check(case, result, threshold_value, stimulus=None):
         problems.append("status %02x, planned %02x" % (result.status, expected_status(case)))
     if result.groups != expected_groups(case):
         problems.append("groups %d, planned %d" % (result.groups, expected_groups(case)))
-    if result.occasions != len(case.occasions):
-        problems.append("occasions %d, planned %d" % (result.occasions, len(case.occasions)))
+    closed = len([plan for plan in case.occasions if not plan.abandoned])
+    if result.occasions != closed:
+        problems.append("occasions %d, planned %d" % (result.occasions, closed))
+    abandoned = [plan for plan in case.occasions if plan.abandoned]
+    if len(result.abandoned) != len(abandoned) or None in result.abandoned:
+        problems.append("abandoned occasions held halves %s, planned %d each with a half"
+                        % (result.abandoned, len(abandoned)))
     if min(len(peaks) for peaks in planted(case)) < case.minimum_reports:
         problems.append("an occasion gives fewer than %d reports" % case.minimum_reports)
     return problems

@@ -259,6 +259,46 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(result.groups, 1)
         self.assertGreaterEqual(len(result.reports), 4)
 
+    def test_abandoned_occasion(self):
+        stimulus = self.case_stimulus("abandon")
+        self.assertEqual([slot.last for slot in stimulus.slots[:3]], [False, False, False])
+        self.assertTrue(stimulus.slots[3].first)
+        result = model.simulate(stimulus)
+        self.assertEqual(result.abandoned, [0])
+        self.assertEqual(result.halves, [1, 0])
+        self.assertEqual((result.occasions, result.groups), (2, 1))
+        self.assertEqual(len(result.powers), 2)
+
+    def test_abandoned_before_first_dump(self):
+        stimulus = self.case_stimulus("abandon")
+        stimulus.slots[2].lane_starts = [model.SILENT] * model.PARTITIONS
+        result = model.simulate(stimulus)
+        self.assertEqual(result.abandoned, [None])
+        self.assertEqual(result.halves, [0, 1])
+        self.assertEqual(result.groups, 0)
+        problems = gen_cases.check(gen_cases.CASES["abandon"], result, dict(stimulus.writes)[model.THRESHOLD])
+        self.assertTrue(any("abandoned" in problem for problem in problems), problems)
+
+    def test_slot_in_test_mode(self):
+        stimulus = self.case_stimulus("short")
+        stimulus.slots = stimulus.slots[:1]
+        stimulus.slots[0].last = True
+        stimulus.slots[0].test_mode = model.TEST_MODE_HIGH
+        result = model.simulate(stimulus)
+        self.assertEqual(result.status, 0xF)
+        self.assertEqual((result.occasions, len(result.reports), result.undefined), (1, 0, False))
+
+    def test_test_mode_rising(self):
+        stimulus = self.case_stimulus("short")
+        stimulus.slots[1].test_mode = model.TEST_MODE_RISING
+        result = model.simulate(stimulus)
+        self.assertTrue(result.undefined)
+        self.assertEqual(result.status, model.STATUS_UNDERRUN)
+        self.assertEqual((result.occasions, len(result.reports)), (1, 0))
+        plain = model.simulate(self.case_stimulus("short"))
+        self.assertFalse(plain.undefined)
+        self.assertEqual(plain.occasions, 1)
+
     def test_lane_skew(self):
         stimulus = self.case_stimulus("long")
         leads = set()
