@@ -388,5 +388,33 @@ Lane ``N`` is delivered only while ``cfg_enable`` and
 
 ``test_mode`` and ``scan_en`` are static within a mode. With ``test_mode``
 high in functional operation every lane is silent, so a slot drops its
-repetition. A change of ``test_mode`` while a slot runs has no defined
-outcome, and the core must be reset afterwards.
+repetition and no transform runs.
+
+A transform meets ``test_mode`` high only when ``test_mode`` rises after the
+lanes of a slot have started. Every SRAM wrapper holds its macro idle while
+``test_mode`` is high, so no word is written and each read port keeps
+giving the last word that it read before. Such a slot is seen at the ports
+as follows:
+
+- The slot keeps its schedule and ends within the 14,400-cycle slot.
+  ``STATUS.BUSY``, ``STATUS.SEARCHING``, ``REP_CYCLES``, ``OCCASIONS`` and
+  the frame port's rules behave as in functional operation.
+- Every lane that had started runs dry, so ``STATUS.UNDERRUN`` is set.
+- The transform, correlation, pass and dump of the slot work on the held
+  words instead of the repetition, with the arithmetic of ``plan.rst``.
+  Every pass reads the profile in bin order, so each partition's transform
+  RAMs hold ``p[1023]`` (even-parity bank) and ``p[1022]`` (odd bank) of
+  the last pass. Its coherent RAMs hold ``S[1022]`` and ``S[1023]`` as last
+  read by an add or restart pass or a dump, since a start pass reads no
+  coherent word. A correlation in the slot therefore takes ``p[n]`` as the
+  held word of bank ``parity(n)`` and ``S[n]`` as that of bank ``n mod 2``,
+  and ``ANGLE``, ``GROUPS`` and ``STATUS.SATURATED`` follow from it. The
+  held words survive a core reset, and before the first read of a bank
+  they are unknown.
+- The power RAMs' held words can date from before a core reset, so the
+  reports of the occasion are undefined, and so is every report until the
+  core is reset. A report that does come out still follows the
+  valid/ready rules.
+
+The core must be reset after ``test_mode`` falls. Occasions that open after
+that reset run as in functional operation.
