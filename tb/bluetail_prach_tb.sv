@@ -50,6 +50,7 @@ module bluetail_prach_tb;
 
   localparam logic [31:0] STATUS_LANE_SILENT = 32'h0000_000F;
   localparam logic [31:0] STATUS_OVERRUN = 32'h0000_0010;
+  localparam logic [31:0] STATUS_SATURATED = 32'h0000_0040;
   localparam logic [31:0] STATUS_UNDERRUN = 32'h0000_0080;
   localparam logic [31:0] STATUS_BUSY = 32'h0000_0100;
   localparam logic [31:0] STATUS_SEARCHING = 32'h0000_0200;
@@ -161,6 +162,9 @@ module bluetail_prach_tb;
   logic [31:0] lane_word = 32'h0;
 
   bit monitor_armed = 1'b0;
+  longint test_mode_edge = 0;           // test_mode rises here, in the arrival of a flagged slot
+  bit reports_undefined = 1'b0;         // report values not defined, only the handshake is checked
+  int undefined_reports = 0;
   bit ready_random = 1'b0;
   longint ready_release_edge = 0;
   int report_index = 0;
@@ -543,6 +547,8 @@ module bluetail_prach_tb;
     flags = slot_flags(slot);
     marker_edge[slot] = core_cycle + 1;
     arm_lanes(slot, marker_edge[slot]);
+    if (flags[2])
+      test_mode_edge = marker_edge[slot] + 1000 + next_random() % 2000;
     markers_sent = slot + 1;
     send_marker(flags[0], flags[1], flags[25:16]);
   endtask
@@ -583,6 +589,13 @@ module bluetail_prach_tb;
     end
   end
 
+  always @(negedge clk_core)
+    if (test_mode_edge != 0 && core_cycle + 1 >= test_mode_edge) begin
+      test_mode = 1'b1;
+      reports_undefined = 1'b1;
+      test_mode_edge = 0;
+    end
+
   // REPORT MONITOR
 
   always @(negedge clk_core) begin
@@ -605,7 +618,10 @@ module bluetail_prach_tb;
           fail($sformatf("report 0x%012h dropped or changed before its transfer", report_held));
         if (rpt_valid && $isunknown(rpt_data))
           fail("rpt_data unknown while rpt_valid is high");
-        if (rpt_valid && rpt_ready) begin
+        if (rpt_valid && rpt_ready && reports_undefined) begin
+          undefined_reports++;
+          report_waiting = 1'b0;
+        end else if (rpt_valid && rpt_ready) begin
           if (report_index >= report_total)
             fail($sformatf("report 0x%012h beyond the %0d of case %s", rpt_data, report_total, case_name));
           report_expected = {expect_words[1 + 2 * report_index][15:0], expect_words[2 + 2 * report_index]};
@@ -1245,10 +1261,29 @@ module bluetail_prach_tb;
     if (report_index != 0)
       fail("a report came from a slot in test mode");
 
-    // back in function, the case runs as the model has it
+    // Back in function, a first occasion reads every RAM. test_mode then rises in the
+    // arrival of the second slot of the next occasion.
     test_mode = 1'b0;
+    load_case("test_mode_rising");
     reset_both();
     configure();
+    arm_watchdog(case_cycles() + 60000);
+    play_slots();
+    wait_until_idle(marker_edge[slot_count - 1] + SLOT_LIMIT);
+    ahb_read(REP_CYCLES_ADDRESS, data);
+    if (data == 0 || data > SLOT_LIMIT)
+      fail($sformatf("REP_CYCLES 0x%08h after test_mode rose in a slot", data));
+    check_case_end(32'h0);
+    $display("reports after test_mode rose: %0d, not checked", undefined_reports);
+
+    // a core reset after test_mode falls, then a case as the model has it
+    test_mode = 1'b0;
+    reset_core_alone(20);
+    reports_undefined = 1'b0;
+    expect_reset_values("after a core reset that ends test mode", -1);
+    load_case("short");
+    configure();
+    arm_watchdog(case_cycles() + 60000);
     play_slots();
     wait_until_idle(marker_edge[slot_count - 1] + SLOT_LIMIT);
     check_case_end(32'h0);
@@ -1327,6 +1362,11 @@ module bluetail_prach_tb;
         run_registers();
       "long":
         run_long();
+      "abandon": begin
+        ready_random = 1'b1;
+        random_starts = 1'b1;
+        run_case("abandon", 32'h0);
+      end
       "clamps": begin
         run_case("clamp_dump", 32'h0);
         run_case("clamp_transform", 32'h0);
