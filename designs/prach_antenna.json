@@ -65,6 +65,7 @@
       "+test=saturate",
       "+test=registers",
       "+test=long",
+      "+test=abandon",
       "+test=clamps",
       "+test=test_mode"
     ]
