@@ -221,6 +221,24 @@ set extra [lmap layer [dict keys $supply_pin_layers] {expr {$layer in $supply_la
 report [expr {[dict size $supply_pin_layers] > 0 && [llength $extra] == 0}] supply_layers \
     "supply pins on [dict keys $supply_pin_layers], planned $supply_layers"
 
+# GRID LAYERS
+# Both core nets need straps on every layer of the level's grid, outside
+# the SRAM grids.
+foreach name {VDD VSS} {
+    set layers {}
+    set net [$block findNet $name]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && max([$box getDX], [$box getDY]) > min([$core dx], [$core dy]) / 4} {
+                dict set layers [[$box getTechLayer] getName] 1
+            }
+        }
+    }
+    set missing [lmap layer $grid_layers {expr {[dict exists $layers $layer] ? [continue] : $layer}}]
+    report [expr {[llength $missing] == 0}] grid_layers_$name \
+        "core straps on [lsort [dict keys $layers]], planned $grid_layers"
+}
+
 # MACRO SUPPLY PINS
 # A supply shape counts as joined when a via that lands on its layer, or a
 # wire of its own net on that layer, overlaps it.
@@ -302,9 +320,17 @@ proc clock_port {net} {
 set twins [dict values $scan_twins]
 set scan_flops 0
 set plain_flops {}
+set spare_flops 0
+set spare_flops_tied 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {$master in $twins} {
+    if {$master in $twins && [string match $spare_pattern [$inst getName]]} {
+        incr spare_flops
+        set enable [[$inst findITerm SCE] getNet]
+        if {$enable ne "NULL" && [string match ${spare_pattern}_net [$enable getName]]} {
+            incr spare_flops_tied
+        }
+    } elseif {$master in $twins} {
         incr scan_flops
     } elseif {[dict exists $scan_twins $master]} {
         lappend plain_flops [$inst getName]
@@ -319,6 +345,8 @@ set unexpected [lmap name $plain_flops {
     }
     expr {$keep ? [continue] : $name}
 }]
+report [expr {$spare_flops > 0 && $spare_flops_tied == $spare_flops}] spare_flops \
+    "$spare_flops spare flops off the chains, $spare_flops_tied with the scan enable tied"
 report [expr {[llength $unexpected] == 0}] scan_swap \
     "$scan_flops scan flops, [llength $plain_flops] kept out ([lrange $plain_flops 0 3]), [llength $unexpected] left unswapped by mistake"
 

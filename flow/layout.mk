@@ -44,7 +44,8 @@ $(call layout_stage,$(1),scan_replace,floorplan)
 $(call layout_stage,$(1),pdn,scan_replace)
 $(call layout_stage,$(1),global_place,pdn)
 $(call layout_stage,$(1),scan_stitch,global_place)
-$(call layout_stage,$(1),detail_place,scan_stitch)
+$(call layout_stage,$(1),spares,scan_stitch)
+$(call layout_stage,$(1),detail_place,spares)
 
 build/$(1)/layout/detail_place.def build/$(1)/layout/detail_place.v: build/$(1)/layout/detail_place.odb
 	@test -f $$@
@@ -57,7 +58,8 @@ build/$(1)/layout/placed.png: build/$(1)/layout/detail_place.def flow/picture.tc
 $(call routed_stage,$(1),clock_tree,detail_place,clock_tree,$(LAYOUT_THREADS))
 $(call routed_stage,$(1),global_route,clock_tree,global_route,$(LAYOUT_THREADS))
 $(call routed_stage,$(1),detail_route,global_route,detail_route,$(ROUTE_THREADS))
-$(call routed_stage,$(1),finish,detail_route,final,$(LAYOUT_THREADS))
+$(call routed_stage,$(1),eco,detail_route,eco,$(ROUTE_THREADS))
+$(call routed_stage,$(1),finish,eco,final,$(LAYOUT_THREADS))
 
 build/$(1)/layout/final.def build/$(1)/layout/final.v build/$(1)/layout/final.spef: build/$(1)/layout/final.odb
 	@test -f $$@
@@ -98,7 +100,7 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 # PARTITION ABSTRACT
 # One session for each corner, on the routed partition, with every test
 # arc kept for the top's shift mode.
-build/prach_antenna/layout/prach_antenna_%.lib: build/prach_antenna/layout/final.odb flow/abstract.tcl $(LAYOUT_SCRIPTS)
+build/prach_antenna/layout/prach_antenna_%.lib: build/prach_antenna/layout/final.odb flow/abstract.tcl constraints/prach_antenna.sdc $(LAYOUT_SCRIPTS)
 	FLOW_LEVEL=prach_antenna FLOW_SDC=constraints/prach_antenna.sdc FLOW_CORNER=$* \
 	FLOW_IN=$< FLOW_OUT=build/prach_antenna/layout/prach_antenna FLOW_THREADS=$(LAYOUT_THREADS) \
 	$(PNR_RUN) flow/abstract.tcl > build/prach_antenna/layout/abstract_$*.log 2>&1 \

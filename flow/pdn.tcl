@@ -54,9 +54,7 @@ if {$level eq "bluetail_prach"} {
 if {$level eq "prach_antenna"} {
     define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
     add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-    # Metal5 runs parallel to the rails, so core straps there would cut the
-    # rail vias of their neighbours (PDN-0179), and Metal5 only serves the
-    # SRAM grids.
+
     add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 12.6
     add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 } else {
@@ -130,6 +128,81 @@ if {$level eq "bluetail_prach"} {
 }
 
 pdngen
+
+# PARTITION METAL5 STRAPS
+# Metal5 runs along the rails, and the grid generator gives up on Metal5
+# straps between Metal1 and TopMetal1 (PDN-0179, channels it can't
+# repair). Each strap is therefore drawn here over a rail of its own net,
+# every seventh rail, so that nets alternate. It takes in the via stacks
+# from that rail to the TopMetal1 straps of its net, and clears the other
+# net's stacks, which stand one row away. The straps stop at each SRAM's
+# halo, where the SRAM grid has Metal5 straps of its own.
+if {$level eq "prach_antenna"} {
+    set metal5 [[ord::get_db_tech] findLayer Metal5]
+    set metal5_width 2.0
+    set metal5_every 7
+    set half_width [expr {round($metal5_width * $dbu / 2)}]
+    set core [$block getCoreArea]
+    set rails [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        set height [[$row getSite] getHeight]
+        set lower [expr {[$row getOrient] eq "R0" ? "VSS" : "VDD"}]
+        set upper [expr {$lower eq "VSS" ? "VDD" : "VSS"}]
+        dict set rails $y $lower
+        dict set rails [expr {$y + $height}] $upper
+    }
+    set keepouts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set halo [expr {round($macro_halo * $dbu)}]
+            lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set straps 0
+    set index 0
+    foreach y [lsort -integer [dict keys $rails]] {
+        incr index
+        if {$index % $metal5_every != 3} {
+            continue
+        }
+        set net [$block findNet [dict get $rails $y]]
+        set spans [list [list [$core xMin] [$core xMax]]]
+        foreach keepout $keepouts {
+            lassign $keepout x0 y0 x1 y1
+            if {$y + $half_width <= $y0 || $y - $half_width >= $y1} {
+                continue
+            }
+            set cut {}
+            foreach span $spans {
+                lassign $span a b
+                if {$x1 <= $a || $x0 >= $b} {
+                    lappend cut $span
+                    continue
+                }
+                if {$x0 > $a} {
+                    lappend cut [list $a $x0]
+                }
+                if {$x1 < $b} {
+                    lappend cut [list $x1 $b]
+                }
+            }
+            set spans $cut
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach span $spans {
+            lassign $span a b
+            if {$b - $a < 60 * $dbu} {
+                continue
+            }
+            odb::dbSBox_create $swire $metal5 $a [expr {$y - $half_width}] $b [expr {$y + $half_width}] STRIPE
+            incr straps
+        }
+    }
+    puts "pdn: $straps Metal5 straps"
+}
 
 # PHY SUPPLIES
 # VDDPHY runs on TopMetal2 from the west edge straight into the PHY's own

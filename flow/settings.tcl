@@ -83,8 +83,10 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # POWER
 if {$level eq "prach_antenna"} {
     set supply_layers {TopMetal1}
+    set grid_layers {Metal1 Metal5 TopMetal1}
 } else {
     set supply_layers {TopMetal1 TopMetal2}
+    set grid_layers {Metal1 TopMetal1 TopMetal2}
 }
 
 # SCAN
@@ -95,6 +97,7 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 set scan_excluded {*reset_synchronizer*}   ;# kept out of scan
+set spare_pattern {spare_*}                 ;# spare cells, never stitched
 set synchronizer_flops {*first_stage*}       ;# never the last of a chain
 set scan_chain_limit 1200
 set scan_chain_count [expr {$level eq "prach_antenna" ? 4 : 5}]
