@@ -11,6 +11,7 @@ set checks {
     clock_tree   {placement timed clocked}
     global_route {placement power_grid timed clocked}
     detail_route {placement power_grid routed route_violations antennas timed clocked}
+    eco          {placement power_grid routed route_violations antennas timed clocked}
     finish       {placement power_grid routed route_violations antennas timed clocked}
 }
 
@@ -27,6 +28,7 @@ set allowed {
     clock_tree   {STA-1556}
     global_route {STA-1556}
     detail_route {DRT-9890 STA-1556}
+    eco          {DRT-9890 STA-1556}
     finish       {DRT-9890 STA-1556}
 }
 
