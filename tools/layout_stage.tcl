@@ -13,6 +13,7 @@ set checks {
     detail_route {placement power_grid routed route_violations antennas timed clocked}
     eco          {placement power_grid routed route_violations antennas timed clocked}
     finish       {placement power_grid routed route_violations antennas timed clocked}
+    metal_eco    {placement power_grid routed route_violations antennas timed clocked}
 }
 
 # The router lists the LEF rules that it does not hold wires to (density,
@@ -30,6 +31,7 @@ set allowed {
     detail_route {DRT-9890 STA-1556}
     eco          {DRT-9890 STA-1556}
     finish       {DRT-9890 STA-1556}
+    metal_eco    {DRT-9890 STA-1556}
 }
 
 set allow [expr {[dict exists $allowed $stage] ? [dict get $allowed $stage] : {}}]
