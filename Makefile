@@ -44,6 +44,7 @@ placed_netlist = $(call PLACED_PREFIX,$(1)).v
 -include flow/layout.mk
 -include flow/views.mk
 -include scripts/checks.mk
+-include flow/metal_eco.mk
 
 .PHONY: all synth equivalence early signoff ci clean
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) equivalence-$(level) early-$(level) bench-$(level))
