@@ -165,14 +165,55 @@ removed.
      - ``t05``
 
 The decks took 98 minutes, the front-end and well rules with no marker.
-Every marker of the back-end rules lies inside the two mirrored partitions,
-``u_antenna_1`` and ``u_antenna_3``, at coordinates such as x = 3675.561 um,
-4 nm off the 5 nm grid. The same shapes sit on the grid in the partition's
-own GDS, which has no marker, and both partitions' placements in the top's
-DEF lie on the grid. The likely cause is that the GDS merge mirrors a
-partition about an axis 4 nm from its outline, for example its layout's
-bounding box in place of the LEF size. It has not yet been traced, and
-stands in ``signoff/pending``.
+The first reading of the markers, as a mirror axis 4 nm off in the two
+mirrored partitions, was wrong. It rested on the first few markers only.
+
+Off-grid markers: cause and fix
+-------------------------------
+
+We traced the markers in the GDS that the decks read:
+
+- The merge places both partition orientations correctly. The mirrored
+  copies stand at ``m90`` about x = 3715.20 um, which is the outline's
+  edge on the 5 nm grid, and the partition's GDS bounding box equals its
+  LEF ``SIZE`` and DEF ``DIEAREA`` (1762.56 x 941.22 um from the origin).
+- The markers are spread over all four partitions. By x they run from
+  100 to 3,700 um, and by y they sit in two bands, at 300 um and 1,200 um,
+  4,096 in each. Those are the rows of 1P SRAMs in the partitions.
+- The shapes are the kit's own. One example is the ``VDD!`` pin box of
+  ``RM_IHPSG13_1P_BLDRV`` at (1, 3900; 601, 4500) nm, 1 nm off the grid,
+  inside the 1P SRAM.
+- The top places 1P SRAMs of its own, so the GDS reader loaded that master
+  from the kit first. It then renamed the partition's copy, with every
+  cell inside it, with a suffix (``RM_IHPSG13_1P_512x64_c2_bm_bist$1``).
+  The decks take the kit's macros as black boxes by their names. The
+  renamed copy was checked as ordinary layout, and its 1 nm offsets
+  became markers. The 2P master exists only in the partitions, so it kept
+  its name and gave no marker.
+- A probe on the merged GDS counted 6,360 Metal1 pin boxes off the 5 nm
+  grid outside the exactly named kit SRAMs. The report held 8,192 markers,
+  one at each off-grid corner, so it did not list all of them.
+
+The merge (``flow/merge_gds.py``) now points every renamed copy of a kit
+master at the master, once both hold the same number of shapes on every
+layer and the same bounding box. It stops if a kit master keeps a suffix.
+Nothing is waived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top GDS
+     - renamed kit masters
+     - Metal1 pin boxes off the grid outside kit SRAMs (probe)
+     - drc markers
+   * - before, ``t05``
+     - 58, among them ``RM_IHPSG13_1P_512x64_c2_bm_bist$1``
+     - 6,360
+     - 8,192 (``metal1_pin_Offgrid``)
+   * - after, same DEF merged again
+     - 0
+     - 0
+     - see the clean run in ``README.rst``
 
 ``t05`` wrote the top's figures to ``runs/signoff.csv``. It counted each
 partition's power as zero, since the partition's report was being
