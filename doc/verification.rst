@@ -7,8 +7,12 @@ The design is checked against a bit-exact reference model
 Zadoff-Chu preambles at chosen delays, with a complex gain per antenna, a
 Doppler step per repetition and noise, and writes each case's stimulus and
 expected reports to ``tests/cases/``. It refuses to write a case whose
-reports do not fall on the planted windows and bins. The model's own tests
-are run with ``python3 -m unittest model/test_model.py``.
+reports do not fall on the planted windows and bins, and a case meant to
+abandon an occasion whose occasion never took a power half. Bit 2 of a
+slot's flag word marks the slot in whose arrival the testbench raises
+``test_mode``. For that slot the model works on the words each RAM last
+read, as ``interface.rst`` specifies. The model's own tests are run with
+``python3 -m unittest model/test_model.py``.
 
 Testbench
 ---------
@@ -49,20 +53,50 @@ case. The partition is tested where it stands, inside the top.
    * - ``long``
      - dump shift 6, a 128-bin peak window, lane skew over the whole
        window, a saturating butterfly, a core reset after a restart dump
+   * - ``abandon``
+     - an occasion whose third slot closes a group by unsteady drift, so
+       that its restart dump takes power half 0, is abandoned by the next
+       ``frm_first``; the next two occasions take halves 1 and 0 and report
+       as the model has it, without ``DISCARD``
    * - ``clamps``
      - a dump that clamps only in Q and a butterfly that clamps only in I
    * - ``test_mode``
-     - a slot with ``test_mode`` high gives silent lanes and no report
+     - a slot with ``test_mode`` high gives silent lanes and no report;
+       ``test_mode`` rising in the arrival of an occasion's second slot
+       keeps the schedule, sets ``UNDERRUN`` and leaves the model's
+       ``ANGLE`` from the held RAM words; after a core reset a case runs as
+       the model has it
 
-All runs together take about 11 s in Verilator. Line and branch coverage
-is 98.8% and 98.0% at the top and 98.9% and 98.7% in the partition.
+Two checks were seen to fail on a broken copy of the RTL made for the
+purpose in a build folder. With the release of an abandoned occasion's
+half removed from the power accumulator, ``abandon`` fails with 2 of its
+5 reports. With ``test_mode`` taken out of the transform RAM wrapper's
+read enable, ``test_mode`` fails on ``ANGLE`` (0xab72 or 0xadd2 against
+the model's 0x1fa6, by seed).
+
+All runs together take 9.4 s of simulation in Verilator at the partition
+level and 8.3 s at the top. Line and branch coverage is 98.97% (1,345 of
+1,359) and 98.12% (626 of 638) at the top, and 98.94% (374 of 378) and
+98.75% (158 of 160) in the partition. These figures come from the bench
+and coverage groups of sign-off run on 2026-12-21 into
+``build/tbwork/so_bluetail_prach`` and ``build/tbwork/so_prach_antenna``,
+where every run passed at both levels.
 
 Mutants
 -------
 
-The sign-off mutant draw catches 29 of 30 over all modules and 17 of 20 in
-control logic at each level. These survivors are known, and each was read
-and found to change nothing that the ports show:
+The sign-off mutant draws of 2026-12-21 (``build/tbwork/mut_prach_antenna``
+and ``build/tbwork/mut_bluetail_prach``) catch 29 of 30 over all modules
+and 18 of 20 in control logic at each level. The ``test_mode`` run
+catches the two RAM mutants below, since ``interface.rst`` gives the words
+that a RAM holds at its output in a slot in which ``test_mode`` rises:
+
+- ``test_mode`` bypass of a transform RAM's read enable (partition draw,
+  mutant 105)
+- coherent RAM read enable stuck at 1 (top draw, mutant 103)
+
+These survivors are known, and each was read and found to change nothing
+that the ports show:
 
 .. list-table::
    :header-rows: 1
@@ -77,17 +111,15 @@ and found to change nothing that the ports show:
    * - correlator ``active`` stuck at 0 in its busy flag
      - the sequencer waits for all four busy flags, and the other three
        cover the one-cycle dip
-   * - coherent RAM read enable stuck at 1
-     - extra reads whose data is never taken, so only power changes
    * - ``lead_index`` never reset
      - it is read only while ``lead_active``, which is reset
    * - ``start_accumulate`` inverted on the rotation register's load
      - the coefficient register holds ``R`` through the pass
    * - ``mode_start`` stuck at 1 in the profile request
-     - extra transform reads during a dump that nothing uses
-   * - ``test_mode`` bypass of one transform RAM's read enable
-     - shows only if a transform runs in test mode, which the
-       specification leaves undefined
+     - extra transform reads during a final dump, which a later pass
+       replaces before any use; a slot in which ``test_mode`` rises after
+       a final dump opens a new group and runs no correlation, so only a
+       butterfly clamp on the held words could show them
 
 Own checks
 ----------
@@ -116,6 +148,8 @@ Not covered
   ``REP_CYCLES`` write in the cycle a slot ends, are checked only by the
   register file's unit bench (``tests/unit``), since the testbench has no
   cycle control over the crossing.
-- No test abandons an occasion after it has taken a power half, so the
-  release of that half is not reached.
+- After ``test_mode`` rises in a slot, the reports are undefined, so the
+  testbench checks only their handshake. ``GROUPS`` and ``SATURATED`` are
+  checked in that slot, but the case cannot close a group there, because
+  the drift of a group's second repetition is always steady.
 - Shift mode and the typical corner are not timed flat.
