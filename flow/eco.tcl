@@ -10,9 +10,9 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
 # VIOLATIONS
-# The routed database is timed with extracted wires. Setup must hold at
-# zero and hold at the flow's hold margin; the design rules are read from
-# the check report, one line a violated pin.
+# The routed database is timed with extracted wires. Setup must keep the
+# closing margin, hold the flow's hold margin, and the design rules are
+# read from the check report, one line a violated pin.
 set_extraction_rules_file $platform/IHP_rcx_patterns.rules
 extract_parasitics -for_timing
 
@@ -44,7 +44,7 @@ puts "eco: before, setup [format %.3f $setup_before] ns, hold [format %.3f $hold
 # Only a database with a violation is changed. The new cells are placed
 # among the old ones, which keep their places, and only the nets that the
 # repair touched lose their wires before the incremental route.
-if {$setup_before < 0 || $hold_before < $eco_hold_margin || $rules_before > 0} {
+if {$setup_before < $setup_margin || $hold_before < $eco_hold_margin || $rules_before > 0} {
     set before [dict create]
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -53,7 +53,7 @@ if {$setup_before < 0 || $hold_before < $eco_hold_margin || $rules_before > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-    repair_timing -setup -hold -hold_margin $eco_hold_margin
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $eco_hold_margin
     set unchanged {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -120,6 +120,38 @@ if {$level eq "bluetail_prach"} {
     repair_design -cap_margin $limit_margin
     repair_timing -hold -hold_margin $hold_margin
 }
+
+# BUFFER CHAINS
+# The repeated repairs leave buffers that drive a single buffer a few
+# microns away, which only add delay (up to eight in a row on the reset
+# tree). They are removed and the design rules and timing repaired again.
+set chained {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]] > 0 || [llength [$input getITerms]] != 2} {
+        continue
+    }
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]] && ![$driver isDoNotTouch]
+            && abs($x - $driver_x) + abs($y - $driver_y) < $chain_reach * [$block getDbUnitsPerMicron]} {
+        lappend chained [$inst getName]
+    }
+}
+puts "global_route: [llength $chained] chained buffers removed"
+if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+    repair_timing -setup -hold -hold_margin $hold_margin
+}
 detailed_placement
 global_route -end_incremental
 

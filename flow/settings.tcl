@@ -73,6 +73,8 @@ set limit_margin 10                     ;# percent of slew and load limits
 
 # ROUTING
 set signal_layers Metal2-Metal5
+set chain_reach 20.0                     ;# um, buffer to buffer
+set setup_margin 0.05                   ;# closing repair, ns
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
