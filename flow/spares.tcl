@@ -36,41 +36,36 @@ foreach {kind master count} $spare_set {
 }
 set group_count [expr {max(1, round($spare_share * $logic_cells / $group_size))}]
 
-# FREE PLACES
-# Candidate points on an even grid over the core, less those under an
-# SRAM or its halo, and the groups spread over them in order.
+# PLACES
+# The core is cut into an even grid of bins, and each bin that holds
+# logic offers the place of its middle cell. The groups are spread over
+# these places in order, so that they follow the logic and never fall
+# under an SRAM or a partition.
 set core [$block getCoreArea]
-set keepouts {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        set halo [expr {round(($macro_halo + 10.0) * $dbu)}]
-        lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-}
 set columns [expr {int(ceil(sqrt(4.0 * $group_count * [$core dx] / [$core dy])))}]
 set rows [expr {int(ceil(4.0 * $group_count / $columns))}]
-set points {}
-for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-        set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
-        set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $rows)}]
-        set free 1
-        foreach keepout $keepouts {
-            lassign $keepout x0 y0 x1 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                set free 0
-                break
-            }
-        }
-        if {$free} {
-            lappend points [list $x $y]
-        }
+set bins [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
     }
+    lassign [$inst getLocation] x y
+    set column [expr {min($columns - 1, int(($x - [$core xMin]) * $columns / [$core dx]))}]
+    set row [expr {min($rows - 1, int(($y - [$core yMin]) * $rows / [$core dy]))}]
+    dict lappend bins [expr {$row * $columns + $column}] [list $x $y]
+}
+set points {}
+foreach bin [lsort -integer [dict keys $bins]] {
+    set places [dict get $bins $bin]
+    if {[llength $places] < 20} {
+        continue
+    }
+    set places [lsort -integer -index 0 $places]
+    lappend points [lindex $places [expr {[llength $places] / 2}]]
 }
 if {[llength $points] < $group_count} {
-    error "spares: [llength $points] free places for $group_count groups"
+    error "spares: [llength $points] places with logic for $group_count groups"
 }
 
 # GROUPS
