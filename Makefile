@@ -106,8 +106,8 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # The partition is signed off first, since the top's levels check needs
 # its whole run. Each level's run goes to build/signoff/LEVEL, and the
-# project's own checks follow. Every step runs, and the make fails at the end
-# if any did.
+# project's own checks and the hand-off views follow. Every step runs, and
+# the make fails at the end if any did.
 SIGNOFF_JOBS ?= 4
 
 signoff-%: gds-%
@@ -116,7 +116,7 @@ signoff-%: gds-%
 signoff:
 	@failed=""; \
 	for step in signoff-prach_antenna signoff-bluetail_prach \
-	    floorplan-check-prach_antenna floorplan-check-bluetail_prach checks; do \
+	    floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views; do \
 	    echo "=== $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

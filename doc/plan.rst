@@ -508,6 +508,12 @@ beside it, the AHB-Lite block under its north pins, the sequencer,
 coefficient generator and drift estimator above the vertical channel, then
 the power RAMs, the peak search and the report port next to the east pins.
 
+The top's registers at the partition ports stand in the edge channel
+beside their pins, placed there after global placement, and the driver of
+the partitions' reset stands at the middle of their four reset pins. Left
+to the placer, they sat halfway to the band, and the wires used up to
+1.98 ns of a 1.1 ns port budget.
+
 Partitions ``u_antenna_0`` (north-west) and ``u_antenna_2`` (south-west) are
 R0, ``u_antenna_1`` and ``u_antenna_3`` are MY. A partition's ports lie on
 its outer edge near its north end. Inside a partition the two transform RAMs
@@ -568,11 +574,19 @@ Power
 The supplies are ``VDD`` and ``VSS`` for the core and ``VDDPHY``, the PHY's
 own 1.2 V supply. ``VSS`` is shared. The SRAMs' ``VDD!`` and ``VDDARRAY!``
 join ``VDD``. The top's grid is TopMetal1 and TopMetal2 over Metal1 rails. A
-partition's grid is TopMetal1 straps over Metal1 rails, with Metal5 in the
-SRAM grids, and its supply pins are TopMetal1 straps that the top joins from
-TopMetal2. Metal5 runs parallel to the Metal1 rails, and core straps on it
-blocked the vias of the neighbouring rails, so Metal5 carries only the SRAM
-straps. Each SRAM has its own macro grid, with Metal5 straps placed by
+partition's grid is Metal5 and TopMetal1 straps over Metal1 rails, and its
+supply pins are TopMetal1 straps that the top joins from TopMetal2.
+
+Metal5 runs parallel to the Metal1 rails, so a partition's Metal5 straps
+lie over rails. Each 2.0 um strap covers a rail of its own net, on every
+seventh rail, so that ``VDD`` and ``VSS`` alternate 26.46 um apart. It
+takes in the via stacks from that rail to the TopMetal1 straps of its net,
+which join it to both, and it clears the other net's stacks one row away.
+Straps placed between rails by the grid generator cut those stacks, and
+the generator stops (PDN-0179), so the straps are drawn by query after it.
+They stop at each SRAM's halo.
+
+Each SRAM has its own macro grid, with Metal5 straps placed by
 query across each Metal4 supply pin and joined to the TopMetal1 straps
 that pass over, because ``VDD!`` is only 39 to 47 um long and a regular
 pitch can miss it. At the top the same Metal5 straps are used: TopMetal2
@@ -584,6 +598,22 @@ no core strap crosses the PHY.
 Static drop is shared out as 2.0% in a partition and 1.0% at the top, 3.0%
 in all for the core. ``VDDPHY`` is held to the top's 1.0%, inside its 2%
 limit.
+
+Spare cells
+-----------
+
+Each level carries spare cells for metal-only changes, about 1% of its
+cells. A group holds two scan flops (``sg13g2_sdfrbpq_1``), two NAND2, two
+NOR2, two inverters, a buffer and a 2:1 mux, with a low and a high tie cell
+for their inputs. The flops' clock pins join ``clk_core``, so the tree is
+balanced to them, and their reset pins are tied high. The groups are named
+``spare_GROUP_KIND_INDEX`` and are placed after scan stitching, so they
+are on no chain. The core is cut into an even grid of bins and each group
+stands at the middle cell of a bin that holds logic. That puts the
+partition's 16 groups (192 cells) in its datapath and the top's 22 groups
+(264 cells) in its band and channels. All but the flops are marked
+dont-touch, which the tree builder refuses on a register. The equivalence
+proof passes with them in place, since they drive nothing.
 
 Timing budgets
 --------------
