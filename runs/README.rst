@@ -121,6 +121,16 @@ The record of each run is in the file named.
      - n/a
      - n/a
      - ``flat_timing.rst``
+   * - ``e01``
+     - partition, metal-only change on a copy
+     - frozen, LVS, DRC, routing, antenna and slack pass, 3 nets rerouted
+     - +0.497 (sign-off, as before the change)
+     - 0
+     - +0.114
+     - n/a
+     - 0
+     - 1763.04 x 941.22 um
+     - ``metal_eco.rst``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

@@ -1,0 +1,161 @@
+Metal-only change on the partition's spares
+===========================================
+
+Run ``e01`` tried the metal-only change stage (``flow/metal_eco.tcl``) once
+on a copy of the partition's routed database with spare cells, and judged
+the result with ``signoff/prach_antenna_metal_eco.toml``. The patch was a
+test case and leaves the design as it was.
+
+The stage reads the routed ``final.odb`` of a level, lifts dont-touch from
+the spares and their tie nets, and sources the patch inside an incremental
+global route. It then compares every cell's master, place, orientation and
+status with the start and stops if one differs. The nets whose pins
+changed lose their wires, and the router takes them up again with its
+antenna cure held to metal and timing off, so that it adds no diode or
+repeater. After the route the cells are compared again and every net's
+wire with its start, and the stage writes a database, DEF, netlist and
+SPEF to ``build/LEVEL/metal_eco/``. ``make metal-eco-LEVEL`` runs it on
+``eco/LEVEL.metal.tcl`` and merges the GDS there.
+
+Patch
+-----
+
+``tests/cases/metal_eco_trial.tcl`` works on spare group 3:
+
+- ``spare_3_nand_0/B`` leaves ``spare_3_tielo_net`` for ``spare_3_tiehi_net``
+- ``spare_3_nand_0/Y`` drives a new net ``spare_3_nand_0_y``
+- ``spare_3_inverter_0/A`` leaves ``spare_3_tielo_net`` for that net, and
+  the inverter's output stays open
+
+No live net changes, so the function is the same.
+
+Commands
+--------
+
+The start was a copy of ``build/prach_antenna/layout/final.odb`` and its
+DEF (sha256 of the database ``9ca75be8...``, from the finish stage after
+the spares and the closing repair stage)::
+
+    cp build/prach_antenna/layout/final.odb build/prach_antenna/layout/final.def \
+        build/metal_eco_trial/start/
+    make metal-eco-prach_antenna \
+        prach_antenna_METAL_ECO_START=build/metal_eco_trial/start/final.odb \
+        prach_antenna_METAL_ECO_DIR=build/metal_eco_trial/metal_eco \
+        prach_antenna_METAL_ECO_PATCH=tests/cases/metal_eco_trial.tcl
+    signoff run signoff/prach_antenna_metal_eco.toml --only frozen \
+        -D start=build/metal_eco_trial/start/final.def \
+        -D eco=build/metal_eco_trial/metal_eco --out build/metal_eco_trial/signoff
+    signoff run signoff/prach_antenna_metal_eco.toml --only lvs,drc -j 4 \
+        -D start=build/metal_eco_trial/start/final.def \
+        -D eco=build/metal_eco_trial/metal_eco --out build/metal_eco_trial/signoff_decks
+    signoff run signoff/prach_antenna_metal_eco.toml --only routing,antenna,slack -j 4 \
+        -D start=build/metal_eco_trial/start/final.def \
+        -D eco=build/metal_eco_trial/metal_eco --out build/metal_eco_trial/signoff_route
+
+Results
+-------
+
+The stage took 13 s with 8 threads, GDS merge included, and the detailed
+route 0.9 s. Its log::
+
+    metal_eco: 3 nets touched: spare_3_nand_0_y, spare_3_tiehi_net, spare_3_tielo_net
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    metal_eco: 3 nets rerouted, 0 of them not touched by the patch
+    metal_eco: setup 0.459 ns, hold 0.122 ns
+
+The DEFs differ only in those three nets and the net count, and the
+netlists only in the two spare cells' connections. The start's sign-off
+slack was taken from its own DEF with ``-D eco=build/metal_eco_trial/start``
+and ``--only slack``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - start
+     - after the change
+   * - components in the DEF
+     - 75,448
+     - 75,448
+   * - ``cells_added``, ``_removed``, ``_resized``, ``_moved``
+     - n/a
+     - 0, 0, 0, 0
+   * - ``nets_rerouted``
+     - n/a
+     - 3
+   * - nets in the DEF
+     - 18,147
+     - 18,148
+   * - vias in the DEF
+     - 127,654
+     - 127,656
+   * - extracted setup, hold in the stage (slow, fast)
+     - +0.459, +0.122 ns
+     - +0.459, +0.122 ns
+   * - sign-off setup, hold (``--only slack``)
+     - +0.497, +0.114 ns
+     - +0.497, +0.114 ns
+   * - router violations, antenna nets
+     - 0, 0
+     - 0, 0
+
+Sign-off on the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - frozen
+     - pass, 9 of 9 items: placement, base_layers, clock_tree, ports, pins,
+       pin_order, outline, layer/TopVia1 and layer/TopMetal1 with 0 changes
+     - 42 s
+   * - lvs
+     - pass, 75,448 instances, 18,309 nets and 96 ports compared, 0 opens,
+       0 shorts
+     - 615 s
+   * - drc
+     - pass, 0 markers over 862 rules (density not checked)
+     - 1,172 s
+   * - routing
+     - pass, 0 violations, 0 of 18,148 signal nets open, 0 shorts, nothing
+       above Metal5
+     - 123 s
+   * - antenna
+     - pass, 0 nets
+     - 21 s
+   * - slack
+     - pass, 42 of 42 items, setup +0.497 ns (recovery, func, slow), hold
+       +0.114 ns (func, fast)
+     - 103 s
+
+What failed
+-----------
+
+The first attempt read extracted parasitics before the patch, to report
+the start's slack. The stage stopped at the patch's first new connection,
+because the timer refuses a pin that the loaded parasitics lack
+(STA-3192, which every stage stops at). The stage now extracts only after
+the route. The start's extracted slack in the table comes from that
+attempt's log.
+
+The stage's own refusal was seen to fail once: the patch
+``tests/cases/metal_eco_moved_cell.tcl`` moves ``spare_3_inverter_1`` one
+site. Run with ``prach_antenna_METAL_ECO_DIR=build/metal_eco_trial/moved_cell``,
+the stage stopped after 3 s with
+``metal_eco: the patch changed 1 cells, first spare_3_inverter_1``.
+
+Not checked
+-----------
+
+- equiv, rtl, gate simulation, electrical, clocks, power and IR were not
+  run on the result. The patch is function-neutral by construction only.
+- The router moved no neighbour's wire here. On a crowded patch it may, and
+  the stage then lists those nets and the frozen figure counts them.
+- The top has no configuration for a metal-only change and the stage has
+  not been run there. At the top the GDS merge reads the partition's GDS
+  from ``build/prach_antenna/layout/``, not from a changed partition.
+- The spare flops stay on the clock tree, so a patch that uses one needs no
+  clock wiring, but none was tried.
