@@ -105,7 +105,7 @@ def main():
         print("%d passed, %d failed" % (results.count(True), results.count(False)))
         return 1
     module = modules[level]
-    chains, loose = trace_chains.trace_level(module, partition_chains)
+    chains, loose, spares, stitched_spares = trace_chains.trace_level(module, partition_chains)
 
     layout = reported_lengths(placed(level, "scan_stitch.log"))
     if top:
@@ -182,6 +182,9 @@ def main():
 
     result("every scan flop in a chain", not loose,
            "%d scan flops in no chain, first %s" % (len(loose), loose[0]) if loose else "none left out")
+    result("spare flops on no chain", bool(spares) and not stitched_spares,
+           "%d spare flops, %d in a chain%s" % (len(spares), len(stitched_spares),
+                                                ", first " + stitched_spares[0] if stitched_spares else ""))
 
     # TEST CONTROLS
     for name, sources, bad in trace_chains.control_checks(module):

@@ -7,6 +7,7 @@ INVERTERS = {"sg13g2_inv_1", "sg13g2_inv_2", "sg13g2_inv_4", "sg13g2_inv_8", "sg
 PARTITION = "prach_antenna"
 CLOCK_GATE = "sg13g2_slgcp_1"
 PARTITION_CONTROLS = ("rst_core_n", "scan_en", "test_mode")
+SPARE_PREFIX = "spare_"
 
 
 def is_scan_flop(instance):
@@ -161,6 +162,11 @@ def trace_level(module, partition_chains):
         stitched.update(member.name for member in members if member.cell != PARTITION)
         complete = end == "scan_out[%d]" % bit
         chains.append((bit, length, inversions, end if not complete else ""))
+    # Spare flops stand apart, for metal-only changes, on no chain.
     loose = sorted(instance.name for instance in module.instances.values()
-                   if is_scan_flop(instance) and instance.name not in stitched)
-    return chains, loose
+                   if is_scan_flop(instance) and instance.name not in stitched
+                   and not instance.name.startswith(SPARE_PREFIX))
+    spares = sorted(instance.name for instance in module.instances.values()
+                    if is_scan_flop(instance) and instance.name.startswith(SPARE_PREFIX))
+    stitched_spares = sorted(name for name in spares if name in stitched)
+    return chains, loose, spares, stitched_spares
