@@ -34,7 +34,9 @@ Commands
 
 The start was a copy of ``build/prach_antenna/layout/final.odb`` and its
 DEF (sha256 of the database ``9ca75be8...``, from the finish stage after
-the spares and the closing repair stage)::
+the spares and the closing repair stage). It was an intermediate layout of
+the partition, made before the last changes to the spare and port-stage
+placement, so it is not the database of the release run::
 
     cp build/prach_antenna/layout/final.odb build/prach_antenna/layout/final.def \
         build/metal_eco_trial/start/
