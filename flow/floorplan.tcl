@@ -74,6 +74,12 @@ if {$level eq "prach_antenna"} {
     set least_width [expr {max(2 * $transform_width + $macro_gap + $port_span, 2 * $coherent_width + $macro_gap + 2 * $macro_halo)}]
     set core_width [snap [expr {max($core_width, $least_width)}] $site_width]
     set core_height [snap [expr {$core_area / $core_width}] $row_height]
+
+    # The outline was frozen with the RTL. The size derived from the cells
+    # is printed beside it and no longer moves it.
+    puts [format "floorplan: derived core %.2f x %.2f um, frozen core %.2f x %.2f um" \
+        $core_width $core_height {*}$frozen_core]
+    lassign $frozen_core core_width core_height
     set margin_x [snap $partition_margin $site_width]
     set margin_y [snap $partition_margin $row_height]
     set die_width [expr {$core_width + 2 * $margin_x}]

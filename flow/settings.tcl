@@ -47,6 +47,7 @@ set utilization_tolerance 0.04
 set partition_aspect 1.9                ;# width over height, first estimate
 set tree_and_repair_growth 0.05         ;# clock tree and repair buffers
 set partition_margin 10.0               ;# die edge to core
+set frozen_core {1742.40 918.54}        ;# partition core at RTL freeze, um
 set macro_halo 10.0
 set macro_gap 20.0
 set port_span 300.0                     ;# partition pins from the north end
