@@ -511,10 +511,20 @@ copies (``u_antenna_0``, ``u_antenna_2``) are placed R0 and the east copies
 Spare cells
 -----------
 
-Spare cells named ``spare_*`` (about 1% of the cells: scan flops, NAND,
-NOR, inverters, buffers and multiplexers) are spread over both levels by
-query, with their inputs tied. Their count and locations are given here
-once the layouts have been rebuilt with them.
+Both levels carry spare cells for metal-only changes, about 1% of their
+cells: 16 groups (192 cells) in each partition and 22 groups (264 cells)
+at the top. A group holds two scan flops (``sg13g2_sdfrbpq_1``), two NAND2,
+two NOR2, two inverters, a buffer and a 2:1 mux, with a low and a high tie
+cell (``spare_GROUP_tielo``, ``spare_GROUP_tiehi``) that hold every input.
+The cells are named ``spare_GROUP_KIND_INDEX``. The flops' clock pins are
+on ``clk_core`` and balanced in the tree, their resets are tied high, and
+they are on no scan chain. The groups stand among the logic: the core is
+cut into an even grid of bins and each group is placed at the middle cell
+of a bin that holds cells, so the top's groups lie in the band and the
+edge channels. ``flow/metal_eco.tcl`` (``make metal-eco-LEVEL``) applies a
+patch that reconnects spares on a routed database and reroutes only the
+touched nets, and ``signoff/prach_antenna_metal_eco.toml`` judges the
+result against the frozen layout (``runs/metal_eco.rst``).
 
 Known limits and open items
 ---------------------------

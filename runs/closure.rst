@@ -1,0 +1,179 @@
+Closure: grid, spares, repair stage and port stages
+===================================================
+
+These runs took both levels from the layouts of ``b05`` and ``t05`` to the
+layouts of the release run. Each change was judged on the routed layouts
+with ``--only slack,electrical,parasitics`` runs of sign-off and with
+``make flat-timing`` on their parasitics, and both levels were then signed
+off whole from a clean checkout (``README.rst``).
+
+Top DRC
+-------
+
+The 8,192 ``metal1_pin_Offgrid`` markers of ``t05`` came from a renamed
+copy of the kit's 1P SRAM inside the partitions, not from the mirrored
+placements. ``top_backend.rst`` gives the trace. The GDS merge now points
+every renamed copy of a kit master at the master.
+
+Partition grid on Metal5
+------------------------
+
+The first attempt put Metal5 straps into the grid generator's core grid,
+each over a rail of its own net. The generator stopped with PDN-0179: it
+found "channels" between the Metal5 straps on Metal1 that it could not
+repair. The straps are now drawn by query after the generator, 2.0 um
+wide on every seventh rail, so that ``VDD`` and ``VSS`` alternate 26.46 um
+apart, and they end at each SRAM's halo. Each takes in the existing via
+stacks from its rail to the TopMetal1 straps of its net. The partition has
+35 such straps. Global routing found no overflow (15.6% of the resources
+used), and the sign-off ``grid`` and ``ir`` checks pass. The floorplan
+check now requires core straps on Metal1, Metal5 and TopMetal1 in the
+partition. It was seen to fail on a DEF whose Metal5 straps were removed:
+
+.. code-block:: text
+
+   FAIL grid_layers_VDD: core straps on Metal1 TopMetal1, planned Metal1 Metal5 TopMetal1
+   FAIL grid_layers_VSS: core straps on Metal1 TopMetal1, planned Metal1 Metal5 TopMetal1
+
+Spare cells
+-----------
+
+A stage between scan stitching and detailed placement (``flow/spares.tcl``)
+adds the spare groups. The first version spread them over an even grid of
+free points, which at the top left 6 places for 22 groups, since the
+partitions cover most of its core. The groups now go to the middle cell of
+grid bins that hold logic: 16 groups (192 cells) in the partition and 22
+(264 cells) at the top. The spare flops first had their clock pins tied
+low, and the stage check stopped at 32 unclocked registers (STA-9762).
+They now hang on ``clk_core``.
+
+The scan shift check counted the spare flops as scan flops left off the
+chains, and failed in CI. It now counts them apart and fails if one is on
+a chain. The equivalence proof of the placed partition passed with the
+spares in place.
+
+Closing repair stage
+--------------------
+
+``flow/eco.tcl`` runs after detailed routing on the extracted database.
+It repairs only where setup is under 0.05 ns, hold under the flow's
+0.1 ns margin or a slew or load limit is broken, keeps the old cells in
+place and reroutes only the nets of new, resized or moved cells. On the
+final layouts it found hold under the margin at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup before / after (ns)
+     - hold before / after (ns)
+     - nets rerouted
+   * - partition
+     - +0.585 / +0.588
+     - +0.023 / +0.133
+     - 391
+   * - top
+     - -0.437 / -0.111
+     - +0.038 / +0.115
+     - 962
+
+These are the flow's own figures on the base SDC, in which ``scan_en`` is
+timed at the functional period. The top's worst paths there end at the
+partitions' ``scan_en`` pins, which sign-off holds by case analysis in
+the functional mode and times at 40 ns in shift.
+
+Port stages and buffer chains
+-----------------------------
+
+Flat timing of the first rebuilt layouts missed three of the partition's
+port budgets at the slow corner: the result group used 1.981 ns of
+1.1 ns, the status group 1.268 of 1.0 and the reset 4.412 of 4.3. The top's
+registers at the partition ports sat halfway between the pins and the
+band, and the reset tree ran through up to eight one-load buffers in a
+row. Two changes followed:
+
+- After global placement the top places each register that takes a
+  partition output or drives a partition input beside its pin in the edge
+  channel (322 registers), and the driver of the partitions' reset at the
+  middle of their four reset pins.
+- After the repairs of global routing, buffers that drive a single buffer
+  within 20 um are removed and the repairs run again (273 at the top and
+  25 in the partition on the final layouts).
+
+The result and status budgets are then met at every corner. A third
+attempt also moved the reset synchronizer to the middle of the partitions'
+reset pins. Its second stage also drives the top's own reset tree, and the
+top's sign-off slack fell to -0.212 ns, so it was dropped.
+
+Frozen outline
+--------------
+
+The first rebuilt partition came out 1763.04 um wide, one site more than
+the frozen 1762.56 um, since the outline still followed the synthesized
+area and synthesis gave one more cell. The top's die then measured
+9,967,424 um2, over the locked goal of 9,965,000 um2. The floorplan now
+prints the derived core beside the frozen one and uses the frozen
+1742.40 x 918.54 um core.
+
+Results on the final layouts
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (``b05``, ``t05``, ``f02``)
+     - after
+   * - partition setup, sign-off (ns)
+     - +0.873
+     - +0.547
+   * - partition hold, sign-off (ns)
+     - +0.088
+     - +0.144
+   * - top setup, sign-off (ns)
+     - +0.574
+     - +0.206
+   * - top hold, sign-off (ns)
+     - +0.073
+     - +0.125
+   * - flat setup, slow, functional (ns)
+     - +0.500
+     - -0.037
+   * - flat hold, fast, functional (ns)
+     - +0.063
+     - +0.092
+   * - flat skew over every sink, slow (ns)
+     - 0.349
+     - 0.639
+   * - reset budget used, flat slow (ns, of 4.3)
+     - 3.708 (``f01``)
+     - 4.801
+   * - result budget used, flat slow (ns, of 1.1)
+     - 1.234
+     - 1.075
+
+The figures after come from ``--only`` runs of sign-off on the final
+layouts and from ``make flat-timing`` on their parasitics (run ``f03``).
+
+Open after closure
+------------------
+
+``make flat-timing`` fails at the slow corner in the functional mode on
+two items, and passes in every other session:
+
+.. code-block:: text
+
+   FAIL setup: worst slack -0.037 ns, total negative slack -0.057 ns, from u_peak_detector.state[1]$_DFFE_PP0P_/Q to u_report_port.rpt_data[33]$_DFFE_PP0P_/D
+   FAIL budget_setup_rst_: flat 4.801 ns at u_antenna_1/rst_core_n, budget -max 4.3 ns
+
+- The setup miss lies inside the top. ``u_report_port.rpt_data[33]`` is
+  clocked 0.43 ns before its source in the flat tree, and four hold delay
+  cells (1.5 ns) sit on its input. The top alone, timed on the partitions'
+  views, passes with +0.206 ns. Flat timing adds the partitions' real
+  clock loads, which the views only estimate.
+- The reset reaches ``u_antenna_1`` after 4.801 ns, against the 4.3 ns
+  that the partition was closed with. Flat timing of the same path, into
+  the partition's registers, still passes with +0.042 ns.
+- Not tried for lack of time: a hold repair that keeps the report
+  registers' inputs free of delay cells, and a reset tree built apart from
+  the top's own reset net.
