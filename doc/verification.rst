@@ -131,11 +131,14 @@ Own checks
      - make target
    * - four-state reset check: no control output unknown after reset
      - ``xcheck``
-   * - scan shift through every chain of both levels
+   * - scan shift through every chain of both levels, spare flops on no
+       chain
      - ``scan-shift``
-   * - floorplan, halo, channels, pins, orientations, supply pins, chains
+   * - floorplan, halo, channels, pins, orientations, supply pins, grid
+       layers, chains, spare flops
      - ``floorplan-check-LEVEL``
-   * - flat timing, insertion and skew over every sink
+   * - flat timing in the functional and shift modes at three corners,
+       insertion and skew over every sink, the partition's port budgets
      - ``flat-timing``
 
 Each prints a line per item and a closing count and fails on any miss, and
@@ -152,4 +155,8 @@ Not covered
   testbench checks only their handshake. ``GROUPS`` and ``SATURATED`` are
   checked in that slot, but the case cannot close a group there, because
   the drift of a group's second repetition is always steady.
-- Shift mode and the typical corner are not timed flat.
+- The scan capture cycle (``test_mode`` high, ``scan_en`` low) is timed
+  in no mode.
+- Flat timing fails at the slow corner in the functional mode on a
+  report-port path (-0.037 ns) and on the partitions' reset budget
+  (4.801 ns of 4.3 ns), run ``f03`` (``runs/closure.rst``).
