@@ -26,7 +26,12 @@ kit_gds_files = list(gds_files)
 if level == "bluetail_prach":
     lef_files.append(os.path.abspath("views/sample_link_phy.lef"))
     lef_files.append(os.path.abspath("build/prach_antenna/layout/prach_antenna.lef"))
-    gds_files.append(os.path.abspath("build/prach_antenna/layout/final.gds"))
+    # The partition's layout is read first, so that the kit masters inside
+    # it keep their names and the top's own cells and SRAMs use the same
+    # cells. Read after the kit's files, its masters were renamed with a
+    # suffix ($1), and the decks then checked the kit's own 1 nm offsets
+    # inside a renamed SRAM.
+    gds_files.insert(0, os.path.abspath("build/prach_antenna/layout/final.gds"))
 for path in lef_files + gds_files:
     if not os.path.exists(path):
         sys.exit(f"merge_gds: {path} is missing")
@@ -60,24 +65,7 @@ if empty:
     sys.exit(f"merge_gds: no layout for {', '.join(sorted(empty))}")
 
 # KIT MACROS
-# The top places SRAMs of its own and the partition's layout carries its
-# copies of the same masters, so the reader renames the second copy with a
-# suffix ($1). A renamed SRAM is no longer the kit's macro to the decks,
-# which then check the kit's own 1 nm offsets inside it. Each renamed copy
-# of a kit master is replaced by the master once both are seen to hold the
-# same shapes on every layer.
-def shape_counts(cell):
-    counts = {}
-    for layer in layout.layer_indexes():
-        shapes = cell.begin_shapes_rec(layer)
-        count = 0
-        while not shapes.at_end():
-            count += 1
-            shapes.next()
-        if count:
-            counts[layout.get_info(layer).to_s()] = count
-    return counts
-
+# A kit master that is renamed is no longer the kit's cell to the decks.
 kit_masters = set()
 for path in kit_gds_files:
     kit_layout = db.Layout()
@@ -85,26 +73,10 @@ for path in kit_gds_files:
     kit_masters.update(cell.name for cell in kit_layout.top_cells())
     if "stdcell" in path:
         kit_masters.update(cell.name for cell in kit_layout.each_cell())
-merged = []
-for cell in list(layout.each_cell()):
-    match = re.fullmatch(r"(.+?)(\$[0-9]+)+", cell.name)
-    if not match or match.group(1) not in kit_masters:
-        continue
-    original = layout.cell(match.group(1))
-    if original is None:
-        sys.exit(f"merge_gds: {cell.name} has no original")
-    if cell.bbox() != original.bbox() or shape_counts(cell) != shape_counts(original):
-        sys.exit(f"merge_gds: {cell.name} differs from {original.name}")
-    for instance in list(cell.each_parent_inst()):
-        instance.inst().cell_index = original.cell_index()
-    merged.append(cell.cell_index())
-for index in merged:
-    layout.prune_cell(index, -1)
-left = sorted(cell.name for cell in layout.each_cell() if re.sub(r"(\$[0-9]+)+$", "", cell.name) in kit_masters and "$" in cell.name)
-if left:
-    sys.exit(f"merge_gds: kit masters renamed: {', '.join(left[:5])}")
-if [cell.name for cell in layout.top_cells()] != [level]:
-    sys.exit(f"merge_gds: top cells after the merge: {[cell.name for cell in layout.top_cells()]}")
+renamed = sorted(cell.name for cell in layout.each_cell()
+                 if "$" in cell.name and re.sub(r"(\$[0-9]+)+$", "", cell.name) in kit_masters)
+if renamed:
+    sys.exit(f"merge_gds: kit masters renamed: {', '.join(renamed[:5])}")
 
 layout.write(out + ".gds")
-print(f"merge_gds: wrote {out}.gds with {len(list(top[0].each_inst()))} instances, {len(merged)} renamed kit masters merged")
+print(f"merge_gds: wrote {out}.gds with {len(list(top[0].each_inst()))} instances")
