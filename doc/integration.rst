@@ -7,11 +7,10 @@ Bluetail-PRACH is delivered as the top ``bluetail_prach`` with its four
 The partition's own views are delivered as well, since the top's timing
 rests on them.
 
-Figures below name the run that made them (``runs/README.rst``). Unless a
-row says otherwise they come from the present layouts: the partition's
-routed database of runs ``b04`` and ``b05`` and the top's of runs ``t05``
-to ``t08``. Both layouts are being rebuilt with spare cells, and
-``make views`` then writes every view again from the new databases.
+Figures below name the run that made them (``runs/README.rst``). Those
+of the views, clocks, supplies and open items come from the closed
+layouts, signed off by the clean run ``c02`` and timed flat by ``f03``.
+Figures named after earlier runs describe how the budgets were derived.
 
 Hand-off views
 --------------
@@ -219,15 +218,15 @@ Clocks
      - 0.46 to 0.58
      - ``make views``
    * - top, ``clk_core`` pin to any sink, flat (ns)
-     - 2.889
-     - 1.894
-     - 1.321
-     - ``f02``
+     - 2.770
+     - 1.754
+     - 1.247
+     - ``f03``
    * - skew over every sink, flat (ns)
-     - 0.349
-     - 0.262
-     - 0.206
-     - ``f02``
+     - 0.639
+     - 0.369
+     - 0.286
+     - ``f03``
    * - top, ``hclk`` pin to its 96 registers (ns)
      - 0.379 to 0.385
      -
@@ -254,7 +253,7 @@ For the chip-level tree:
   clock-pin arcs give the same to a tree builder.
 - The uplink demodulator and frame timer are built to the same 5.1 ns cap.
   Where the chip counts that cap from a common point, the chip tree must
-  reach the block's ``clk_core`` pin within 5.1 - 2.889 = 2.21 ns of that
+  reach the block's ``clk_core`` pin within 5.1 - 2.770 = 2.33 ns of that
   point at slow.
 - ``hclk`` has no insertion cap. The AHB-Lite budgets count from the mean
   arrival at the bus registers, so the fabric's tree must balance the
@@ -381,8 +380,10 @@ figure is the ``-min`` that the flat design needs at the fast corner.
 
 The hold window did not move. The shift-mode flat run (``f02``) met the
 scan budgets at every corner, using at most 21.333 ns of the 22 ns at
-slow. On the present layouts the result group uses 1.234 ns of its
-1.1 ns (``f02``), which is listed below.
+slow. On the closed layouts (``f03``, slow corner) the groups use 0.925 ns
+(lane), 1.110 ns (coefficient), 0.852 ns (command), 4.801 ns (reset),
+1.075 ns (result) and 0.749 ns (status) of their setup budgets, and every
+hold figure lies inside the window. The reset's overrun is listed below.
 
 Test
 ----
@@ -529,24 +530,26 @@ result against the frozen layout (``runs/metal_eco.rst``).
 Known limits and open items
 ---------------------------
 
-- The design is not signed off. The merged top GDS has 8,192 DRC markers
-  of ``metal1_pin_Offgrid`` inside the mirrored partitions ``u_antenna_1``
-  and ``u_antenna_3``, 4 nm off the 5 nm grid (``t05``). The partition's
-  own GDS has none (``b05``). The delivered top GDS carries them.
-- The result group's setup budget is missed on the present layouts:
-  1.234 ns used at ``u_antenna_0/res_data[13]`` against 1.1 ns, through
-  three slew-repair buffers at the top, with +5.192 ns of slack on the
-  path (``f02``).
+- Flat timing at the slow corner, functional mode, misses setup by
+  0.037 ns on ``u_peak_detector.state[1]`` to
+  ``u_report_port.rpt_data[33]``, inside the top, whose capture register
+  is clocked 0.43 ns early in the flat tree (``f03``). The top alone, on
+  the partitions' views, meets setup with +0.206 ns (``c02``).
+- The partitions' reset arrives 4.801 ns after the clock edge at
+  ``u_antenna_1``, against its 4.3 ns budget. Flat timing of the same
+  path into the partition's registers passes with +0.042 ns (``f03``).
 - Power and the drop at the PHY's supply pins are estimates, since the
-  PHY's power is only what its Liberty view states (``t07``, ``t08``).
+  PHY's power is only what its Liberty view states (``c02``).
 - The PHY's typical and fast views are estimates scaled from its slow
   figures, and its hold, capacitances and transitions are our margins.
 - The top's Liberty arcs through the partitions and the PHY are estimates.
-- The SPEF is one extraction for every corner. With it the top's slow
-  setup slack reads +0.610 ns (``make views``), where sign-off's own
-  extraction read +0.574 ns (``t05``).
+- The SPEF is one extraction for every corner, where sign-off extracts each
+  corner on its own, so the delivered set's slack differs a little from
+  sign-off's.
 - Six partition outputs drive nothing at the top (``res_valid`` and
   ``res_kind`` of ``u_antenna_1`` to ``u_antenna_3``), since synthesis of
   the top merged them with those of ``u_antenna_0`` (``f01``).
-- The scan capture cycle is timed in no mode (``f02``).
-- All views come from the layouts before spare cells were added.
+- The scan capture cycle is timed in no mode.
+- The metal-only change stage was tried on the partition only, on a copy
+  of an intermediate layout (``e01``), and has no sign-off configuration
+  at the top.

@@ -12,8 +12,11 @@ Top DRC
 
 The 8,192 ``metal1_pin_Offgrid`` markers of ``t05`` came from a renamed
 copy of the kit's 1P SRAM inside the partitions, not from the mirrored
-placements. ``top_backend.rst`` gives the trace. The GDS merge now points
-every renamed copy of a kit master at the master.
+placements. ``top_backend.rst`` gives the trace. The GDS merge now reads
+the partition's layout before the kit's files, so that no kit master is
+renamed. A first fix, which pointed the renamed copies at the kit's
+masters, made the partition's cell in the top differ from its own GDS,
+and the top's LVS failed on that.
 
 Partition grid on Metal5
 ------------------------
@@ -100,10 +103,20 @@ row. Two changes followed:
   within 20 um are removed and the repairs run again (273 at the top and
   25 in the partition on the final layouts).
 
-The result and status budgets are then met at every corner. A third
-attempt also moved the reset synchronizer to the middle of the partitions'
-reset pins. Its second stage also drives the top's own reset tree, and the
-top's sign-off slack fell to -0.212 ns, so it was dropped.
+The result and status budgets are then met at every corner. Two more
+attempts were made on scratch copies of the top and were not taken:
+
+- The reset synchronizer also moved to the middle of the partitions'
+  reset pins. Its second stage drives the top's own reset tree as well,
+  and the top's sign-off slack fell to -0.212 ns.
+- The reset driver left where the placer puts it, the stage registers
+  still beside their pins. Flat setup then passed (+0.193 ns), the reset
+  used 4.163 ns of its 4.3 ns and skew was 0.476 ns, and the top's
+  sign-off setup was +0.507 ns. But hold repair at the top put three
+  buffers (1.2 ns) between ``u_antenna_1/res_data[9]`` and its stage
+  register, and the result and status groups used 1.550 and 1.475 ns of
+  their 1.1 and 1.0 ns. The stage register beside the pin sees the
+  partition's output too early for its hold, so the top delays it.
 
 Frozen outline
 --------------
@@ -174,6 +187,8 @@ two items, and passes in every other session:
 - The reset reaches ``u_antenna_1`` after 4.801 ns, against the 4.3 ns
   that the partition was closed with. Flat timing of the same path, into
   the partition's registers, still passes with +0.042 ns.
-- Not tried for lack of time: a hold repair that keeps the report
-  registers' inputs free of delay cells, and a reset tree built apart from
-  the top's own reset net.
+- The attempts above trade the reset budget against the result and
+  status budgets through the top's hold repair. Not tried for lack of
+  time: hold budgets at the partition's outputs that the top's repair
+  reads, a hold repair that keeps the report registers' inputs free of
+  delay cells, and a reset tree built apart from the top's own reset net.

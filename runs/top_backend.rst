@@ -194,10 +194,17 @@ We traced the markers in the GDS that the decks read:
   grid outside the exactly named kit SRAMs. The report held 8,192 markers,
   one at each off-grid corner, so it did not list all of them.
 
-The merge (``flow/merge_gds.py``) now points every renamed copy of a kit
-master at the master, once both hold the same number of shapes on every
-layer and the same bounding box. It stops if a kit master keeps a suffix.
-Nothing is waived.
+The first fix pointed every renamed copy of a kit master at the master,
+once both held the same number of shapes on every layer. The top's LVS
+then failed one item, ``gds/macros: 1 macros differ from their own GDS
+files: prach_antenna``, because the partition's cell in the top GDS no
+longer matched the partition's own GDS (run ``c02``, first top run). The
+merge (``flow/merge_gds.py``) now reads the partition's GDS before the
+kit's files. Its kit masters keep their names, the top's own SRAMs and
+cells use the same cells, and the partition's cell is taken exactly as it
+is. The merge stops if any kit master is renamed, and did so on the old
+reading order (``kit masters renamed: RM_IHPSG13_1P_512x64_c2_bm_bist$1,
+sg13g2_a21o_1$1, ...``). Nothing is waived.
 
 .. list-table::
    :header-rows: 1
@@ -210,10 +217,10 @@ Nothing is waived.
      - 58, among them ``RM_IHPSG13_1P_512x64_c2_bm_bist$1``
      - 6,360
      - 8,192 (``metal1_pin_Offgrid``)
-   * - after, same DEF merged again
+   * - after, partition read first
      - 0
      - 0
-     - see the clean run in ``README.rst``
+     - see run ``c02`` in ``README.rst``
 
 ``t05`` wrote the top's figures to ``runs/signoff.csv``. It counted each
 partition's power as zero, since the partition's report was being
