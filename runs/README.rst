@@ -131,6 +131,50 @@ The record of each run is in the file named.
      - 0
      - 1763.04 x 941.22 um
      - ``metal_eco.rst``
+   * - ``b06``
+     - partition, closed layout
+     - whole sign-off with ``--record``, SIGNOFF PASS
+     - +0.547
+     - 0
+     - +0.144
+     - none
+     - 0
+     - 1762.56 x 941.22 um
+     - ``closure.rst``
+   * - ``c01``
+     - both, clean ``make signoff`` at ``6c1ffd0``
+     - stopped: the partition failed ``record`` only (figures moved), the
+       partition outline was one site wide
+     - +0.620 / +0.297
+     - 0
+     - +0.145 / +0.129
+     - none
+     - 0 (partition)
+     - 1763.04 x 941.22 um
+     - ``closure.rst``
+   * - ``f03``
+     - both, flat, func and shift, closed layouts
+     - flat timing, three corners, two items open at slow
+     - -0.037 / +16.313 (func / shift)
+     - -0.057
+     - +0.092 / +0.092 (func / shift, fast)
+     - n/a
+     - n/a
+     - n/a
+     - ``closure.rst``
+   * - ``c02``
+     - both, clean ``make signoff`` at ``7ea832b``
+     - ``make signoff`` in a clean checkout: partition SIGNOFF PASS at
+       ``7ea832b``; top LVS failed on the GDS merge, then SIGNOFF PASS at
+       ``62d82bc`` on the same layout; own checks pass but flat timing
+       (``f03``); views built
+     - +0.547 / +0.206
+     - 0
+     - +0.144 / +0.125
+     - none
+     - 0 / 0
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``signoff/prach_antenna.txt``, ``signoff/bluetail_prach.txt``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

@@ -192,3 +192,39 @@ two items, and passes in every other session:
   time: hold budgets at the partition's outputs that the top's repair
   reads, a hold repair that keeps the report registers' inputs free of
   delay cells, and a reset tree built apart from the top's own reset net.
+
+Clean run ``c02``
+-----------------
+
+A fresh clone at ``7ea832b`` with an empty ``build/`` ran ``make signoff``.
+Synthesis and the partition's layout took about a minute, and its whole
+sign-off run 38 minutes (4 jobs):
+
+.. code-block:: text
+
+   SIGNOFF PASS prach_antenna: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+The top's layout took about five minutes. Its whole run failed one LVS
+item, ``gds/macros: 1 macros differ from their own GDS files:
+prach_antenna``, since the GDS merge had pointed the partition's renamed
+SRAM copy at the kit's master (``top_backend.rst``). That run was stopped,
+the merge was fixed at ``62d82bc``, the checkout was brought to that commit,
+the top's GDS was merged again by the committed script from the same
+routed DEF, and the top's whole run started again. It took 38 minutes:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 1553 s
+   PASS  drc          3 of 3 items passed, 2024 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS bluetail_prach: 31 passed; not applicable: frozen, rebuilt, faults
+
+The remaining steps of ``make signoff`` then ran in the same checkout: both
+floorplan checks (48 and 71 items), the four-state checks (11 and 41), the
+scan shift simulations (10 and 40) and ``make views`` (12 sessions of 10
+items) passed, and ``make flat-timing`` failed on the two items above
+(``f03``). So ``c02`` is not one ``make signoff`` of a single commit, and
+the routed layouts of both levels are those of ``7ea832b``; the fix touched
+only the top's GDS merge.

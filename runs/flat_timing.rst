@@ -300,3 +300,26 @@ No mode times the scan capture cycle, with ``test_mode`` high and
 ``scan_en`` low, and sign-off has no such mode either. The six unloaded
 partition outputs and the clock pessimism of up to 0.14 ns noted for
 ``f01`` apply to ``f02`` too.
+
+Closed layouts (``f03``)
+------------------------
+
+Run ``f03`` is ``make flat-timing`` on the parasitics of the clean run
+``c02``, with the partition's stage registers beside their pins, the
+chained buffers removed, the spare cells and the Metal5 straps in place
+(``closure.rst``). Shift mode passes at all three corners and the
+functional mode at the typical and fast corners. The functional slow
+session fails two items:
+
+.. code-block:: text
+
+   FAIL setup: worst slack -0.037 ns, total negative slack -0.057 ns, from u_peak_detector.state[1]$_DFFE_PP0P_/Q to u_report_port.rpt_data[33]$_DFFE_PP0P_/D
+   PASS hold: worst slack 0.367 ns, total negative slack 0.000 ns, from u_antenna_0/u_idft_engine.write_data_0[20]$_DFF_PN0_/Q to u_antenna_0/u_idft_ram_0.u_macro/B_DIN[20]
+   PASS insertion: 2.131 to 2.770 ns, limit 5.1 ns
+   PASS skew: 0.639 ns, limit 0.8 ns
+   FAIL budget_setup_rst_: flat 4.801 ns at u_antenna_1/rst_core_n, budget -max 4.3 ns
+   PASS budget_setup_res_: flat 1.075 ns at u_antenna_2/res_data[10], budget -max 1.1 ns
+   25 passed, 2 failed
+
+The result group's overrun of ``f02`` is gone. The causes of the two
+misses and the attempts made on them are in ``closure.rst``.
