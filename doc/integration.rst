@@ -114,8 +114,8 @@ arrival, and the slack that the source constraints gave. The rule fails
 if a delivered file still sources a file or names the helper.
 
 The top's reference pins at the slow, typical and fast corners arrive at
-2.527, 1.643 and 1.127 ns for ``clk_core`` and at 0.382, 0.245 and
-0.164 ns for ``hclk`` (``make views`` on the present layouts).
+2.259, 1.476 and 1.015 ns for ``clk_core`` and at 0.391, 0.251 and
+0.168 ns for ``hclk`` (``make views`` in run ``c02``).
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~
@@ -131,8 +131,8 @@ read, and on a delivered SDC with one frame input's setup budget moved
 from 4.5 to 5.5 ns, whose port sum moved by 1.000 ns while the worst
 slack did not.
 
-On the present layouts ``make views`` built 32 files and passed all twelve
-sessions, ten items each, in 46 s with 4 threads. Liberty views read with
+In run ``c02`` ``make views`` built 32 files and passed all twelve
+sessions, ten items each, in 84 s with 4 threads. Liberty views read with
 94 pins (partition), 212 pins (top) and 34 pins (PHY) at every corner.
 
 PHY views
@@ -429,16 +429,16 @@ Supplies
 
    * - supply
      - where the chip grid joins it
-     - static drop, partition ``b03``
-     - static drop, top ``t07``
+     - static drop, partition ``c02``
+     - static drop, top ``c02``
    * - ``VDD`` (1.2 V core)
      - 51 horizontal TopMetal2 straps, 6 um wide at a 50.4 um pitch
-     - 0.021%
-     - 0.755%
+     - 0.027%
+     - 0.754%
    * - ``VSS``
      - 51 TopMetal2 straps as for ``VDD``, and one 2 um strap at
        y = 1116.8 um
-     - 0.025%
+     - 0.023%
      - 0.885%
    * - ``VDDPHY`` (1.2 V, PHY only)
      - two 10 x 10 um TopMetal2 pins on the west edge, at y = 2238 and
@@ -449,7 +449,8 @@ Supplies
 The straps run from 5.28 um inside the west edge (249.8 or 334.8 um
 beside the PHY) to 5.28 um inside the east edge. Inside the top each
 partition's supply pins are TopMetal1 straps, 4 um wide at a 50.4 um
-pitch, which the top joins from TopMetal2. ``VSS`` is shared by the core
+pitch, which the top joins from TopMetal2. Below them each partition has
+2 um Metal5 straps over every seventh Metal1 rail. ``VSS`` is shared by the core
 and the PHY. ``VDDPHY`` runs on TopMetal2 from its pins to ``u_phy`` only,
 and no core strap crosses the PHY.
 
@@ -460,9 +461,9 @@ so the chip grid must feed every strap, and its own drop to the straps
 adds to the figures above. Measured, the two levels take 0.91% of the 3%
 (``VSS``) and 0.014% of the 2% on ``VDDPHY``.
 
-Power on the testbench's workload is 120.8 mW at the typical corner
-(``t08``), with each partition counted at the 16.4 mW of its own run
-(``b04``). Of the remaining 55.2 mW at the top, 26.4 mW is the PHY's typical
+Power on the testbench's workload is 122.0 mW at the typical corner
+(``c02``), with each partition counted at the 16.7 mW of its own run.
+Of the remaining 55.0 mW at the top, 26.4 mW is the PHY's typical
 Liberty figure (the data sheet's slow-corner currents at 1.2 V), so the
 total and the drop at the PHY's pins are estimates.
 
