@@ -33,7 +33,8 @@ The project's own checks pass on those layouts but one. Flat timing of
 both levels (`f03`) misses setup by 0.037 ns on a report-port path at the
 slow corner, and the partitions' reset arrives 4.801 ns after the clock
 edge against its 4.3 ns port budget. Both are listed with their causes and
-attempts in `runs/closure.rst`. For these two misses, and because `c02` did
+attempts in `runs/closure.rst`, and stand in `signoff/pending` as the
+project's own rows. For these two misses, and because `c02` did
 not run as one `make signoff` of a single commit, release 1.0 is not
 declared and no `signoff run --release` was made. The RTL is frozen at
 commit `8492364`.
