@@ -501,6 +501,9 @@ from a report, a review or a failing test. The outline frozen with it is
 the one above: each partition 1762.56 x 941.22 um at 52% utilization with
 its macros, 40 um channels between the partitions, 150 um edge channels,
 a 505.5 um band, and a 3:2 die of 3865.44 x 2577.96 um (9.97 mm2).
+From the freeze on, the floorplan takes the partition's core from the
+frozen figures (1742.40 x 918.54 um) and prints the size derived from the
+cells beside it, so that a change of a few cells cannot move the outline.
 
 Band, from west to east: ``u_phy`` in the north-west corner against the
 north edge with its 25 um cell-free halo, the lane aligner and PHY control
