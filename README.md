@@ -24,10 +24,11 @@ channels.
 
 Run `c02` signed off both levels on the closed layouts. The partition
 `prach_antenna` gives `SIGNOFF PASS` from `make signoff` in a clean
-checkout at commit `7ea832b`. The top `bluetail_prach` gives `SIGNOFF PASS` from its whole run at commit `62d82bc`, with no pending row at either level. Its
-first run in `c02` failed LVS on the GDS merge, which was fixed at
-`62d82bc`, and the top's GDS and whole run were then made again in the
-same checkout on the same routed layout.
+checkout at commit `7ea832b`. The top `bluetail_prach` gives `SIGNOFF
+PASS` from its whole run at commit `62d82bc`. No sign-off check of either
+level stands in `signoff/pending`. The top's first run in `c02` failed LVS
+on the GDS merge, which was fixed at `62d82bc`, and the top's GDS and whole
+run were then made again in the same checkout on the same routed layout.
 
 The project's own checks pass on those layouts but one. Flat timing of
 both levels (`f03`) misses setup by 0.037 ns on a report-port path at the
