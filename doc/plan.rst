@@ -555,7 +555,10 @@ within the 300 ps of the mean that sign-off allows registers on port paths.
 
 ``rst_core_n`` is asserted asynchronously and released through one reset
 synchronizer at the top, two stages, whose output reaches all four
-partitions through buffers in the same cycle. The core is out of reset from
+partitions through buffers in the same cycle. The partitions' reset pins
+have a driver of their own (``partition_reset_driver``), fed from the root
+of the top's reset tree and placed at the middle of the four pins, so that
+they do not wait behind the buffers that serve the top's registers. The core is out of reset from
 the second ``clk_core`` edge after the pin rises. ``hresetn`` is used as it
 comes, since AHB-Lite releases it synchronously to ``hclk``.
 
@@ -641,6 +644,29 @@ Timing budgets
 - ``hresetn`` is timed as an AHB-Lite input.
 - Paths between ``hclk`` and ``clk_core`` are bounded by ``set_max_delay``
   at one period of the destination clock.
+
+Flow-only multicycle paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout flow, not sign-off, gives paths from ``test_mode`` and
+``scan_en`` at the top two ``clk_core`` cycles (``flow/top_constraints.tcl``).
+The argument that this hides no path that must settle in one cycle:
+
+1. The interface holds both ports static within a mode
+   (``doc/interface.rst``).
+2. The sign-off constraints follow that: ``constraints/*.func.sdc`` set both
+   to 0 and ``constraints/*.shift.sdc`` set both to 1 by case analysis, so
+   every path from either port carries a constant in every sign-off mode and
+   is not timed there.
+3. The flow times them as switching inputs only so that their nets get
+   buffers, slew repair and the shift paths' hold repair. A second cycle
+   there is a bound that no sign-off mode asks for, so it relaxes no
+   constraint that sign-off judges.
+
+Not covered by this argument: a rise of ``test_mode`` within a slot, which
+the interface allows, reaches the registers over up to two cycles in the
+layout, and the testbench applies it at one clock edge, so a spread arrival
+is not simulated.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -35,10 +35,18 @@ source flow/top_constraints.tcl
 
 # REPAIR
 # Hold gets a margin because the SRAM inputs ask for about 1.0 ns of hold
-# at the slow corner and 0.4 ns at the fast one.
+# at the slow corner and 0.4 ns at the fast one. At the top, hold is left
+# to the routing stages: on placement estimates this stage put 755 hold
+# buffers into the top, among them 1.2 ns of delay cells before
+# u_report_port.rpt_data[33], whose hold slack at sign-off was then
+# 0.72 ns, and that path missed setup by 0.037 ns in flat timing.
 estimate_parasitics -placement
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
-repair_timing -setup -hold -hold_margin $hold_margin
+if {$level eq "bluetail_prach"} {
+    repair_timing -setup
+} else {
+    repair_timing -setup -hold -hold_margin $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

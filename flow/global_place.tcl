@@ -8,6 +8,61 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 
+# PARTITION RESET
+# Synthesis spreads the partitions' reset pins over the leaves of the top's
+# own reset tree, where each waits behind a chain of buffers that serves
+# the top's registers. The pins are taken off that tree and given a driver
+# of their own, fed from the tree's root and placed at the middle of the
+# four pins, and buffers of the old tree that no longer drive anything are
+# removed. The routing repair then buffers the new net for its length.
+proc is_tree_buffer {inst} {
+    expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc remove_unloaded_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_tree_buffer $driver]} {
+            return
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+proc partition_reset_driver {block reset_iterms x y} {
+    set net [[lindex $reset_iterms 0] getNet]
+    while {[set driver [net_driver $net]] ne "NULL" && [is_tree_buffer $driver]} {
+        set net [[$driver findITerm A] getNet]
+    }
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set reset_driver [odb::dbInst_create $block $master partition_reset_driver]
+    set reset_net [odb::dbNet_create $block partition_reset]
+    [$reset_driver findITerm A] connect $net
+    [$reset_driver findITerm X] connect $reset_net
+    foreach iterm $reset_iterms {
+        set old [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $reset_net
+        remove_unloaded_buffers $old
+    }
+    $reset_driver setLocation $x $y
+    $reset_driver setPlacementStatus PLACED
+    global_connect
+    return $reset_driver
+}
+
 # PLACEMENT
 # Pins stay where the floorplan put them, and the placer pulls the cells
 # towards them with timing in view.
@@ -41,7 +96,7 @@ if {$level eq "bluetail_prach"} {
                 ? [$outline xMin] - $stage_offset : [$outline xMax] + $stage_offset}]
             set y [$pin yCenter]
             if {[[$iterm getMTerm] getName] eq "rst_core_n"} {
-                lappend reset_pins [list $net $x $y]
+                lappend reset_pins [list $iterm $x $y]
                 continue
             }
             foreach other [$net getITerms] {
@@ -60,15 +115,14 @@ if {$level eq "bluetail_prach"} {
     set reset_x 0
     set reset_y 0
     foreach place $reset_pins {
-        lassign $place net x y
+        lassign $place iterm x y
         set reset_x [expr {$reset_x + $x / [llength $reset_pins]}]
         set reset_y [expr {$reset_y + $y / [llength $reset_pins]}]
     }
-    foreach iterm [[lindex $reset_pins 0 0] getITerms] {
-        if {[$iterm isOutputSignal]} {
-            [$iterm getInst] setLocation [expr {round($reset_x)}] [expr {round($reset_y)}]
-        }
-    }
+    set reset_driver [partition_reset_driver $block [lmap place $reset_pins {lindex $place 0}] \
+        [expr {round($reset_x)}] [expr {round($reset_y)}]]
+    puts "global_place: partitions' reset driven by [$reset_driver getName] from\
+        [[[$reset_driver findITerm A] getNet] getName]"
     puts "global_place: $moved partition stage registers placed beside their pins"
 }
 estimate_parasitics -placement

@@ -75,7 +75,10 @@ set limit_margin 10                     ;# percent of slew and load limits
 # ROUTING
 set signal_layers Metal2-Metal5
 set chain_reach 20.0                     ;# um, buffer to buffer
-set setup_margin 0.05                   ;# closing repair, ns
+# Closing repair, ns. Flat timing read a top path 0.32 ns worse than the
+# top alone did at sign-off, which times a copy of the cells' Liberty whose
+# delays are 2 to 4% smaller, so the top keeps a wider margin.
+set setup_margin [expr {$level eq "bluetail_prach" ? 0.25 : 0.05}]
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
