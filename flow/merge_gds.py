@@ -78,5 +78,10 @@ renamed = sorted(cell.name for cell in layout.each_cell()
 if renamed:
     sys.exit(f"merge_gds: kit masters renamed: {', '.join(renamed[:5])}")
 
-layout.write(out + ".gds")
+# The file carries no dates, so that the same layout gives the same bytes and
+# a report that names the GDS by its hash stays current when it is merged
+# again.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out + ".gds", options)
 print(f"merge_gds: wrote {out}.gds with {len(list(top[0].each_inst()))} instances")
