@@ -156,8 +156,69 @@ Not checked
   run on the result. The patch is function-neutral by construction only.
 - The router moved no neighbour's wire here. On a crowded patch it may, and
   the stage then lists those nets and the frozen figure counts them.
-- The top has no configuration for a metal-only change and the stage has
-  not been run there. At the top the GDS merge reads the partition's GDS
-  from ``build/prach_antenna/layout/``, not from a changed partition.
+- At the top the GDS merge reads the partition's GDS from
+  ``build/prach_antenna/layout/``, not from a changed partition.
 - The spare flops stay on the clock tree, so a patch that uses one needs no
   clock wiring, but none was tried.
+
+The same change at the top (``e02``)
+------------------------------------
+
+``signoff/bluetail_prach_metal_eco.toml`` holds the top's configuration for
+a metal-only change: the top's locked limits, ``[frozen]`` with the same
+kept items as the partition's, and the layers of the top's grid (TopVia1,
+TopMetal1, TopVia2, TopMetal2). Run ``e02`` took the same patch
+(``tests/cases/metal_eco_trial.tcl``) on spare group 3 of the top, on a
+copy of the top's routed database of ``c02`` (an earlier layout than the
+one of the flow changes of ``x02``)::
+
+    cp build/bluetail_prach/layout/final.odb build/bluetail_prach/layout/final.def \
+        build/metal_eco_trial_top/start/
+    make metal-eco-bluetail_prach METAL_ECO_THREADS=4 \
+        bluetail_prach_METAL_ECO_START=build/metal_eco_trial_top/start/final.odb \
+        bluetail_prach_METAL_ECO_DIR=build/metal_eco_trial_top/metal_eco \
+        bluetail_prach_METAL_ECO_PATCH=tests/cases/metal_eco_trial.tcl
+    signoff run signoff/bluetail_prach_metal_eco.toml --only frozen \
+        -D start=build/metal_eco_trial_top/start/final.def \
+        -D eco=build/metal_eco_trial_top/metal_eco --out build/metal_eco_trial_top/signoff
+    signoff run signoff/bluetail_prach_metal_eco.toml --only routing,antenna,slack -j 2 \
+        -D start=build/metal_eco_trial_top/start/final.def \
+        -D eco=build/metal_eco_trial_top/metal_eco --out build/metal_eco_trial_top/signoff_route
+
+The stage's log::
+
+    metal_eco: 3 nets touched: spare_3_nand_0_y, spare_3_tiehi_net, spare_3_tielo_net
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 0 net violations.
+    metal_eco: 3 nets rerouted, 0 of them not touched by the patch
+    metal_eco: setup -0.112 ns, hold 0.115 ns
+
+The DEF kept its 179,570 components and gained one net (28,403 to 28,404).
+The stage's setup figure is the flow's own, on the kit's Liberty with
+``scan_en`` timed in one cycle, as it was on the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - time
+   * - frozen
+     - pass, 11 of 11 items: placement, base_layers, clock_tree, ports, pins,
+       pin_order, outline, layer/TopVia1, layer/TopMetal1, layer/TopVia2 and
+       layer/TopMetal2 with 0 changes; 0 cells added, removed, resized or
+       moved, 3 nets rerouted
+     - 93 s
+   * - routing
+     - pass, 6 of 6 items
+     - 388 s
+   * - antenna
+     - pass, 1 of 1 items
+     - 42 s
+   * - slack
+     - pass, 48 of 48 items, setup +0.206 ns, hold +0.125 ns, the start's
+       figures of ``c02``
+     - 465 s
+
+Not run on ``e02``: lvs and drc (the top's decks take about an hour), and
+every check that the partition's trial also left out.
