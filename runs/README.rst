@@ -175,6 +175,40 @@ The record of each run is in the file named.
      - 0 / 0
      - 1762.56 x 941.22 / 3865.44 x 2577.96 um
      - ``signoff/prach_antenna.txt``, ``signoff/bluetail_prach.txt``
+   * - ``x01``
+     - top, trial: partitions' reset driver only
+     - sign-off ``--only`` slack, electrical, parasitics, clocks pass; flat
+       timing fails the reset budget (4.302 of 4.3 ns)
+     - +0.444 (top), +0.125 (flat)
+     - 0
+     - +0.114 (top), +0.086 (flat, fast)
+     - none
+     - 0 (router)
+     - 3865.44 x 2577.96 um
+     - ``closure.rst``
+   * - ``x02``
+     - top, trial: reset driver, no hold repair at the tree stage,
+       ``scan_en`` multicycle in the flow, 0.25 ns closing margin
+     - sign-off ``--only`` slack, electrical, parasitics, clocks pass; flat
+       timing passes all six sessions (but a file-date check in the clone)
+     - +0.883 (top), +0.562 (flat)
+     - 0
+     - +0.107 (top), +0.086 (flat, fast)
+     - none
+     - 0 (router)
+     - 3865.44 x 2577.96 um
+     - ``closure.rst``
+   * - ``e02``
+     - top, metal-only change on a copy of ``c02``
+     - frozen, routing, antenna and slack pass, 3 nets rerouted; LVS and
+       DRC not run
+     - +0.206 (sign-off, as before the change)
+     - 0
+     - +0.125
+     - n/a
+     - 0 (router)
+     - 3865.44 x 2577.96 um
+     - ``metal_eco.rst``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

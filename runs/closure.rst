@@ -193,6 +193,96 @@ two items, and passes in every other session:
   reads, a hold repair that keeps the report registers' inputs free of
   delay cells, and a reset tree built apart from the top's own reset net.
 
+Flat timing at the top (``x01``, ``x02``)
+----------------------------------------
+
+Both items that ``f03`` left open lay in the top's layout, so only the top
+was laid out again; the partition's routed DEF stayed bit for bit the same.
+Each trial was a clone with its own build folder, judged by
+``--only slack,electrical,parasitics,clocks`` runs of sign-off and by
+``make flat-timing`` on their parasitics and the partition's parasitics of
+``c02``.
+
+Causes, read from the paths of ``f03`` and from the top alone at the slow
+and fast corners on the same parasitics:
+
+- The partitions' reset pins hung at leaves of the top's own reset tree,
+  which synthesis builds. ``u_antenna_1/rst_core_n`` waited behind 25
+  buffers (4.4 ns) after the test-mode mux, since its leaf lay at the end
+  of a chain that serves the top's registers, and the driver that the
+  placement step moved to the middle of the pins drove only
+  ``u_antenna_0``'s leaf.
+- ``u_report_port.rpt_data[33]`` carried 1.2 ns of hold delay cells behind
+  ``u_report_port._0594_``. At sign-off its worst hold path at the fast
+  corner, from ``u_report_port.skid_data[33]``, had 0.724 ns of slack with
+  those cells, so they were not needed there. The tree stage's hold repair
+  had put 755 hold buffers into the top on placement estimates.
+- The flow times the kit's own Liberty (revision 0.1.4), and flat timing
+  does too; sign-off times the flow platform's copy (0.1.3). The same path
+  read +0.287 ns in the top alone on sign-off's Liberty and -0.037 ns flat;
+  its cells, clock buffers included, were 2 to 4% slower in the kit's
+  Liberty.
+- The flow's worst setup paths were ``scan_en`` into the partitions
+  (-0.11 ns), which no sign-off mode times, and the closing repair worked
+  on those.
+
+Changes, all at the top:
+
+- ``flow/global_place.tcl``: the partitions' four reset pins leave the
+  synthesized tree for a new net driven by ``partition_reset_driver``
+  (``sg13g2_buf_16``), fed from the tree's root and placed at the middle of
+  the pins; buffers of the old tree left without a load are removed.
+- ``flow/clock_tree.tcl``: no hold repair at the tree stage at the top;
+  the routing stages repair hold on global-route parasitics.
+- ``flow/top_constraints.tcl``: ``scan_en`` paths get a second cycle in the
+  flow, as ``test_mode`` paths did (``doc/plan.rst``, "Flow-only multicycle
+  paths").
+- ``flow/settings.tcl``: the top's closing repair keeps 0.25 ns of setup
+  margin in place of 0.05 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``f03`` (layout of ``c02``)
+     - ``x01``: reset driver only
+     - ``x02``: all four changes
+   * - top sign-off setup / hold (ns)
+     - +0.206 / +0.125
+     - +0.444 / +0.114
+     - +0.883 / +0.107
+   * - flow's setup before / after the closing repair (ns)
+     - -0.437 / -0.111
+     - +0.031 / +0.052
+     - +0.862 / +0.862
+   * - flat setup, slow, functional (ns)
+     - -0.037
+     - +0.125
+     - +0.562
+   * - flat hold, fast, functional (ns)
+     - +0.092
+     - +0.086
+     - +0.086
+   * - reset budget used, slow (ns, of 4.3)
+     - 4.801
+     - 4.302
+     - 2.919
+   * - result / status budget used, slow (ns, of 1.1 / 1.0)
+     - 1.075 / 0.749
+     - 1.082 / 0.890
+     - 0.898 / 0.666
+   * - flat skew over every sink, slow (ns)
+     - 0.639
+     - 0.555
+     - 0.400
+
+``x01`` still failed the reset budget by 0.002 ns. ``x02`` passed every
+flat-timing session (functional and shift mode at slow, typical and fast)
+but the check that the partition's parasitics are newer than its routed
+DEF, which fails in a clone only by file dates (the DEF's content was the
+same). The changes of ``x02`` were taken together; their effects were not
+measured one by one beyond ``x01``.
+
 Clean run ``c02``
 -----------------
 
