@@ -1,19 +1,19 @@
 name,figure,value
 bluetail_prach,bench_cycles,161021
 bluetail_prach,bench_repetition_cycles,14145
-bluetail_prach,cell_area_um2,493481
+bluetail_prach,cell_area_um2,484178
 bluetail_prach,core_area_um2,9.87944e+06
 bluetail_prach,die_area_um2,9.96495e+06
 bluetail_prach,excepted_endpoints,8314
 bluetail_prach,exceptions,8
-bluetail_prach,hold_slack_ns,0.125045
+bluetail_prach,hold_slack_ns,0.107345
 bluetail_prach,max_delays_ns,68.68
 bluetail_prach,period_ns,8.68
-bluetail_prach,power_mw,121.988
-bluetail_prach,setup_slack_ns,0.206272
+bluetail_prach,power_mw,122.223
+bluetail_prach,setup_slack_ns,0.882899
 bluetail_prach,synth_cells,18732
 bluetail_prach,timed_endpoints,24064
-bluetail_prach,wire_length_um,2.16442e+06
+bluetail_prach,wire_length_um,2.15833e+06
 prach_antenna,bench_cycles,161021
 prach_antenna,bench_repetition_cycles,14145
 prach_antenna,cell_area_um2,253330
