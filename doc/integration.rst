@@ -9,7 +9,8 @@ rests on them.
 
 Figures below name the run that made them (``runs/README.rst``). Those
 of the views, clocks, supplies and open items come from the closed
-layouts, signed off by the clean run ``c02`` and timed flat by ``f03``.
+layouts, signed off by the clean run ``c03`` and timed flat by ``f04``
+within it.
 Figures named after earlier runs describe how the budgets were derived.
 
 Hand-off views
@@ -114,8 +115,8 @@ arrival, and the slack that the source constraints gave. The rule fails
 if a delivered file still sources a file or names the helper.
 
 The top's reference pins at the slow, typical and fast corners arrive at
-2.259, 1.476 and 1.015 ns for ``clk_core`` and at 0.391, 0.251 and
-0.168 ns for ``hclk`` (``make views`` in run ``c02``).
+2.818, 1.826 and 1.253 ns for ``clk_core`` and at 0.377, 0.241 and
+0.162 ns for ``hclk`` (``make views`` in run ``c03``).
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~
@@ -131,8 +132,8 @@ read, and on a delivered SDC with one frame input's setup budget moved
 from 4.5 to 5.5 ns, whose port sum moved by 1.000 ns while the worst
 slack did not.
 
-In run ``c02`` ``make views`` built 32 files and passed all twelve
-sessions, ten items each, in 84 s with 4 threads. Liberty views read with
+In run ``c03`` ``make views`` built 32 files and a manifest and passed
+all twelve sessions, ten items each. Liberty views read with
 94 pins (partition), 212 pins (top) and 34 pins (PHY) at every corner.
 
 PHY views
@@ -218,20 +219,20 @@ Clocks
      - 0.46 to 0.58
      - ``make views``
    * - top, ``clk_core`` pin to any sink, flat (ns)
-     - 2.770
-     - 1.754
-     - 1.247
-     - ``f03``
+     - 3.204
+     - 2.069
+     - 1.435
+     - ``f04``
    * - skew over every sink, flat (ns)
-     - 0.639
-     - 0.369
-     - 0.286
-     - ``f03``
+     - 0.400
+     - 0.265
+     - 0.210
+     - ``f04``
    * - top, ``hclk`` pin to its 96 registers (ns)
-     - 0.379 to 0.385
-     -
-     -
-     - ``t04``
+     - 0.377 to 0.382
+     - 0.239 to 0.244
+     - 0.159 to 0.165
+     - ``c03``
 
 The specification allows 5.1 ns of insertion and 0.8 ns of skew from the
 ``clk_core`` pin. Each partition builds its own tree from its pin, and
@@ -239,25 +240,27 @@ the top's tree builder reads the partitions' and the PHY's clock-pin
 insertion from their Liberty views and balances the sinks behind them.
 
 The PHY's capture flops lie 0.9 ns inside its ``clk`` pin at the slow
-corner. The top's tree reaches that pin at 1.653 ns, about 0.85 ns before
-the mean register arrival (``t04``), so the capture flops sit at 2.55 ns,
-among the registers. Flat timing put them at 2.541 ns at slow and
-1.126 ns at fast (``f01``), the fast figure on the estimated 0.387 ns.
+corner. The top's tree reaches that pin at 2.072 ns, about 0.96 ns before
+the mean arrival at the top's registers, 3.032 ns (``c03``), so the
+capture flops sit at 2.97 ns, among the registers. Flat timing put them at
+2.986 ns at slow, 1.946 ns typical and 1.335 ns at fast (``f04``), the
+typical and fast figures on the estimated internal insertion of the PHY's
+views.
 
 For the chip-level tree:
 
 - The port budgets count from the mean arrival at the block's port
   registers, so the chip must balance the ``clk_core`` pin as a sink with
-  2.53 ns of insertion at slow (1.64 ns typical, 1.13 ns fast) against the
+  2.82 ns of insertion at slow (1.83 ns typical, 1.25 ns fast) against the
   registers that the frame and report ports talk to. The Liberty view's
   clock-pin arcs give the same to a tree builder.
 - The uplink demodulator and frame timer are built to the same 5.1 ns cap.
   Where the chip counts that cap from a common point, the chip tree must
-  reach the block's ``clk_core`` pin within 5.1 - 2.770 = 2.33 ns of that
-  point at slow.
+  reach the block's ``clk_core`` pin within 5.1 - 3.204 = 1.896 ns of
+  that point at slow.
 - ``hclk`` has no insertion cap. The AHB-Lite budgets count from the mean
   arrival at the bus registers, so the fabric's tree must balance the
-  ``hclk`` pin with 0.38 ns of insertion at slow (0.25 ns typical,
+  ``hclk`` pin with 0.38 ns of insertion at slow (0.24 ns typical,
   0.16 ns fast).
 
 Resets
@@ -265,7 +268,9 @@ Resets
 
 - ``rst_core_n`` is asserted asynchronously and released through a
   two-stage synchronizer at the top, whose output reaches all four
-  partitions through buffers in the same cycle. The core leaves reset on
+  partitions through buffers in the same cycle. The partitions' reset
+  pins have their own driver (``partition_reset_driver``) at the middle
+  of the four pins, fed from the root of the top's reset tree. The core leaves reset on
   the second ``clk_core`` edge after the pin rises. The pin's path is
   bounded at one core period and has no hold check.
 - ``hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
@@ -380,10 +385,10 @@ figure is the ``-min`` that the flat design needs at the fast corner.
 
 The hold window did not move. The shift-mode flat run (``f02``) met the
 scan budgets at every corner, using at most 21.333 ns of the 22 ns at
-slow. On the closed layouts (``f03``, slow corner) the groups use 0.925 ns
-(lane), 1.110 ns (coefficient), 0.852 ns (command), 4.801 ns (reset),
-1.075 ns (result) and 0.749 ns (status) of their setup budgets, and every
-hold figure lies inside the window. The reset's overrun is listed below.
+slow. On the closed layouts (``f04``, slow corner) the groups use 0.991 ns
+(lane), 0.978 ns (coefficient), 0.718 ns (command), 2.919 ns (reset),
+0.898 ns (result) and 0.666 ns (status) of their setup budgets, and every
+hold figure lies inside the window.
 
 Test
 ----
@@ -429,8 +434,8 @@ Supplies
 
    * - supply
      - where the chip grid joins it
-     - static drop, partition ``c02``
-     - static drop, top ``c02``
+     - static drop, partition ``c03``
+     - static drop, top ``c03``
    * - ``VDD`` (1.2 V core)
      - 51 horizontal TopMetal2 straps, 6 um wide at a 50.4 um pitch
      - 0.027%
@@ -461,9 +466,9 @@ so the chip grid must feed every strap, and its own drop to the straps
 adds to the figures above. Measured, the two levels take 0.91% of the 3%
 (``VSS``) and 0.014% of the 2% on ``VDDPHY``.
 
-Power on the testbench's workload is 122.0 mW at the typical corner
-(``c02``), with each partition counted at the 16.7 mW of its own run.
-Of the remaining 55.0 mW at the top, 26.4 mW is the PHY's typical
+Power on the testbench's workload is 122.2 mW at the typical corner
+(``c03``), with each partition counted at the 16.7 mW of its own run.
+Of the remaining 55.3 mW at the top, 26.4 mW is the PHY's typical
 Liberty figure (the data sheet's slow-corner currents at 1.2 V), so the
 total and the drop at the PHY's pins are estimates.
 
@@ -531,16 +536,8 @@ result against the frozen layout (``runs/metal_eco.rst``).
 Known limits and open items
 ---------------------------
 
-- Flat timing at the slow corner, functional mode, misses setup by
-  0.037 ns on ``u_peak_detector.state[1]`` to
-  ``u_report_port.rpt_data[33]``, inside the top, whose capture register
-  is clocked 0.43 ns early in the flat tree (``f03``). The top alone, on
-  the partitions' views, meets setup with +0.206 ns (``c02``).
-- The partitions' reset arrives 4.801 ns after the clock edge at
-  ``u_antenna_1``, against its 4.3 ns budget. Flat timing of the same
-  path into the partition's registers passes with +0.042 ns (``f03``).
 - Power and the drop at the PHY's supply pins are estimates, since the
-  PHY's power is only what its Liberty view states (``c02``).
+  PHY's power is only what its Liberty view states (``c03``).
 - The PHY's typical and fast views are estimates scaled from its slow
   figures, and its hold, capacitances and transitions are our margins.
 - The top's Liberty arcs through the partitions and the PHY are estimates.
@@ -551,6 +548,13 @@ Known limits and open items
   ``res_kind`` of ``u_antenna_1`` to ``u_antenna_3``), since synthesis of
   the top merged them with those of ``u_antenna_0`` (``f01``).
 - The scan capture cycle is timed in no mode.
-- The metal-only change stage was tried on the partition only, on a copy
-  of an intermediate layout (``e01``), and has no sign-off configuration
-  at the top.
+- The metal-only change stage was tried once at each level, each time on
+  a copy of an earlier routed layout (``e01``, ``e02``), and the top's
+  trial was not run through the decks.
+- The layout flow and flat timing read the kit's own cell Liberty
+  (revision 0.1.4); sign-off reads the flow platform's copy (0.1.3), whose
+  cell delays are 2 to 4% smaller. A top path read 0.32 ns worse flat than
+  in the top alone at sign-off (``runs/closure.rst``).
+- The layout flow gives ``test_mode`` and ``scan_en`` paths two cycles; a
+  rise of ``test_mode`` within a slot is simulated at one clock edge only
+  (``plan.rst``, "Flow-only multicycle paths").

@@ -157,6 +157,10 @@ Not covered
   the drift of a group's second repetition is always steady.
 - The scan capture cycle (``test_mode`` high, ``scan_en`` low) is timed
   in no mode.
-- Flat timing fails at the slow corner in the functional mode on a
-  report-port path (-0.037 ns) and on the partitions' reset budget
-  (4.801 ns of 4.3 ns), run ``f03`` (``runs/closure.rst``).
+- A rise of ``test_mode`` within a slot is applied at one clock edge,
+  while the layout flow lets its paths take two cycles (``plan.rst``,
+  "Flow-only multicycle paths"), so a spread arrival is not simulated.
+- Flat timing passes every session on the release layouts (``f04``), but
+  it reads the kit's own cell Liberty where sign-off reads the flow
+  platform's copy, so the two sets of figures differ by the libraries as
+  well as by the partitions' views.

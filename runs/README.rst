@@ -209,6 +209,28 @@ The record of each run is in the file named.
      - 0 (router)
      - 3865.44 x 2577.96 um
      - ``metal_eco.rst``
+   * - ``c03``
+     - both, clean ``make signoff`` at ``a4ebffa``
+     - one uninterrupted ``make signoff`` in a clean checkout: SIGNOFF PASS
+       at both levels, floorplan, four-state and scan-shift checks, flat
+       timing (``f04``) and views pass; 68 minutes
+     - +0.547 / +0.883
+     - 0
+     - +0.144 / +0.107
+     - none
+     - 0 / 0
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``closure.rst``, ``signoff/prach_antenna.txt``, ``signoff/bluetail_prach.txt``
+   * - ``f04``
+     - both, flat, func and shift, layouts of ``c03``
+     - flat timing, three corners, every session passes
+     - +0.562 / +16.634 (func / shift)
+     - 0
+     - +0.086 / +0.086 (func / shift, fast)
+     - n/a
+     - n/a
+     - n/a
+     - ``flat_timing.rst``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

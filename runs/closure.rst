@@ -318,3 +318,31 @@ items) passed, and ``make flat-timing`` failed on the two items above
 (``f03``). So ``c02`` is not one ``make signoff`` of a single commit, and
 the routed layouts of both levels are those of ``7ea832b``; the fix touched
 only the top's GDS merge.
+
+Clean run ``c03``
+-----------------
+
+A fresh clone at ``a4ebffa``, beside the lock folder, with ``build/``
+linked to an empty folder, ran ``make signoff`` once, uninterrupted. It
+took 68 minutes: synthesis, both layouts, both whole sign-off runs (four
+jobs each), the floorplan checks, the project's own checks and the views.
+The make exited 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS prach_antenna: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS bluetail_prach: 31 passed; not applicable: frozen, rebuilt, faults
+   floorplan check of prach_antenna: 48 passed, 0 failed
+   floorplan check of bluetail_prach: 71 passed, 0 failed
+   four-state checks: 11 passed, 0 failed (partition); 41 passed, 0 failed (top)
+   scan shift: 10 passed, 0 failed (partition); 40 passed, 0 failed (top)
+   flat timing (f04): 27, 27, 27, 19, 19 and 19 passed, 0 failed
+   views: twelve sessions of 10 passed, 0 failed
+
+The four-state and scan-shift lines are the closing counts of their
+sessions, which the make prints without the session's name, in the order
+that ``scripts/checks.mk`` runs them. The routed DEFs of both levels are
+the same files as those of ``x02`` (equal MD5 sums), and the top's figures
+match ``runs/signoff.csv`` (``record`` passed, 17 items). The summary
+lines of both runs are in ``signoff/prach_antenna.txt`` and
+``signoff/bluetail_prach.txt``.

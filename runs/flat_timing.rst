@@ -323,3 +323,64 @@ session fails two items:
 
 The result group's overrun of ``f02`` is gone. The causes of the two
 misses and the attempts made on them are in ``closure.rst``.
+
+Release layouts (``f04``)
+-------------------------
+
+Run ``f04`` is the ``make flat-timing`` step of the clean run ``c03`` (commit
+``a4ebffa``), on that run's parasitics of both levels, after the top's
+partition reset driver and hold-repair changes (``closure.rst``, ``x02``).
+All six sessions pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup (ns)
+     - hold (ns)
+     - insertion (ns)
+     - skew (ns)
+     - items
+   * - functional, slow
+     - +0.562
+     - +0.344
+     - 2.805 to 3.204
+     - 0.400
+     - 27 passed
+   * - functional, typical
+     - +2.146
+     - +0.212
+     - 1.804 to 2.069
+     - 0.265
+     - 27 passed
+   * - functional, fast
+     - +2.795
+     - +0.086
+     - 1.224 to 1.435
+     - 0.210
+     - 27 passed
+   * - shift, slow
+     - +16.634
+     - +0.344
+     - 2.805 to 3.204
+     - 0.400
+     - 19 passed
+   * - shift, typical
+     - +17.806
+     - +0.212
+     - 1.804 to 2.069
+     - 0.265
+     - 19 passed
+   * - shift, fast
+     - +18.428
+     - +0.086
+     - 1.224 to 1.435
+     - 0.210
+     - 19 passed
+
+At the slow corner the partition port groups use 0.991 ns (lane), 0.978 ns
+(coefficient), 0.718 ns (command), 2.919 ns (reset), 0.898 ns (result) and
+0.666 ns (status) of their setup budgets of 1.9, 1.3, 1.4, 4.3, 1.1 and
+1.0 ns. The worst functional setup path now lies inside a partition
+(``u_antenna_0/u_shared_multiplier``), and the PHY's capture flops sit at
+2.986 ns, inside the registers' spread.
