@@ -231,6 +231,17 @@ The record of each run is in the file named.
      - n/a
      - n/a
      - ``flat_timing.rst``
+   * - ``r01``
+     - both, release runs at ``a4ebffa``
+     - ``signoff run --release`` on each level in the checkout of ``c03``:
+       SIGNOFF PASS at both levels (29 and 31 passed)
+     - +0.547 / +0.883
+     - 0
+     - +0.144 / +0.107
+     - none
+     - 0 / 0
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``closure.rst``, ``signoff/prach_antenna_release.txt``, ``signoff/bluetail_prach_release.txt``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

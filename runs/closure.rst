@@ -346,3 +346,28 @@ the same files as those of ``x02`` (equal MD5 sums), and the top's figures
 match ``runs/signoff.csv`` (``record`` passed, 17 items). The summary
 lines of both runs are in ``signoff/prach_antenna.txt`` and
 ``signoff/bluetail_prach.txt``.
+
+Release runs ``r01``
+--------------------
+
+In the checkout of ``c03``, after its ``make signoff`` had passed, the
+reports of ``c03`` were copied aside and each level was run again with the
+release bars, the partition first:
+
+.. code-block:: text
+
+   signoff run signoff/prach_antenna.toml --release -j 4     (16.5 minutes)
+   SIGNOFF PASS prach_antenna: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   signoff run signoff/bluetail_prach.toml --release -j 4    (30.2 minutes)
+   SIGNOFF PASS bluetail_prach: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both reports carry ``"release": true`` and no check left out. Their figures
+equal those of ``c03`` (top setup +0.883 ns, hold +0.107 ns, power
+122.2 mW). The kit's extra DRC rules were not run at either level in
+``r01``, since a release run leaves them out of a design of over 10,000
+cells, and each run says so in a note. The partition's plain run in
+``c03`` did run them (its DRC passed with no such note); the top's runs
+leave them out by configuration (``decks.extra_rules = false``). The summary lines are in
+``signoff/prach_antenna_release.txt`` and
+``signoff/bluetail_prach_release.txt``. This is release 1.0 of commit
+``a4ebffa``.

@@ -15,54 +15,58 @@ cyclic-shift window. The design is built on IHP SG13G2 at 115.2 MHz with
 
 ![Top level after routing](runs/bluetail_prach_routed.png)
 
-The top after routing (run `c02`): the PHY in the north-west corner, the
+The top after routing (run `c03`): the PHY in the north-west corner, the
 power RAMs and the top's logic in the north band, and the four partitions
 in a 2 x 2 array with the coefficient and result buses in the edge
 channels.
 
 ## Status
 
-Run `c02` signed off both levels on the closed layouts. The partition
-`prach_antenna` gives `SIGNOFF PASS` from `make signoff` in a clean
-checkout at commit `7ea832b`. The top `bluetail_prach` gives `SIGNOFF
-PASS` from its whole run at commit `62d82bc`. No sign-off check of either
-level stands in `signoff/pending`. The top's first run in `c02` failed LVS
-on the GDS merge, which was fixed at `62d82bc`, and the top's GDS and whole
-run were then made again in the same checkout on the same routed layout.
+**Release 1.0 is commit `a4ebffa`.** It is signed off at both levels:
+`make signoff` ran once, uninterrupted, in a clean checkout of that commit
+(run `c03`), and in the same checkout `signoff run signoff/LEVEL.toml
+--release` then gave `SIGNOFF PASS` for `prach_antenna` (29 passed,
+16.5 minutes) and for `bluetail_prach` (31 passed, 30 minutes), run `r01`.
+The results below match both runs. Commits after `a4ebffa` change only
+records and notes.
 
-The project's own checks pass on those layouts but one. Flat timing of
-both levels (`f03`) misses setup by 0.037 ns on a report-port path at the
-slow corner, and the partitions' reset arrives 4.801 ns after the clock
-edge against its 4.3 ns port budget. Both are listed with their causes and
-attempts in `runs/closure.rst`, and stand in `signoff/pending` as the
-project's own rows. For these two misses, and because `c02` did
-not run as one `make signoff` of a single commit, release 1.0 is not
-declared and no `signoff run --release` was made. The RTL is frozen at
+Run `c03` is one uninterrupted `make signoff` in a clean checkout of commit
+`a4ebffa` with an empty `build/`. It gave `SIGNOFF PASS` for the partition
+`prach_antenna` (29 checks passed) and for the top `bluetail_prach`
+(31 passed, DRC and LVS clean), and the project's own checks all passed:
+both floorplan checks, the four-state reset checks, the scan shift
+simulations of both levels, flat timing of both levels in the functional
+and shift modes at three corners (`f04`), and the twelve check sessions of
+the hand-off views. `signoff/pending` holds no row. The RTL is frozen at
 commit `8492364`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core`, slow corner, setup | 8.680 ns | +0.547 ns (partition), +0.206 ns (top), -0.037 ns flat | `c02`, `f03` |
-| hold, fast corner | 0.05 ns uncertainty | +0.144 ns (partition), +0.125 ns (top), +0.092 ns flat | `c02`, `f03` |
-| `hclk` | 20 ns, 0.6 ns uncertainty | met in both modes | `c02` |
-| shift mode, 40 ns | met at every corner | +16.313 ns setup (slow), +0.092 ns hold (fast), flat | `f03` |
-| slot interval | 14,400 cycles | 14,145 cycles (`FIGURE repetition_cycles`) | `c02`, testbench `workload` |
-| insertion to any sink | 5.1 ns | 2.770 ns (slow) | `f03` |
-| skew over every sink | 0.8 ns | 0.639 ns (slow) | `f03` |
-| cells | about 78,000 | 76,680 after synthesis by sign-off's count (4 x 14,487 + 18,732), and 1,032 spare cells (4 x 192 + 264) | `c02` |
-| partition utilization | 52% with macros | 52.6% after placement | floorplan check, `c02` |
-| outline | 3:2, at most 9,965,000 um2 | 3865.44 x 2577.96 um, 9,964,950 um2 | `c02` |
-| channels between partitions | 40 um max | 39.84 and 37.80 um | floorplan check, `c02` |
-| PHY halo | 25 um, cell-free | empty | floorplan check, `c02` |
-| power, workload | none | 122.0 mW, 16.7 mW a partition (estimate: the PHY's power is its Liberty's) | `c02` |
-| static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | `c02` |
-| static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | `c02` |
-| DRC, LVS | no marker | 0 and 0 at both levels | `c02` |
+| `clk_core`, slow corner, setup | 8.680 ns | +0.547 ns (partition), +0.883 ns (top), +0.562 ns flat | `c03`, `f04` |
+| hold, fast corner | 0.05 ns uncertainty | +0.144 ns (partition), +0.107 ns (top), +0.086 ns flat | `c03`, `f04` |
+| `hclk` | 20 ns, 0.6 ns uncertainty | met in both modes | `c03` |
+| shift mode, 40 ns | met at every corner | +16.634 ns setup (slow), +0.086 ns hold (fast), flat | `f04` |
+| slot interval | 14,400 cycles | 14,145 cycles (`FIGURE repetition_cycles`) | `c03`, testbench `workload` |
+| insertion to any sink | 5.1 ns | 3.204 ns (slow) | `f04` |
+| skew over every sink | 0.8 ns | 0.400 ns (slow) | `f04` |
+| partition port budgets | derived budgets (`doc/integration.rst`) | every group within its setup budget and hold window; reset 2.919 of 4.3 ns | `f04` |
+| cells | about 78,000 | 76,680 after synthesis by sign-off's count (4 x 14,487 + 18,732), and 1,032 spare cells (4 x 192 + 264) | `c03` |
+| partition utilization | 52% with macros | 52.6% after placement | floorplan check, `c03` |
+| outline | 3:2, at most 9,965,000 um2 | 3865.44 x 2577.96 um, 9,964,950 um2 | `c03` |
+| channels between partitions | 40 um max | 39.84 and 37.80 um | floorplan check, `c03` |
+| PHY halo | 25 um, cell-free | empty | floorplan check, `c03` |
+| power, workload | none | 122.2 mW, 16.7 mW a partition (estimate: the PHY's power is its Liberty's) | `c03` |
+| static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | `c03` |
+| static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | `c03` |
+| DRC, LVS | no marker | 0 and 0 at both levels | `c03` |
 
-Every figure comes from the clean run `c02` (partition at commit
-`7ea832b`, top at `62d82bc`, one routed layout), or from flat timing on its
-parasitics (`f03`), as recorded in `runs/`. Power and drop are estimates, since the PHY's power is only what
-its Liberty view states.
+Every figure comes from the clean run `c03` at commit `a4ebffa`, or from
+its flat timing step (`f04`), as recorded in `runs/`. Power and drop are
+estimates, since the PHY's power is only what its Liberty view states.
+Known limits, each with its figure and run, are listed in
+`doc/integration.rst`; among them, the layout flow and flat timing read
+the kit's own cell Liberty, while sign-off reads the flow platform's copy,
+whose delays are 2 to 4% smaller.
 
 ## Building and testing
 
@@ -95,7 +99,7 @@ Other targets:
 
 The build folder `build/` starts empty and every result is rebuilt from the
 committed files. `make signoff` ran end to end from a clean checkout as
-run `c02` (`runs/README.rst`).
+run `c03` (`runs/README.rst`).
 
 ## Required tools
 
