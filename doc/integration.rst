@@ -530,8 +530,9 @@ cut into an even grid of bins and each group is placed at the middle cell
 of a bin that holds cells, so the top's groups lie in the band and the
 edge channels. ``flow/metal_eco.tcl`` (``make metal-eco-LEVEL``) applies a
 patch that reconnects spares on a routed database and reroutes only the
-touched nets, and ``signoff/prach_antenna_metal_eco.toml`` judges the
-result against the frozen layout (``runs/metal_eco.rst``).
+touched nets, and ``signoff/prach_antenna_metal_eco.toml`` and
+``signoff/bluetail_prach_metal_eco.toml`` judge the result against the
+frozen layout (``runs/metal_eco.rst``).
 
 Known limits and open items
 ---------------------------
@@ -548,9 +549,10 @@ Known limits and open items
   ``res_kind`` of ``u_antenna_1`` to ``u_antenna_3``), since synthesis of
   the top merged them with those of ``u_antenna_0`` (``f01``).
 - The scan capture cycle is timed in no mode.
-- The metal-only change stage was tried once at each level, each time on
-  a copy of an earlier routed layout (``e01``, ``e02``), and the top's
-  trial was not run through the decks.
+- The metal-only change stage was tried on copies of routed layouts only,
+  with one function-neutral patch: the partition's on an earlier layout
+  (``e01``), the top's on the layout of ``c02`` (``e02``) and on the
+  release layout (``e03``, decks included).
 - The layout flow and flat timing read the kit's own cell Liberty
   (revision 0.1.4); sign-off reads the flow platform's copy (0.1.3), whose
   cell delays are 2 to 4% smaller. A top path read 0.32 ns worse flat than

@@ -242,6 +242,16 @@ The record of each run is in the file named.
      - 0 / 0
      - 1762.56 x 941.22 / 3865.44 x 2577.96 um
      - ``closure.rst``, ``signoff/prach_antenna_release.txt``, ``signoff/bluetail_prach_release.txt``
+   * - ``e03``
+     - top, metal-only change on a copy of the release layout
+     - frozen, LVS, DRC, routing, antenna and slack pass, 3 nets rerouted
+     - +0.883 (sign-off, as before the change)
+     - 0
+     - +0.107
+     - n/a
+     - 0
+     - 3865.44 x 2577.96 um
+     - ``metal_eco.rst``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

@@ -222,3 +222,46 @@ The stage's setup figure is the flow's own, on the kit's Liberty with
 
 Not run on ``e02``: lvs and drc (the top's decks take about an hour), and
 every check that the partition's trial also left out.
+
+On the release layout (``e03``)
+-------------------------------
+
+The same patch ran once more at the top on a copy of the top's routed
+database of the release commit ``a4ebffa`` (the same DEF as ``c03``, equal
+MD5 sums), with the commands of ``e02`` and the folder
+``build/metal_eco_trial_top3``, and this time the decks ran too
+(``--only frozen,routing,antenna,slack,lvs,drc -j 4``, 22 minutes):
+
+.. code-block:: text
+
+   metal_eco: 3 nets touched: spare_3_nand_0_y, spare_3_tiehi_net, spare_3_tielo_net
+   metal_eco: 3 nets rerouted, 0 of them not touched by the patch
+   metal_eco: setup 0.862 ns, hold 0.129 ns
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - frozen
+     - pass, 11 of 11 items with 0 changes (placement, base_layers,
+       clock_tree, ports, pins, pin_order, outline, TopVia1, TopMetal1,
+       TopVia2, TopMetal2)
+   * - lvs
+     - pass, 178,182 instances, 27,031 nets and 215 ports compared, 0 opens,
+       0 shorts; the partitions taken as passed black boxes from the
+       partition's own run
+   * - drc
+     - pass, 590 rules, 0 markers (the kit's main rules; extra rules and
+       density not run)
+   * - routing
+     - pass, 0 violations, 0 of 26,809 signal nets open, 0 shorts
+   * - antenna
+     - pass
+   * - slack
+     - pass, 48 of 48 items, setup +0.883 ns, hold +0.107 ns, as on the
+       release layout
+
+The DEF kept its 178,182 components and gained one net (26,808 to 26,809).
+Not run on ``e03``: equiv, rtl, gate simulation, electrical, clocks, power
+and IR.

@@ -94,8 +94,9 @@ Other targets:
 | `make gds-LEVEL` | the level through spares, clock tree, routing, the closing repair stage and the GDS merge |
 | `make flat-timing` | both routed levels timed flat in the functional and shift modes at three corners, with insertion, skew and the partition's port budgets |
 | `make views` | the hand-off views of both levels and the PHY in `build/views/` (`doc/integration.rst`) |
-| `make metal-eco-LEVEL` | a metal-only change on the spare cells of a routed level (`runs/metal_eco.rst`) |
+| `make metal-eco-LEVEL` | a metal-only change on the spare cells of a routed level, judged by `signoff/LEVEL_metal_eco.toml` (`runs/metal_eco.rst`) |
 | `make signoff` | both levels to GDS, a whole sign-off run of each, the project's own checks and the views |
+| `signoff run signoff/LEVEL.toml --release` | a release run of one level, after `make signoff` (run `r01`, `runs/closure.rst`) |
 
 The build folder `build/` starts empty and every result is rebuilt from the
 committed files. `make signoff` ran end to end from a clean checkout as
