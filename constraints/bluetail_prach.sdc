@@ -53,8 +53,8 @@ set_output_delay {*}$bus_outside -min 0.0 $bus_outputs
 # TEST AND SCAN PORTS
 # Chains 0 to 19 shift on clk_core and chain 20 on hclk. Half of the period
 # is left outside, and the test controls are budgeted alike so that the flow
-# builds and times their trees. Each sign-off mode holds the controls by case
-# analysis.
+# builds and times their trees. The functional mode holds both controls by
+# case analysis and the shift mode only test_mode.
 set core_scan_inputs {test_mode scan_en}
 set core_scan_outputs {}
 for {set chain 0} {$chain < 20} {incr chain} {
@@ -74,9 +74,21 @@ set_output_delay {*}$bus_outside -min 0.0 [get_ports {scan_out[20]}]
 # RESET
 # rst_core_n is asynchronous. It clears the reset synchronizer at once and
 # is released by it two clk_core edges later, so its pin path is bounded at
-# the core period and has no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] $core_period
-set_false_path -hold -from [get_ports rst_core_n]
+# the core period and has no hold check. In scan test the pin resets every
+# flop past the synchronizer, so there it is timed as a clk_core input, with
+# recovery and removal.
+if {[info exists reset_bypassed] && $reset_bypassed} {
+    set_input_delay {*}$core_outside -max [expr {0.5 * $core_period}] [get_ports rst_core_n]
+    set_input_delay {*}$core_outside -min 0.0 [get_ports rst_core_n]
+
+    # The synchronizer's own stages are still cleared straight from the pin
+    # and released without regard to the clock, which they are there for.
+    # Their output is deselected in scan test and they are on no chain.
+    set_false_path -hold -from [get_ports rst_core_n] -to [get_pins u_reset_synchronizer.*/RESET_B]
+} else {
+    set_max_delay -ignore_clock_latency -from [get_ports rst_core_n] $core_period
+    set_false_path -hold -from [get_ports rst_core_n]
+}
 
 # CLOCK CROSSINGS
 # An AHB-Lite request crosses as held registers with a four-phase handshake

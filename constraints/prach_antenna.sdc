@@ -45,9 +45,9 @@ set_output_delay {*}$outside -max 1.0 [get_ports {sts_busy sts_saturated}]
 # timed. Its buffer tree across the top took 3.7 ns in the flat run.
 set_input_delay {*}$outside -max 4.3 [get_ports rst_core_n]
 
-# scan_en and test_mode are buffered straight through the top; they are
-# held by case analysis in each sign-off mode and budgeted here so that the
-# flow builds and times their trees. The scan ports keep 55% of the period,
+# scan_en and test_mode are buffered straight through the top. The
+# functional mode holds both by case analysis and the shift mode only
+# test_mode, and the budget here also lets the flow build their trees. The scan ports keep 55% of the period,
 # which the flat run of the functional mode does not measure.
 set test_budget [expr {0.55 * $core_period}]
 set_input_delay {*}$outside -max $test_budget [get_ports {scan_en test_mode scan_in*}]

@@ -1,7 +1,9 @@
 set core_period 40.0
 
 # TEST CONTROLS
-# Scan shift at 25 MHz, with every chain shifting and the resets bypassed.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Scan test at 25 MHz with the resets bypassed. scan_en falls before each
+# capture cycle and rises after it, so it keeps its port budget here, and
+# the shift paths, the capture paths and the scan_en edges are all timed.
+set_case_analysis 1 [get_ports test_mode]
 
 source constraints/prach_antenna.sdc

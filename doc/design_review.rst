@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work began, by reading it against the
 requirements and working concrete cases through it by hand. A second
-reading of the plan later added cases 11 to 15. Each row gives the
+reading of the plan later added cases 11 to 15, and a reading of release
+1.0 against its layout constraints and sign-off added cases 16 and 17. Each row gives the
 concrete case, the fix that the specification now carries, and the test or
 run that must show the fix holding. Case 14 did not hold against the
 specification's timing rules and is kept with the reason. Test names are runs of
@@ -153,6 +154,32 @@ the top-level testbench (``+test=NAME``) unless a run record is named.
        has dropped its request, and the core takes no request until it has
        seen the request line low.
      - ``core_reset`` (a write waiting in the crossing, then a read-back)
+   * - 16
+     - The interface allowed ``test_mode`` to rise in the middle of a slot
+       and gave the outcome at the ports, but the layout flow gives
+       ``test_mode``'s paths two cycles and every sign-off mode holds it
+       constant, so no check of the layout covered that outcome.
+     - medium
+     - ``test_mode`` is static and changes only while ``rst_core_n`` is
+       low, when every core flop is held in reset whichever reset source
+       it selects.
+     - ``test_mode`` (raised and lowered in a core reset, a slot in test
+       mode, an access in the first cycle after the reset that ends it);
+       mutant runs ``build/v01/prach_antenna`` and ``build/v01/bluetail_prach``
+   * - 17
+     - The shift mode held ``scan_en`` at 1, yet ``scan_en`` falls before
+       every capture cycle. Neither the capture cycle nor the ``scan_en``
+       edges were timed in any mode, and the top's ``rst_core_n`` kept no
+       removal check in scan test, where it resets every flop directly. On
+       the release layout the new shift mode showed 79 ``hclk`` scan flops
+       whose ``scan_en`` hold missed by up to 0.066 ns at the fast corner.
+     - high
+     - The shift mode holds only ``test_mode`` and times ``scan_en`` and, at
+       the top, ``rst_core_n`` from their ports, ``scan_en`` on both clocks.
+       The flow budgets ``scan_en`` on ``hclk`` too, so the layout repairs
+       that branch's hold.
+     - shift-mode sign-off timing (runs ``m01`` and ``m02`` in
+       ``runs/scan_timing.rst``, and the whole sign-off runs after them)
 
 The review also worked through, and found sound, the slot arithmetic, the
 transform's parity banking and its two-port use with a drain between

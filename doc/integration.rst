@@ -395,9 +395,12 @@ Test
 
 With ``test_mode`` high the resets bypass their synchronizers, the PHY's
 configuration inputs and every SRAM's enables are held at their idle
-values and every clock gate is enabled. ``test_mode`` and ``scan_en`` are
-static in a mode: functional mode holds both low and shift mode both high,
-at 25 MHz (40 ns on both clocks). Scan replaces every flop but the reset
+values and every clock gate is enabled. ``test_mode`` changes only while
+``rst_core_n`` is low. Functional mode holds both test controls low. Scan
+test runs at 25 MHz (40 ns on both clocks) with ``test_mode`` high, and
+``scan_en`` switches between shift and capture. The shift mode's
+constraints time both, with ``scan_en`` and ``rst_core_n`` budgeted at half
+the period from their ports. Scan replaces every flop but the reset
 synchronizers.
 
 .. list-table::
@@ -423,8 +426,7 @@ synchronizers.
 Chain lengths are those that the stitch stage reported on the present
 layouts. Chain ``c`` of a partition has the same length in every copy.
 ``scan_en`` reaches every scan flop through its own buffer tree (559
-buffers at the top, 210 in each partition). The capture cycle
-(``test_mode`` high, ``scan_en`` low) is not timed.
+buffers at the top, 210 in each partition).
 
 Supplies
 --------
@@ -548,7 +550,6 @@ Known limits and open items
 - Six partition outputs drive nothing at the top (``res_valid`` and
   ``res_kind`` of ``u_antenna_1`` to ``u_antenna_3``), since synthesis of
   the top merged them with those of ``u_antenna_0`` (``f01``).
-- The scan capture cycle is timed in no mode.
 - The metal-only change stage was tried on copies of routed layouts only,
   with one function-neutral patch: the partition's on an earlier layout
   (``e01``), the top's on the layout of ``c02`` (``e02``) and on the
@@ -557,6 +558,3 @@ Known limits and open items
   (revision 0.1.4); sign-off reads the flow platform's copy (0.1.3), whose
   cell delays are 2 to 4% smaller. A top path read 0.32 ns worse flat than
   in the top alone at sign-off (``runs/closure.rst``).
-- The layout flow gives ``test_mode`` and ``scan_en`` paths two cycles; a
-  rise of ``test_mode`` within a slot is simulated at one clock edge only
-  (``plan.rst``, "Flow-only multicycle paths").

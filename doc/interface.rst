@@ -76,11 +76,16 @@ Top ports
      - 4 each
      - analog
      - serial lanes, straight to the PHY
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - in
-     - 1 each
-     - static in a mode
-     - test controls
+     - 1
+     - static
+     - test mode, changed only in a core reset
+   * - ``scan_en``
+     - in
+     - 1
+     - shift clock
+     - scan enable
    * - ``scan_in[20:0]``, ``scan_out[20:0]``
      - in, out
      - 21 each
@@ -386,35 +391,15 @@ Lane ``N`` is delivered only while ``cfg_enable`` and
 ``CTRL.LANE_ENABLE`` drive them through registers beside the PHY, and
 ``test_mode`` holds them low.
 
-``test_mode`` and ``scan_en`` are static within a mode. With ``test_mode``
-high in functional operation every lane is silent, so a slot drops its
-repetition and no transform runs.
+``test_mode`` is static. It may change only while ``rst_core_n`` is low,
+when every core flop is held in reset whichever reset source ``test_mode``
+selects, so no register sees the change in a different cycle from the
+others. ``scan_en`` is the scan enable. It is held low in functional
+operation and switches only in test mode, where it falls before each
+capture cycle and rises after it.
 
-A transform meets ``test_mode`` high only when ``test_mode`` rises after the
-lanes of a slot have started. Every SRAM wrapper holds its macro idle while
-``test_mode`` is high, so no word is written and each read port keeps
-giving the last word that it read before. Such a slot is seen at the ports
-as follows:
-
-- The slot keeps its schedule and ends within the 14,400-cycle slot.
-  ``STATUS.BUSY``, ``STATUS.SEARCHING``, ``REP_CYCLES``, ``OCCASIONS`` and
-  the frame port's rules behave as in functional operation.
-- Every lane that had started runs dry, so ``STATUS.UNDERRUN`` is set.
-- The transform, correlation, pass and dump of the slot work on the held
-  words instead of the repetition, with the arithmetic of ``plan.rst``.
-  Every pass reads the profile in bin order, so each partition's transform
-  RAMs hold ``p[1023]`` (even-parity bank) and ``p[1022]`` (odd bank) of
-  the last pass. Its coherent RAMs hold ``S[1022]`` and ``S[1023]`` as last
-  read by an add or restart pass or a dump, since a start pass reads no
-  coherent word. A correlation in the slot therefore takes ``p[n]`` as the
-  held word of bank ``parity(n)`` and ``S[n]`` as that of bank ``n mod 2``,
-  and ``ANGLE``, ``GROUPS`` and ``STATUS.SATURATED`` follow from it. The
-  held words survive a core reset, and before the first read of a bank
-  they are unknown.
-- The power RAMs' held words can date from before a core reset, so the
-  reports of the occasion are undefined, and so is every report until the
-  core is reset. A report that does come out still follows the
-  valid/ready rules.
-
-The core must be reset after ``test_mode`` falls. Occasions that open after
-that reset run as in functional operation.
+With ``test_mode`` high in functional operation every lane is silent, so a
+slot drops its repetition and no transform runs. The core must be reset
+after ``test_mode`` falls, which the rule above already gives, because
+``test_mode`` falls only while ``rst_core_n`` is low. Occasions that open
+after that reset run as in functional operation.

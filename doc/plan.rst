@@ -632,8 +632,9 @@ Timing budgets
 - A partition's data ports are registered on both sides of the boundary,
   and their budgets count from the mean clock arrival at the partition's
   registers (below).
-- Scan ports have half the shift period outside, and the test controls are
-  held by case analysis in each sign-off mode.
+- Scan ports have half the shift period outside. Every sign-off mode holds
+  ``test_mode`` by case analysis, and the functional mode also holds
+  ``scan_en`` (below).
 - ``rst_core_n``, ``scan_en`` and ``test_mode`` cross the partition boundary
   buffered, never registered, so no scan flop drives them.
 - PHY outputs (2.0 ns clock-to-output) are captured beside the PHY and piped
@@ -650,23 +651,39 @@ Flow-only multicycle paths
 
 The layout flow, not sign-off, gives paths from ``test_mode`` and
 ``scan_en`` at the top two ``clk_core`` cycles (``flow/top_constraints.tcl``).
-The argument that this hides no path that must settle in one cycle:
+It times both ports as switching inputs so that their nets get buffers,
+slew repair and the shift paths' hold repair, which a case analysis would
+keep off them. The second cycle must not relax any path that sign-off
+needs to settle sooner.
 
-1. The interface holds both ports static within a mode
-   (``doc/interface.rst``).
-2. The sign-off constraints follow that: ``constraints/*.func.sdc`` set both
-   to 0 and ``constraints/*.shift.sdc`` set both to 1 by case analysis, so
-   every path from either port carries a constant in every sign-off mode and
-   is not timed there.
-3. The flow times them as switching inputs only so that their nets get
-   buffers, slew repair and the shift paths' hold repair. A second cycle
-   there is a bound that no sign-off mode asks for, so it relaxes no
-   constraint that sign-off judges.
+``test_mode`` is static and changes only while the core is in reset
+(``interface.rst``). Every sign-off mode holds it by case analysis, at 0 in
+the functional mode and at 1 in the shift mode, so no sign-off mode times a
+path from it. The flow's second cycle on these paths relaxes nothing that
+sign-off judges.
 
-Not covered by this argument: a rise of ``test_mode`` within a slot, which
-the interface allows, reaches the registers over up to two cycles in the
-layout, and the testbench applies it at one clock edge, so a spread arrival
-is not simulated.
+``scan_en`` is not static within a scan test. It falls before every capture
+cycle and rises after it. The functional mode holds it at 0. The shift mode
+holds only ``test_mode`` by case analysis and times ``scan_en`` from its
+port with the top's scan budget of half the 40 ns shift period (20 ns) on
+``clk_core``, the same on ``hclk`` for the ``hclk`` chain, and the same hold
+window as the other ports. The one sign-off mode ``shift`` therefore times
+shift, capture and the ``scan_en`` edges at 25 MHz, setup at the slow
+corner and hold at the fast one. In that mode the pin's reset reaches every
+flop past the synchronizer, so ``rst_core_n`` is timed there as a
+``clk_core`` input with recovery and removal, but for the synchronizer's
+own two stages, whose output is deselected in scan test.
+
+The flow times ``scan_en`` at the functional periods with the same half-
+period budgets and a second cycle. On ``clk_core`` that leaves
+17.36 - 4.34 = 13.0 ns inside the design, less than the 40 - 20 = 20 ns of
+the shift mode, so there the flow's bound is the tighter one. On the
+``hclk`` chain it leaves 40 - 10 = 30 ns, more than the shift mode's 20 ns,
+so there only sign-off bounds the path. That branch takes about 0.6 ns.
+The launch on ``hclk`` into ``clk_core`` flops is cut in the flow, where it
+would be a crossing bounded at 8.68 ns behind a 10 ns budget. The
+``clk_core`` launch times those flops, and the shift mode, with both clocks
+at 40 ns, times both launches.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -8,11 +8,8 @@ Zadoff-Chu preambles at chosen delays, with a complex gain per antenna, a
 Doppler step per repetition and noise, and writes each case's stimulus and
 expected reports to ``tests/cases/``. It refuses to write a case whose
 reports do not fall on the planted windows and bins, and a case meant to
-abandon an occasion whose occasion never took a power half. Bit 2 of a
-slot's flag word marks the slot in whose arrival the testbench raises
-``test_mode``. For that slot the model works on the words each RAM last
-read, as ``interface.rst`` specifies. The model's own tests are run with
-``python3 -m unittest model/test_model.py``.
+abandon an occasion whose occasion never took a power half. The model's
+own tests are run with ``python3 -m unittest model/test_model.py``.
 
 Testbench
 ---------
@@ -22,7 +19,9 @@ specification, not from the RTL. It drives the frame, lane and AHB-Lite
 ports, checks every report in order against the model, checks that
 ``rpt_valid`` and ``rpt_data`` hold until each transfer, and compares
 ``STATUS``, ``OCCASIONS``, ``GROUPS`` and ``ANGLE`` at the end of each
-case. The partition is tested where it stands, inside the top.
+case. It changes ``test_mode`` only while ``rst_core_n`` is low, and fails
+if a run asks for a change at any other time. The partition is tested where
+it stands, inside the top.
 
 .. list-table::
    :header-rows: 1
@@ -61,42 +60,44 @@ case. The partition is tested where it stands, inside the top.
    * - ``clamps``
      - a dump that clamps only in Q and a butterfly that clamps only in I
    * - ``test_mode``
-     - a slot with ``test_mode`` high gives silent lanes and no report;
-       ``test_mode`` rising in the arrival of an occasion's second slot
-       keeps the schedule, sets ``UNDERRUN`` and leaves the model's
-       ``ANGLE`` from the held RAM words; after a core reset a case runs as
-       the model has it
+     - ``test_mode`` raised and lowered within one core reset, then a write
+       in the first cycle after it; a slot in test mode, entered through a
+       core reset, gives silent lanes, ``OCCASIONS`` 1 and no report;
+       ``test_mode`` lowered in a core reset, a write in the first cycle
+       after it, then a case as the model has it
 
-Two checks were seen to fail on a broken copy of the RTL made for the
-purpose in a build folder. With the release of an abandoned occasion's
-half removed from the power accumulator, ``abandon`` fails with 2 of its
-5 reports. With ``test_mode`` taken out of the transform RAM wrapper's
-read enable, ``test_mode`` fails on ``ANGLE`` (0xab72 or 0xadd2 against
-the model's 0x1fa6, by seed).
+Three checks were seen to fail on a broken input made for the purpose in a
+build folder. With the release of an abandoned occasion's half removed
+from the power accumulator, ``abandon`` fails with 2 of its 5 reports.
+With ``test_mode`` taken out of the PHY's configuration gate
+(``phy_control``), ``test_mode`` fails on ``STATUS`` in Verilator (0x0
+against 0xf) and on an unknown ``hrdata`` in the simulator. A copy of the
+testbench that raises ``test_mode`` after the core reset has ended fails
+with "test_mode changed while rst_core_n was high". The last two are in
+``build/v01/neg``.
 
-All runs together take 9.4 s of simulation in Verilator at the partition
-level and 8.3 s at the top. Line and branch coverage is 98.97% (1,345 of
-1,359) and 98.12% (626 of 638) at the top, and 98.94% (374 of 378) and
-98.75% (158 of 160) in the partition. These figures come from the bench
-and coverage groups of sign-off run on 2026-12-21 into
-``build/tbwork/so_bluetail_prach`` and ``build/tbwork/so_prach_antenna``,
-where every run passed at both levels.
+All runs together simulate 1,185,015 ``clk_core`` cycles. They took 8.8 s
+in Verilator at the partition level and 11.4 s at the top, with other jobs
+on the machine. Line and branch coverage is 98.97% (1,345 of 1,359) and
+98.12% (626 of 638) at the top, and 98.94% (374 of 378) and 98.75% (158 of
+160) in the partition. These figures come from the bench and coverage
+groups of sign-off run on 2026-12-22 into ``build/v01/bluetail_prach`` and
+``build/v01/prach_antenna``, where every run passed at both levels. The
+``test_mode`` run also passes in the simulator, four-state, with seeds 1
+to 3 (``build/v01/four_state``).
 
 Mutants
 -------
 
-The sign-off mutant draws of 2026-12-21 (``build/tbwork/mut_prach_antenna``
-and ``build/tbwork/mut_bluetail_prach``) catch 29 of 30 over all modules
-and 18 of 20 in control logic at each level. The ``test_mode`` run
-catches the two RAM mutants below, since ``interface.rst`` gives the words
-that a RAM holds at its output in a slot in which ``test_mode`` rises:
-
-- ``test_mode`` bypass of a transform RAM's read enable (partition draw,
-  mutant 105)
-- coherent RAM read enable stuck at 1 (top draw, mutant 103)
-
-These survivors are known, and each was read and found to change nothing
-that the ports show:
+The sign-off mutant draws of 2026-12-22 (``build/v01/prach_antenna`` and
+``build/v01/bluetail_prach``) catch 29 of 30 over all modules and 17 of 20
+in control logic at each level. These survivors are known, and each was
+read and found to change nothing that the ports show. The last two rows
+(partition mutant 105 and top mutant 103) are RAM mutants that the
+``test_mode`` run caught while the interface let ``test_mode`` rise within
+a slot, through the word that a RAM then held at its output. Since
+``test_mode`` changes only in a core reset, no port can show them, and the
+RTL is left as it is.
 
 .. list-table::
    :header-rows: 1
@@ -117,9 +118,14 @@ that the ports show:
      - the coefficient register holds ``R`` through the pass
    * - ``mode_start`` stuck at 1 in the profile request
      - extra transform reads during a final dump, which a later pass
-       replaces before any use; a slot in which ``test_mode`` rises after
-       a final dump opens a new group and runs no correlation, so only a
-       butterfly clamp on the held words could show them
+       replaces before any use
+   * - ``test_mode`` bypass of a transform RAM's read enable
+     - in test mode every lane is silent and no transform, correlation or
+       dump runs, so no read is asked for while ``test_mode`` is high
+   * - coherent RAM read enable stuck at 1
+     - the extra read comes with each write and passes the written word to
+       the output, while the accumulator takes every word it uses from the
+       output in the cycle after that word's read
 
 Own checks
 ----------
@@ -151,15 +157,6 @@ Not covered
   ``REP_CYCLES`` write in the cycle a slot ends, are checked only by the
   register file's unit bench (``tests/unit``), since the testbench has no
   cycle control over the crossing.
-- After ``test_mode`` rises in a slot, the reports are undefined, so the
-  testbench checks only their handshake. ``GROUPS`` and ``SATURATED`` are
-  checked in that slot, but the case cannot close a group there, because
-  the drift of a group's second repetition is always steady.
-- The scan capture cycle (``test_mode`` high, ``scan_en`` low) is timed
-  in no mode.
-- A rise of ``test_mode`` within a slot is applied at one clock edge,
-  while the layout flow lets its paths take two cycles (``plan.rst``,
-  "Flow-only multicycle paths"), so a spread arrival is not simulated.
 - Flat timing passes every session on the release layouts (``f04``), but
   it reads the kit's own cell Liberty where sign-off reads the flow
   platform's copy, so the two sets of figures differ by the libraries as

@@ -58,10 +58,9 @@ STATUS_DISCARD = 1 << 5
 STATUS_SATURATED = 1 << 6
 STATUS_UNDERRUN = 1 << 7
 
-# test_mode in a slot: low, high from before the marker, or rising once the lanes have started
+# test_mode during a slot, which changes only in a core reset
 TEST_MODE_LOW = 0
 TEST_MODE_HIGH = 1
-TEST_MODE_RISING = 2
 
 FORM_ADD = 0
 FORM_RESTART = 1
@@ -103,10 +102,6 @@ def bitrev10(index):
     for bit in range(10):
         result = (result << 1) | ((index >> bit) & 1)
     return result
-
-
-def parity10(index):
-    return bin(index & 0x3FF).count("1") & 1
 
 
 def clog2(value):
@@ -398,9 +393,8 @@ def parse_stimulus(words):
             bins.append([unpack16(word) for word in words[position:position + BINS]])
             position += BINS
         lane_starts = [(starts >> (8 * lane)) & 0xFF for lane in range(PARTITIONS)]
-        test_mode = TEST_MODE_RISING if flags & 4 else TEST_MODE_LOW
         slots.append(Slot(gap, bool(flags & 1), bool(flags & 2), (flags >> 16) & 0x3FF,
-                          lane_starts, bins, test_mode))
+                          lane_starts, bins))
     return Stimulus(writes, slots)
 
 
@@ -410,8 +404,6 @@ def stimulus_words(stimulus):
         words += [address, data]
     for slot in stimulus.slots:
         flags = int(slot.first) | (int(slot.last) << 1) | (slot.root << 16)
-        if slot.test_mode == TEST_MODE_RISING:
-            flags |= 4
         starts = sum(start << (8 * lane) for lane, start in enumerate(slot.lane_starts))
         words += [slot.gap, flags, starts]
         for lane_bins in slot.bins:
@@ -446,12 +438,11 @@ class Occasion:
 
 
 class Result:
-    def __init__(self, reports, powers, status, occasions, groups, angle, halves, abandoned, undefined):
+    def __init__(self, reports, powers, status, occasions, groups, angle, halves, abandoned):
         self.reports = reports
         self.powers = powers               # power half of every occasion searched
         self.halves = halves               # half taken by every closed occasion, None without a dump
         self.abandoned = abandoned         # half held by every abandoned occasion, None before its first dump
-        self.undefined = undefined         # reports, ANGLE, GROUPS and SATURATED are not predicted
         self.status = status
         self.occasions = occasions
         self.groups = groups
@@ -471,10 +462,6 @@ class Core:
         self.powers = []
         self.halves = []
         self.abandoned = []
-        self.undefined = False
-        # Last word read by each partition's transform and coherent RAMs, even bank first.
-        self.held_profile = [None] * PARTITIONS
-        self.held_sum = [None] * PARTITIONS
         self.cycle = 0
         self.last_accepted = None
         self.slot_number = 0
@@ -566,9 +553,6 @@ class Core:
         group = occasion.group
         profiles, saturated = self.transform(slot)
 
-        # Every pass reads the profile in bin order, and bin 1023 lies in the even bank.
-        self.held_profile = [(profile[1023], profile[1022]) for profile in profiles]
-
         if group.length == 0:
             self.sums = [accumulate_start(profile) for profile in profiles]
             group.start()
@@ -589,7 +573,6 @@ class Core:
         delta, error, unsteady = group.judge(theta, occasion.drift_limit)
         length_before = group.length
 
-        self.held_sum = [(coherent_sum[1022], coherent_sum[1023]) for coherent_sum in self.sums]
         if unsteady:
             powers = []
             for partition in range(PARTITIONS):
@@ -619,57 +602,6 @@ class Core:
         self.log_profile(profiles[0])
         if unsteady:
             self.deliver_dump("restart", powers)
-        return saturated
-
-    # TEST_MODE RISING IN A SLOT
-
-    # No SRAM is read or written from the rise on, so every step after the arrival
-    # works on the last word that each bank read. The arrival's own clamps depend on
-    # the cycle of the rise, so a case must not have any.
-    def held_repetition(self, slot, cs):
-        occasion = self.occasion
-        group = occasion.group
-        self.log("  test_mode rises, lanes run dry and every SRAM holds its last read word")
-        if arrival(slot.bins[0], occasion.coefficients)[1] or any(
-                arrival(bins, occasion.coefficients)[1] for bins in slot.bins[1:]):
-            raise ValueError("slot %d clamps in its arrival, which test_mode cuts short" % self.slot_number)
-        if None in self.held_profile or None in self.held_sum:
-            raise ValueError("slot %d: test_mode rises before every RAM has been read" % self.slot_number)
-
-        saturated = False
-        for held in self.held_profile:
-            for stage in range(STAGES):
-                half = 1 << stage
-                for i in range(BUTTERFLIES):
-                    a = ((i >> stage) << (stage + 1)) + i % half
-                    b = a + half
-                    saturated |= butterfly(held[parity10(a)], held[parity10(b)], twiddle(stage, i))[2]
-        if group.length == 0:
-            return saturated
-
-        profiles = [[held[parity10(n)] for n in range(POINTS)] for held in self.held_profile]
-        sums = [[held[n % 2] for n in range(POINTS)] for held in self.held_sum]
-        ci = cq = 0
-        for partition in range(PARTITIONS):
-            partial_i, partial_q, flag = correlate(sums[partition], profiles[partition],
-                                                   occasion.w_start, occasion.w_len, cs)
-            ci += partial_i
-            cq += partial_q
-            saturated |= flag
-        theta, ri, rq = vectoring(ci, cq)
-        self.registers[ANGLE] = theta
-        delta, error, unsteady = group.judge(theta, occasion.drift_limit)
-        self.log("  held theta %04x %s" % (theta, "unsteady" if unsteady else "steady"))
-        for partition in range(PARTITIONS):
-            if unsteady:
-                saturated |= dump_power(sums[partition], occasion.ds)[1]
-            else:
-                saturated |= accumulate_add(sums[partition], profiles[partition], (ri, rq))[1]
-        if unsteady:
-            self.count(GROUPS)
-            group.start()
-        else:
-            group.add(theta, delta)
         return saturated
 
     def log_profile(self, profile):
@@ -708,26 +640,8 @@ class Core:
             self.set_status(silent)
             self.log("  dropped, silent lanes %s"
                      % " ".join(str(lane) for lane in range(PARTITIONS) if silent >> lane & 1))
-        elif slot.test_mode == TEST_MODE_RISING:
-            self.set_status(STATUS_UNDERRUN)
-            if not self.undefined:
-                saturated |= self.held_repetition(slot, cs)
-            self.undefined = True
-        elif not self.undefined:
+        else:
             saturated |= self.repetition(slot, cs)
-
-        # Reports stay undefined until the core is reset, which starts a new model.
-        if self.undefined:
-            if slot.last:
-                if occasion.group.length >= 1:
-                    for held in self.held_sum:
-                        saturated |= dump_power(held, occasion.ds)[1]
-                self.count(OCCASIONS)
-                self.log("  occasion %d closed, reports undefined" % occasion.number)
-                self.occasion = None
-            if saturated:
-                self.set_status(STATUS_SATURATED)
-            return
 
         if slot.last:
             if occasion.group.length >= 1:
@@ -736,7 +650,6 @@ class Core:
                     partition_powers, flag = dump_power(self.sums[partition], occasion.ds)
                     powers.append(partition_powers)
                     saturated |= flag
-                self.held_sum = [(coherent_sum[1022], coherent_sum[1023]) for coherent_sum in self.sums]
                 self.deliver_dump("final", powers)
             self.close_occasion()
 
@@ -763,8 +676,7 @@ class Core:
     def result(self):
         status = self.registers[STATUS] & 0xFF
         return Result(list(self.reports), list(self.powers), status, self.registers[OCCASIONS],
-                      self.registers[GROUPS], self.registers[ANGLE], list(self.halves), list(self.abandoned),
-                      self.undefined)
+                      self.registers[GROUPS], self.registers[ANGLE], list(self.halves), list(self.abandoned))
 
 
 def simulate(stimulus, discarded_occasions=(), trace=None):

@@ -27,7 +27,7 @@ class Path:
 
 class OccasionPlan:
     def __init__(self, root, repetitions, paths, drift_step, jump=0, jump_at=None,
-                 silent=None, late=None, abandoned=False, test_mode_at=None):
+                 silent=None, late=None, abandoned=False):
         self.root = root
         self.repetitions = repetitions
         self.paths = paths                 # first path is the one the peak window follows
@@ -37,7 +37,6 @@ class OccasionPlan:
         self.silent = silent or {}         # repetition: silent lanes
         self.late = late or {}             # repetition: {lane: start}
         self.abandoned = abandoned         # no frm_last, so the next frm_first abandons it
-        self.test_mode_at = test_mode_at   # repetition in whose arrival test_mode rises
 
     def accepted(self):
         return [r for r in range(self.repetitions) if not self.silent.get(r)]
@@ -137,10 +136,6 @@ CASES = {case.name: case for case in [
         OccasionPlan(77, 2, [Path(354, 6000), Path(680, 4500)], -1500),
         OccasionPlan(333, 1, [Path(346, 6000), Path(940, 4500), Path(150, 4000)], 0),
     ], slot_gaps(200, 6), noise=2000),
-    Case("test_mode_rising", 1008, [
-        OccasionPlan(129, 2, [Path(260, 6000), Path(700, 4000)], 1800),
-        OccasionPlan(129, 2, [Path(260, 6000), Path(700, 4000)], 1800, test_mode_at=1),
-    ], slot_gaps(200, 4), noise=2000),
 ]}
 
 
@@ -216,8 +211,7 @@ def build_slots(case, rng):
                 craft_block(bins[lane], plan.root)
             starts = lane_starts(case, plan, repetition, len(slots), rng)
             last = repetition == plan.repetitions - 1 and not plan.abandoned
-            test_mode = model.TEST_MODE_RISING if repetition == plan.test_mode_at else model.TEST_MODE_LOW
-            slots.append(model.Slot(next(gaps), repetition == 0, last, plan.root, starts, bins, test_mode))
+            slots.append(model.Slot(next(gaps), repetition == 0, last, plan.root, starts, bins))
     return slots, gains_by_occasion
 
 
@@ -380,8 +374,7 @@ def planted(case):
     """Window and bin of every planted path, per occasion that reports."""
     occasions = []
     for number, plan in enumerate(case.occasions, start=1):
-        if number in case.discarded_occasions or plan.abandoned or plan.test_mode_at is not None \
-                or not plan.groups():
+        if number in case.discarded_occasions or plan.abandoned or not plan.groups():
             continue
         occasions.append(sorted((path.delay // case.win_len, path.delay) for path in plan.paths))
     return occasions
@@ -397,8 +390,6 @@ def expected_status(case):
         status |= model.STATUS_DISCARD
     if case.saturating:
         status |= model.STATUS_SATURATED
-    if any(plan.test_mode_at is not None for plan in case.occasions):
-        status |= model.STATUS_UNDERRUN
     return status
 
 

@@ -286,31 +286,7 @@ class CaseTest(unittest.TestCase):
         stimulus.slots[0].test_mode = model.TEST_MODE_HIGH
         result = model.simulate(stimulus)
         self.assertEqual(result.status, 0xF)
-        self.assertEqual((result.occasions, len(result.reports), result.undefined), (1, 0, False))
-
-    def test_test_mode_rising(self):
-        stimulus = self.case_stimulus("test_mode_rising")
-        self.assertEqual([slot.test_mode for slot in stimulus.slots],
-                         [model.TEST_MODE_LOW] * 3 + [model.TEST_MODE_RISING])
-        result = model.simulate(stimulus)
-        self.assertTrue(result.undefined)
-        self.assertEqual(result.status, model.STATUS_UNDERRUN)
-        self.assertEqual((result.occasions, result.groups, len(result.reports)), (2, 0, 2))
-
-        # the angle comes from the held words, whatever the slot's own bins
-        for lane in stimulus.slots[3].bins:
-            lane.reverse()
-        self.assertEqual(model.simulate(stimulus).angle, result.angle)
-
-        # and it follows the words that the first slot of the occasion read last
-        stimulus.slots[2].bins = [list(reversed(lane)) for lane in stimulus.slots[2].bins]
-        self.assertNotEqual(model.simulate(stimulus).angle, result.angle)
-
-    def test_test_mode_rising_needs_held_words(self):
-        stimulus = self.case_stimulus("short")
-        stimulus.slots[1].test_mode = model.TEST_MODE_RISING
-        with self.assertRaises(ValueError):
-            model.simulate(stimulus)
+        self.assertEqual((result.occasions, len(result.reports)), (1, 0))
 
     def test_lane_skew(self):
         stimulus = self.case_stimulus("long")

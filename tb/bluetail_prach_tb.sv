@@ -162,9 +162,6 @@ module bluetail_prach_tb;
   logic [31:0] lane_word = 32'h0;
 
   bit monitor_armed = 1'b0;
-  longint test_mode_edge = 0;           // test_mode rises here, in the arrival of a flagged slot
-  bit reports_undefined = 1'b0;         // report values not defined, only the handshake is checked
-  int undefined_reports = 0;
   bit ready_random = 1'b0;
   longint ready_release_edge = 0;
   int report_index = 0;
@@ -547,8 +544,6 @@ module bluetail_prach_tb;
     flags = slot_flags(slot);
     marker_edge[slot] = core_cycle + 1;
     arm_lanes(slot, marker_edge[slot]);
-    if (flags[2])
-      test_mode_edge = marker_edge[slot] + 1000 + next_random() % 2000;
     markers_sent = slot + 1;
     send_marker(flags[0], flags[1], flags[25:16]);
   endtask
@@ -589,13 +584,6 @@ module bluetail_prach_tb;
     end
   end
 
-  always @(negedge clk_core)
-    if (test_mode_edge != 0 && core_cycle + 1 >= test_mode_edge) begin
-      test_mode = 1'b1;
-      reports_undefined = 1'b1;
-      test_mode_edge = 0;
-    end
-
   // REPORT MONITOR
 
   always @(negedge clk_core) begin
@@ -618,10 +606,7 @@ module bluetail_prach_tb;
           fail($sformatf("report 0x%012h dropped or changed before its transfer", report_held));
         if (rpt_valid && $isunknown(rpt_data))
           fail("rpt_data unknown while rpt_valid is high");
-        if (rpt_valid && rpt_ready && reports_undefined) begin
-          undefined_reports++;
-          report_waiting = 1'b0;
-        end else if (rpt_valid && rpt_ready) begin
+        if (rpt_valid && rpt_ready) begin
           if (report_index >= report_total)
             fail($sformatf("report 0x%012h beyond the %0d of case %s", rpt_data, report_total, case_name));
           report_expected = {expect_words[1 + 2 * report_index][15:0], expect_words[2 + 2 * report_index]};
@@ -1238,15 +1223,47 @@ module bluetail_prach_tb;
 
   // TEST MODE
 
+  task automatic set_test_mode(input logic level);
+    if (rst_core_n !== 1'b0)
+      fail("test_mode changed while rst_core_n was high");
+    test_mode = level;
+  endtask
+
+  // Assert rst_core_n alone and set test_mode halfway through it.
+  task automatic reset_core_into(input logic level, input longint cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    wait_cycles(cycles / 2);
+    set_test_mode(level);
+    wait_cycles(cycles - cycles / 2);
+    rst_core_n = 1'b1;
+  endtask
+
   // test_mode holds the PHY's configuration low, so a slot in test mode finds every lane silent.
   task automatic run_test_mode();
     logic [31:0] data;
 
     load_case("short");
-    test_mode = 1'b1;
     reset_both();
+    arm_watchdog(case_cycles() + NIBBLE_COUNT + 80000);
+
+    // raised and lowered in one core reset
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    wait_cycles(10);
+    set_test_mode(1'b1);
+    wait_cycles(20);
+    set_test_mode(1'b0);
+    wait_cycles(10);
+    rst_core_n = 1'b1;
+    first_access_after_core_reset(SCALE_ADDRESS, 32'h0000_0005, RESET_VALUE[4]);
+    expect_reset_values("after test_mode rose and fell in a core reset", 4);
+
+    // a slot in test mode
+    reset_core_into(1'b1, 40);
+    #(CORE_READY_NS);
+    expect_reset_values("after a core reset into test mode", -1);
     configure();
-    arm_watchdog(3 * SLOT_LIMIT + case_cycles() + 60000);
     expect_register(CTRL_ADDRESS, 32'h0000_00F3, "CTRL in test mode");
     wait_cycles(100);
     marker_edge[0] = core_cycle + 1;
@@ -1260,30 +1277,13 @@ module bluetail_prach_tb;
       fail($sformatf("REP_CYCLES 0x%08h after a slot in test mode", data));
     if (report_index != 0)
       fail("a report came from a slot in test mode");
+    $display("slot in test mode: STATUS 0x%08h, OCCASIONS 1, REP_CYCLES %0d, no report", STATUS_LANE_SILENT, data);
 
-    // Back in function, a first occasion reads every RAM. test_mode then rises in the
-    // arrival of the second slot of the next occasion.
-    test_mode = 1'b0;
-    load_case("test_mode_rising");
-    reset_both();
+    // back to function through a core reset, with a write at once
+    reset_core_into(1'b0, 40);
+    first_access_after_core_reset(WINDOW_ADDRESS, 32'h0001_0020, RESET_VALUE[3]);
+    expect_reset_values("after a core reset out of test mode", 3);
     configure();
-    arm_watchdog(case_cycles() + 60000);
-    play_slots();
-    wait_until_idle(marker_edge[slot_count - 1] + SLOT_LIMIT);
-    ahb_read(REP_CYCLES_ADDRESS, data);
-    if (data == 0 || data > SLOT_LIMIT)
-      fail($sformatf("REP_CYCLES 0x%08h after test_mode rose in a slot", data));
-    check_case_end(32'h0);
-    $display("reports after test_mode rose: %0d, not checked", undefined_reports);
-
-    // a core reset after test_mode falls, then a case as the model has it
-    test_mode = 1'b0;
-    reset_core_alone(20);
-    reports_undefined = 1'b0;
-    expect_reset_values("after a core reset that ends test mode", -1);
-    load_case("short");
-    configure();
-    arm_watchdog(case_cycles() + 60000);
     play_slots();
     wait_until_idle(marker_edge[slot_count - 1] + SLOT_LIMIT);
     check_case_end(32'h0);
