@@ -23,7 +23,9 @@ set checks {
 # the checks of timed endpoints and clocked registers take the first one,
 # which serves as well as the other.
 # A view's model leaves out the exceptions between the top's two clocks,
-# which only makes its arcs tighter.
+# which only makes its arcs tighter. In the metal-only change the slow
+# corner's SPEF ends the routing estimates one read before the fast
+# corner's SPEF comes in, which the timer notes as EST-0329.
 set allowed {
     abstract     {LPN-0006}
     clock_tree   {STA-1556}
@@ -31,7 +33,7 @@ set allowed {
     detail_route {DRT-9890 STA-1556}
     eco          {DRT-9890 STA-1556}
     finish       {DRT-9890 STA-1556}
-    metal_eco    {DRT-9890 STA-1556}
+    metal_eco    {DRT-9890 STA-1556 EST-0329}
 }
 
 set allow [expr {[dict exists $allowed $stage] ? [dict get $allowed $stage] : {}}]
