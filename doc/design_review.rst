@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work began, by reading it against the
 requirements and working concrete cases through it by hand. A second
 reading of the plan later added cases 11 to 15, and a reading of release
-1.0 against its layout constraints and sign-off added cases 16 and 17. Each row gives the
+1.0 against its layout constraints and sign-off added cases 16 to 19. Each row gives the
 concrete case, the fix that the specification now carries, and the test or
 run that must show the fix holding. Case 14 did not hold against the
 specification's timing rules and is kept with the reason. Test names are runs of
@@ -180,6 +180,29 @@ the top-level testbench (``+test=NAME``) unless a run record is named.
        that branch's hold.
      - shift-mode sign-off timing (runs ``m01`` and ``m02`` in
        ``runs/scan_timing.rst``, and the whole sign-off runs after them)
+   * - 18
+     - The flow, flat timing and the delivered Liberty read the kit's cell
+       Liberty (0.1.4) while sign-off read the flow platform's copy
+       (0.1.3), whose delays on a failing path were 2 to 4% smaller, so the
+       flow's figures and sign-off's passed separately and did not
+       correlate.
+     - medium
+     - Every step reads the kit's release, sign-off through
+       ``signoff/corners.toml``. The flow extracts with sign-off's
+       extractor, rules and cut resistances.
+     - ``make correlate`` (run ``k03``: the three worst setup and hold
+       endpoints of each level within 1.4 ps)
+   * - 19
+     - The delivered SPEF was one nominal extraction for every corner and
+       the Liberty views were characterised on it, so chip-level timing
+       with the views was optimistic at the slow corner against sign-off's
+       max RC.
+     - medium
+     - SPEF at max, nominal and min RC, and each Liberty corner
+       characterised on the RC that sign-off pairs with it (slow with max,
+       typical with nominal, fast with min).
+     - ``make views`` and its check, one session a level, mode and corner
+       on the paired SPEF
 
 The review also worked through, and found sound, the slot arithmetic, the
 transform's parity banking and its two-port use with a drain between

@@ -32,7 +32,7 @@ databases of both levels. ``flow/views.mk`` holds the rules.
        ``prach_antenna.gds``
      - none
      - none
-     - ``build/LEVEL/layout/final.gds``, written by ``flow/merge_gds.py``
+     - ``final.gds`` of the level's layout, written by ``flow/merge_gds.py``
    * - LEF abstract
      - ``bluetail_prach.lef``, ``prach_antenna.lef``
      - none
@@ -47,13 +47,14 @@ databases of both levels. ``flow/views.mk`` holds the rules.
      - ``bluetail_prach.v``, ``prach_antenna.v``
      - none
      - with scan chains stitched
-     - ``build/LEVEL/layout/final.v`` (``flow/finish.tcl``), without fill
-       cells
+     - ``final.v`` of the level's layout (``flow/finish.tcl``,
+       ``flow/metal_eco.tcl``), without fill cells
    * - SPEF
-     - ``bluetail_prach.spef``, ``prach_antenna.spef``
-     - one extraction for every corner
+     - ``LEVEL.max.spef``, ``LEVEL.nom.spef``, ``LEVEL.min.spef``
+     - max, nominal and min RC (below)
      - none
-     - ``build/LEVEL/layout/final.spef`` (``flow/finish.tcl``)
+     - ``final.RC.spef`` of the level's layout (``flow/extraction.tcl``,
+       in the finish and metal-only change stages)
    * - SDC
      - ``LEVEL.MODE.CORNER.sdc``, twelve files
      - slow, typ, fast
@@ -72,8 +73,8 @@ databases of both levels. ``flow/views.mk`` holds the rules.
      - SHA-256 of every file above, written once the check below passes
 
 The Liberty files of both levels are written in the same way. Each
-session loads one corner's libraries, reads the routed database, extracts
-its parasitics with the flow's rules and reads the level's base SDC
+session loads one corner's libraries, reads the routed database with the
+SPEF that the corner pairs with (below) and reads the level's base SDC
 (``constraints/LEVEL.sdc``, at the top with the flow's additions in
 ``flow/top_constraints.tcl``) without its ``set_driving_cell`` lines. The
 clock-to-output and hold arcs are therefore neither mixed between corners
@@ -92,12 +93,50 @@ supply pins on their straps and obstructions on every routing layer over
 the whole outline (Metal1 to TopMetal1 for the partition, Metal1 to
 TopMetal2 for the top).
 
-The flow extracts with the flow platform's pattern rules for IHP SG13G2,
-which hold one process corner, so each level has one SPEF and it serves
-every corner. The top's SPEF covers its own nets only. Each partition
-instance takes ``prach_antenna.spef`` (``read_spef -path u_antenna_N``).
-Sign-off extracts again for each corner, so its figures differ a little
-from those of the delivered set.
+Parasitics
+~~~~~~~~~~
+
+The finish stage extracts each routed level once, as sign-off does, with
+the kit's rules (``IHP_rcx_patterns.rules``) and the cut resistances of
+the technology LEF. The rules hold one process corner, so max and min RC
+are the nominal SPEF with every capacitance scaled through the file's
+``C_UNIT``, and the resistance unchanged. Each corner is timed and
+characterised on the RC that sign-off pairs with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - cell Liberty
+     - RC
+     - SPEF
+     - ``C_UNIT``
+   * - slow
+     - ``sg13g2_stdcell_slow_1p08V_125C``
+     - max
+     - ``LEVEL.max.spef``
+     - 1.12 PF
+   * - typical
+     - ``sg13g2_stdcell_typ_1p20V_25C``
+     - nominal
+     - ``LEVEL.nom.spef``
+     - 1 PF
+   * - fast
+     - ``sg13g2_stdcell_fast_1p32V_m40C``
+     - min
+     - ``LEVEL.min.spef``
+     - 0.88 PF
+
+The top's SPEF files cover its own nets only. Each partition instance
+takes the partition's file of the same RC (``read_spef -path
+u_antenna_N``). The router's own extractor read about 10% more
+capacitance than sign-off's on nets under 2 fF, so the finish and
+metal-only change stages have OpenROAD's extractor extract the written
+DEF instead (``flow/extract_def.tcl``). The partition's nominal SPEF then
+equals sign-off's typical SPEF line for line, and at the three worst setup
+and hold endpoints of each level the flow's slack and sign-off's agree
+within 1.4 ps (``make correlate``, run ``k03`` in
+``runs/correlation.rst``).
 
 Stand-alone SDC
 ~~~~~~~~~~~~~~~
@@ -124,16 +163,18 @@ Check of the views
 ``make views`` ends with ``flow/check_views.tcl``, one session for each
 level, mode and corner, twelve in all. A session reads every LEF and
 Liberty view of its corner, links the delivered netlist, reads the
-delivered SPEF and SDC and compares the worst setup and hold slack, and
-the sums of the worst slack at every port, with the figures that the
-source constraints gave on the routed database (1 ps and 10 ps allowed).
+delivered SPEF of the corner's RC and the SDC, and compares the worst
+setup and hold slack, and the sums of the worst slack at every port, with
+the figures that the source constraints gave on the routed database (1 ps
+and 10 ps allowed).
 The check was seen to fail on a Liberty file cut short, which did not
-read, and on a delivered SDC with one frame input's setup budget moved
+read, on a delivered SDC with one frame input's setup budget moved
 from 4.5 to 5.5 ns, whose port sum moved by 1.000 ns while the worst
-slack did not.
+slack did not, and on the partition's nominal SPEF read at the slow
+corner, whose setup slack came out 0.530 ns against 0.448 ns.
 
-In run ``c03`` ``make views`` built 32 files and a manifest and passed
-all twelve sessions, ten items each. Liberty views read with
+In run ``k01`` ``make views`` built 36 files and a manifest and passed
+all twelve sessions, eleven items each. Liberty views read with
 94 pins (partition), 212 pins (top) and 34 pins (PHY) at every corner.
 
 PHY views
@@ -544,9 +585,10 @@ Known limits and open items
 - The PHY's typical and fast views are estimates scaled from its slow
   figures, and its hold, capacitances and transitions are our margins.
 - The top's Liberty arcs through the partitions and the PHY are estimates.
-- The SPEF is one extraction for every corner, where sign-off extracts each
-  corner on its own, so the delivered set's slack differs a little from
-  sign-off's.
+- The flow's extraction and sign-off's are different programs on the same
+  rules. The flow reads about 10% more capacitance on nets under 2 fF, and
+  one setup path of the top's drift estimator 42 ps worse than sign-off
+  does (``k01``, ``runs/correlation.rst``).
 - Six partition outputs drive nothing at the top (``res_valid`` and
   ``res_kind`` of ``u_antenna_1`` to ``u_antenna_3``), since synthesis of
   the top merged them with those of ``u_antenna_0`` (``f01``).
@@ -554,7 +596,3 @@ Known limits and open items
   with one function-neutral patch: the partition's on an earlier layout
   (``e01``), the top's on the layout of ``c02`` (``e02``) and on the
   release layout (``e03``, decks included).
-- The layout flow and flat timing read the kit's own cell Liberty
-  (revision 0.1.4); sign-off reads the flow platform's copy (0.1.3), whose
-  cell delays are 2 to 4% smaller. A top path read 0.32 ns worse flat than
-  in the top alone at sign-off (``runs/closure.rst``).

@@ -766,6 +766,26 @@ short of the margin, which we do not count as a move. The partition's
 hold padding is therefore unchanged. The scan ports keep their first
 budgets, since the functional run does not time them.
 
+Library and parasitics
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every step times the cells with the kit's own Liberty, revision 0.1.4 in
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``. Synthesis, the layout
+flow, the hand-off views and flat timing read it directly, and sign-off
+takes it through the ``[[corner]]`` entries of ``signoff/corners.toml``.
+The flow platform carries an older copy (0.1.3) whose delays on a failing
+path were 2 to 4% smaller, so figures from the two did not agree. We keep
+the kit's release because the layout is built on the kit's views and it is
+the newer one. The SRAMs' views are the kit's too. Sign-off reads the
+single-port SRAM from its own corrected copy of the platform's file, which
+is identical to the kit's file at all three corners.
+
+Parasitics follow sign-off's definition. One extraction with the kit's
+rules (``IHP_rcx_patterns.rules``) and the cut resistances of the
+technology LEF gives nominal RC, and max and min RC scale every
+capacitance by 1.12 and 0.88. Setup is judged at the slow corner on max RC
+and hold at the fast corner on min RC. The typical corner takes nominal RC.
+
 Test
 ----
 

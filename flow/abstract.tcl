@@ -5,6 +5,13 @@ foreach library $liberty_files {
     read_liberty $library
 }
 
+# PARASITICS
+# The corner's own RC from the finish stage. It is read before the SDC, so
+# that the port delays count from the mean arrival on routed clocks, and
+# again after it, because a load that the SDC sets is timed wrongly until
+# then.
+read_spef $::env(FLOW_SPEF)
+
 # CONSTRAINTS
 # The view is read behind the next level's own drivers, so the SDC is read
 # without its set_driving_cell lines, which would count the slow buffer into
@@ -19,10 +26,7 @@ if {$level eq "bluetail_prach"} {
     source flow/top_constraints.tcl
 }
 
-# PARASITICS
-source $platform/setRC.tcl
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics -for_timing
+read_spef $::env(FLOW_SPEF)
 
 # VIEWS
 # One corner a session, so that no view takes another corner's delays.

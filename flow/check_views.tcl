@@ -51,7 +51,9 @@ read_view $views/${other_level}_$corner.lib $other_level
 # NETLIST, PARASITICS AND CONSTRAINTS
 read_verilog $views/$level.v
 link_design $level
-read_spef $views/$level.spef
+set spef $::env(FLOW_SPEF)
+set ok [expr {![catch {read_spef $spef} message]}]
+result $ok "spef $spef read[expr {$ok ? {} : " $message"}]"
 set sdc $views/$level.$mode.$corner.sdc
 result [expr {![catch {read_sdc $sdc} message]}] "sdc $sdc read $message"
 

@@ -25,11 +25,20 @@ detailed_placement
 # take at most 8 sinks. The skew bound keeps the tree from trading skew
 # for slack, which would spread the port registers.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_skew_limit
+set tree_options {}
+if {$clock_buffers ne {}} {
+    lappend tree_options -buf_list $clock_buffers
+}
+clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_skew $clock_skew_limit {*}$tree_options
 
 # PORT BUDGETS
-# The port delays count from the mean clock arrival of the built tree.
+# The port delays count from the mean clock arrival of the built tree. The
+# flow's own hclk delay on scan_en goes first, since the SDC's delay on that
+# port would otherwise replace it with an error.
 set ::clock_tree_built 1
+if {$level eq "bluetail_prach"} {
+    unset_input_delay -clock hclk [get_ports scan_en]
+}
 read_sdc $::env(FLOW_SDC)
 source flow/top_constraints.tcl
 

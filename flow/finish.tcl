@@ -5,13 +5,9 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source flow/top_constraints.tcl
-source $platform/setRC.tcl
 
 # EXTRACTION
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics
-write_spef $out.spef
-read_spef $out.spef
+source flow/extraction.tcl
 
 # REPORTS
 report_clock_latency -corner slow

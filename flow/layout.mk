@@ -15,6 +15,15 @@ bluetail_prach_LAYOUT_VIEWS = $(PARTITION_VIEWS) $(PHY_VIEWS)
 prach_antenna_GDS_VIEWS =
 bluetail_prach_GDS_VIEWS = build/prach_antenna/layout/final.gds
 
+# RC CORNERS
+# The finish stage writes the routed layout's parasitics at max, nominal and
+# min RC, and each timing corner is read with the RC that sign-off pairs
+# with it.
+RC_CORNERS = max nom min
+RC_OF_slow = max
+RC_OF_typ = nom
+RC_OF_fast = min
+
 # One stage: level, stage, input stage
 define layout_stage
 build/$(1)/layout/$(2).odb: $(if $(3),build/$(1)/layout/$(3).odb,build/$(1)/synth/$(1).v constraints/$(1).func.sdc $($(1)_LAYOUT_VIEWS)) flow/$(2).tcl $(LAYOUT_SCRIPTS)
@@ -60,8 +69,9 @@ $(call routed_stage,$(1),global_route,clock_tree,global_route,$(LAYOUT_THREADS))
 $(call routed_stage,$(1),detail_route,global_route,detail_route,$(ROUTE_THREADS))
 $(call routed_stage,$(1),eco,detail_route,eco,$(ROUTE_THREADS))
 $(call routed_stage,$(1),finish,eco,final,$(LAYOUT_THREADS))
+build/$(1)/layout/final.odb: flow/extraction.tcl flow/extract_def.tcl
 
-build/$(1)/layout/final.def build/$(1)/layout/final.v build/$(1)/layout/final.spef: build/$(1)/layout/final.odb
+build/$(1)/layout/final.def build/$(1)/layout/final.v $(foreach rc,$(RC_CORNERS),build/$(1)/layout/final.$(rc).spef): build/$(1)/layout/final.odb
 	@test -f $$@
 
 build/$(1)/layout/final.gds: build/$(1)/layout/final.def flow/merge_gds.py $($(1)_GDS_VIEWS)
@@ -98,11 +108,13 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
 # PARTITION ABSTRACT
-# One session for each corner, on the routed partition, with every test
-# arc kept for the top's shift mode.
-build/prach_antenna/layout/prach_antenna_%.lib: build/prach_antenna/layout/final.odb flow/abstract.tcl constraints/prach_antenna.sdc $(LAYOUT_SCRIPTS)
+# One session for each corner, on the routed partition and the corner's
+# own RC, with every test arc kept for the top's shift mode.
+build/prach_antenna/layout/prach_antenna_%.lib: build/prach_antenna/layout/final.odb \
+	    $(foreach rc,$(RC_CORNERS),build/prach_antenna/layout/final.$(rc).spef) flow/abstract.tcl constraints/prach_antenna.sdc $(LAYOUT_SCRIPTS)
 	FLOW_LEVEL=prach_antenna FLOW_SDC=constraints/prach_antenna.sdc FLOW_CORNER=$* \
-	FLOW_IN=$< FLOW_OUT=build/prach_antenna/layout/prach_antenna FLOW_THREADS=$(LAYOUT_THREADS) \
+	FLOW_IN=$< FLOW_SPEF=build/prach_antenna/layout/final.$(RC_OF_$*).spef \
+	FLOW_OUT=build/prach_antenna/layout/prach_antenna FLOW_THREADS=$(LAYOUT_THREADS) \
 	$(PNR_RUN) flow/abstract.tcl > build/prach_antenna/layout/abstract_$*.log 2>&1 \
 	    || { tail -20 build/prach_antenna/layout/abstract_$*.log; exit 1; }
 

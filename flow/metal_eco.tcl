@@ -140,13 +140,28 @@ if {$neighbours ne {}} {
     puts "metal_eco: neighbours rerouted: [join [lrange $neighbours 0 19] {, }]"
 }
 
+# TOUCHED WIRES
+set longest 0
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set length [expr {[[$net getWire] getLength] / double([$block getDbUnitsPerMicron])}]
+    puts "metal_eco: wire of $name [format %.1f $length] um"
+    if {$length > $longest} {
+        set longest $length
+        set longest_name $name
+    }
+}
+if {$longest > 0} {
+    puts "metal_eco: longest touched net $longest_name, [format %.1f $longest] um"
+}
+
 # EXTRACTION
 # Parasitics are read only now, because the timer refuses a connection
 # that extracted parasitics of the start database lack.
-set_extraction_rules_file $platform/IHP_rcx_patterns.rules
-extract_parasitics
-write_spef $out.spef
-read_spef $out.spef
+source flow/extraction.tcl
 
 # REPORTS
 set setup [expr {[sta::worst_slack_cmd max] * 1e9}]

@@ -69,16 +69,20 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set port_buffer sg13g2_buf_4
 set clock_cluster_size 8                ;# the kit's fanout limit
 set clock_skew_limit 0.25
+# The top's tree takes no buf_1: a buf_1 leaf with eight sinks gave 173 ps
+# of clock-pin slew at the typical corner, where sign-off allows 150 ps.
+set clock_buffers [expr {$level eq "bluetail_prach" ? {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} : {}}]
 set hold_margin 0.1
 set limit_margin 10                     ;# percent of slew and load limits
 
 # ROUTING
 set signal_layers Metal2-Metal5
 set chain_reach 20.0                     ;# um, buffer to buffer
-# Closing repair, ns. Flat timing read a top path 0.32 ns worse than the
-# top alone did at sign-off, which times a copy of the cells' Liberty whose
-# delays are 2 to 4% smaller, so the top keeps a wider margin.
-set setup_margin [expr {$level eq "bluetail_prach" ? 0.25 : 0.05}]
+# Closing repair, ns. The repair times the router's extraction at nominal
+# RC, and the finish stage and sign-off time the slow corner at max RC,
+# which took 0.2 ns more off the top's worst path than off the partition's,
+# so the top keeps a wider margin.
+set setup_margin [expr {$level eq "bluetail_prach" ? 0.45 : 0.05}]
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -1,11 +1,15 @@
 # HAND-OFF VIEWS
 # Every view of both levels and of the PHY goes into one folder. GDS,
-# netlist and parasitics are the layout's own files, and the partition's
-# abstract is the one that the top was built on. The top's abstract and the
-# stand-alone SDC of each level, mode and corner are written here from the
-# routed databases.
+# netlist and parasitics at max, nominal and min RC are the layout's own
+# files, and the partition's abstract is the one that the top was built on.
+# The top's abstract and the stand-alone SDC of each level, mode and corner
+# are written here from the routed databases, each corner on its own RC.
 VIEWS_DIR = build/views
 VIEW_LEVELS = prach_antenna bluetail_prach
+
+# The routed layout that each level's views are taken from.
+VIEW_LAYOUT_prach_antenna = build/prach_antenna/layout
+VIEW_LAYOUT_bluetail_prach = build/bluetail_prach/layout
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
 VIEW_THREADS ?= 4
@@ -14,7 +18,7 @@ PHY_FILES = sample_link_phy.lef sample_link_phy_model.v \
 	sample_link_phy_slow_1p08V_125C.lib sample_link_phy_typ_1p20V_25C.lib sample_link_phy_fast_1p32V_m40C.lib
 PHY_LIBRARIES = $(filter %.lib,$(addprefix views/,$(PHY_FILES)))
 
-level_views = $(addprefix $(VIEWS_DIR)/$(1),.gds .v .spef .lef) \
+level_views = $(addprefix $(VIEWS_DIR)/$(1),.gds .v .lef $(foreach rc,$(RC_CORNERS),.$(rc).spef)) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1).$(mode).$(corner).sdc))
 
@@ -26,15 +30,15 @@ views: $(VIEWS_DIR)/manifest.txt
 
 # LAYOUT FILES
 define level_copies
-$(VIEWS_DIR)/$(1).gds: build/$(1)/layout/final.gds
+$(VIEWS_DIR)/$(1).gds: $(VIEW_LAYOUT_$(1))/final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $$< $$@
 
-$(VIEWS_DIR)/$(1).v: build/$(1)/layout/final.v
+$(VIEWS_DIR)/$(1).v: $(VIEW_LAYOUT_$(1))/final.v
 	@mkdir -p $(VIEWS_DIR)
 	cp $$< $$@
 
-$(VIEWS_DIR)/$(1).spef: build/$(1)/layout/final.spef
+$(VIEWS_DIR)/$(1).%.spef: $(VIEW_LAYOUT_$(1))/final.%.spef
 	@mkdir -p $(VIEWS_DIR)
 	cp $$< $$@
 endef
@@ -51,12 +55,14 @@ $(VIEWS_DIR)/prach_antenna_%.lib: build/prach_antenna/layout/prach_antenna_%.lib
 
 # TOP ABSTRACT
 # Written like the partition's, one session a corner, on the partition's
-# and the PHY's views of the same corner.
-$(VIEWS_DIR)/bluetail_prach_%.lib: build/bluetail_prach/layout/final.odb build/prach_antenna/layout/prach_antenna_%.lib \
+# and the PHY's views and the top's own RC of the same corner.
+$(VIEWS_DIR)/bluetail_prach_%.lib: $(VIEW_LAYOUT_bluetail_prach)/final.odb build/prach_antenna/layout/prach_antenna_%.lib \
+	    $(foreach rc,$(RC_CORNERS),$(VIEW_LAYOUT_bluetail_prach)/final.$(rc).spef) \
 	    flow/abstract.tcl flow/top_constraints.tcl constraints/bluetail_prach.sdc $(PHY_LIBRARIES) $(LAYOUT_SCRIPTS)
 	@mkdir -p $(VIEWS_DIR)
 	FLOW_LEVEL=bluetail_prach FLOW_SDC=constraints/bluetail_prach.sdc FLOW_CORNER=$* \
-	FLOW_IN=$< FLOW_OUT=$(VIEWS_DIR)/bluetail_prach FLOW_THREADS=$(VIEW_THREADS) \
+	FLOW_IN=$< FLOW_SPEF=$(VIEW_LAYOUT_bluetail_prach)/final.$(RC_OF_$*).spef \
+	FLOW_OUT=$(VIEWS_DIR)/bluetail_prach FLOW_THREADS=$(VIEW_THREADS) \
 	$(PNR_RUN) flow/abstract.tcl > $(VIEWS_DIR)/abstract_$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/abstract_$*.log; exit 1; }
 
@@ -64,17 +70,18 @@ $(VIEWS_DIR)/bluetail_prach.lef: $(VIEWS_DIR)/bluetail_prach_slow.lib
 	@test -f $@
 
 # STAND-ALONE SDC
-# The committed SDC of each mode, read on the routed database with its
-# parasitics and written back with every value resolved. A delivered SDC
-# that still sources a file or calls the mean-arrival helper fails.
+# The committed SDC of each mode, read on the routed database with the
+# corner's parasitics and written back with every value resolved. A
+# delivered SDC that still sources a file or calls the mean-arrival helper
+# fails.
 SDC_SOURCES_NOTHING = ! grep -nE '^[[:space:]]*source[[:space:]]|at_mean_arrival|mean_clock_arrival|/opt/'
 
 define delivered_sdc
-$(VIEWS_DIR)/$(1).$(2).$(3).sdc: build/$(1)/layout/final.odb build/$(1)/layout/final.spef \
+$(VIEWS_DIR)/$(1).$(2).$(3).sdc: $(VIEW_LAYOUT_$(1))/final.odb $(VIEW_LAYOUT_$(1))/final.$(RC_OF_$(3)).spef \
 	    constraints/$(1).$(2).sdc constraints/$(1).sdc flow/deliver_sdc.tcl flow/port_slacks.tcl $(LAYOUT_SCRIPTS) $$($(1)_LAYOUT_VIEWS) $(PHY_LIBRARIES)
 	@mkdir -p $(VIEWS_DIR)
 	FLOW_LEVEL=$(1) FLOW_CORNER=$(3) FLOW_SDC=constraints/$(1).$(2).sdc \
-	FLOW_IN=build/$(1)/layout/final.odb FLOW_SPEF=build/$(1)/layout/final.spef \
+	FLOW_IN=$(VIEW_LAYOUT_$(1))/final.odb FLOW_SPEF=$(VIEW_LAYOUT_$(1))/final.$(RC_OF_$(3)).spef \
 	FLOW_OUT=$(VIEWS_DIR)/$(1).$(2) FLOW_THREADS=$(VIEW_THREADS) \
 	$(PNR_RUN) flow/deliver_sdc.tcl > $(VIEWS_DIR)/$(1).$(2).$(3).log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/$(1).$(2).$(3).log; exit 1; }
@@ -96,17 +103,19 @@ $(VIEWS_DIR)/sample_link_stimulus.sv: tb/sample_link_stimulus.sv
 
 # CHECK
 # Each level and mode at each corner in a session of its own: every LEF and
-# Liberty view is read, and the delivered netlist, parasitics and SDC must
-# give the slack that the source constraints gave on the routed database.
-# The manifest is written only when every session passes.
-VIEW_CHECKS = $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(level).$(mode).$(corner))))
+# Liberty view is read, and the delivered netlist, the corner's parasitics
+# and the SDC must give the slack that the source constraints gave on the
+# routed database. The manifest is written only when every session passes.
+VIEW_CHECKS = $(foreach level,$(VIEW_LEVELS),$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(level).$(mode).$(corner).$(RC_OF_$(corner)))))
 
 define check_views
 failed=""; \
 	for check in $(VIEW_CHECKS); do \
+	    rc=$${check##*.}; check=$${check%.*}; \
 	    level=$${check%%.*}; rest=$${check#*.}; mode=$${rest%%.*}; corner=$${rest#*.}; \
 	    log=$(VIEWS_DIR)/check.$$check.log; \
 	    FLOW_LEVEL=$$level FLOW_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
+	    FLOW_SPEF=$(VIEWS_DIR)/$$level.$$rc.spef \
 	    $(PNR) -no_init -no_splash -exit -threads $(VIEW_THREADS) flow/check_views.tcl > $$log 2>&1 \
 	        && grep -qE '^[0-9]+ passed, 0 failed$$' $$log \
 	        || failed="$$failed $$check"; \

@@ -252,6 +252,41 @@ The record of each run is in the file named.
      - 0
      - 3865.44 x 2577.96 um
      - ``metal_eco.rst``
+   * - ``k01``
+     - both, kit's cell Liberty at sign-off, paired RC in the flow
+     - ``--only timing`` on the partition's release layout and the top
+       rebuilt on the new partition views, the release top timed again
+     - +0.446 / +0.249 (rebuilt), +0.781 (release top)
+     - 0
+     - +0.116 / +0.093 (rebuilt), +0.086 (release top)
+     - n/a
+     - n/a
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``correlation.rst``
+   * - ``m01``, ``m02``
+     - both, release layouts
+     - ``--only timing`` with the new shift mode; the top failed on 79
+       ``hclk`` scan-enable holds and, in ``m01``, the synchronizer's
+       removal
+     - +0.547 / +0.883
+     - 0
+     - +0.144 / -0.066 (shift, fast)
+     - n/a
+     - n/a
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``scan_timing.rst``
+   * - ``k02``, ``k03``
+     - partition (release layout) / top rebuilt
+     - ``--only timing`` after sign-off's extractor in the flow, the top's
+       0.45 ns margin, no ``buf_1`` in its tree and its ``hclk``
+       ``scan_en`` budget; every timing check passed
+     - +0.446 / +0.728
+     - 0
+     - +0.116 / +0.081
+     - n/a
+     - n/a
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``correlation.rst``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

@@ -3,7 +3,7 @@
 # prints one result line per item and a closing count, and fails on any miss.
 CHECK_THREADS = 4
 
-.PHONY: checks scan-shift $(foreach level,$(LEVELS),scan-shift-$(level) xcheck-$(level)) xcheck flat-timing
+.PHONY: checks scan-shift $(foreach level,$(LEVELS),scan-shift-$(level) xcheck-$(level) correlate-$(level)) xcheck flat-timing correlate
 
 checks: xcheck scan-shift flat-timing
 
@@ -57,3 +57,31 @@ flat-timing:
 	    done; \
 	done; \
 	[ -z "$$failed" ] || { echo "flat timing failed at:$$failed"; exit 1; }
+
+# SLACK CORRELATION
+# The flow's own slack on each routed level, with the SPEF that the corner
+# pairs with, at the three worst setup endpoints of a sign-off run at the
+# slow corner and the three worst hold endpoints at the fast one. A
+# difference over the bound fails.
+CORRELATE_SIGNOFF ?= build/signoff
+CORRELATE_OUT ?= build/correlate
+CORRELATE_BOUND_PS ?= 5
+
+correlate: $(foreach level,$(LEVELS),correlate-$(level))
+
+$(foreach level,$(LEVELS),correlate-$(level)): correlate-%:
+	@mkdir -p $(CORRELATE_OUT)
+	@failed=""; \
+	for corner in slow fast; do \
+	    case $$corner in slow) rc=$(RC_OF_slow);; fast) rc=$(RC_OF_fast);; esac; \
+	    log=$(CORRELATE_OUT)/$*.$$corner.log; \
+	    FLOW_LEVEL=$* FLOW_CORNER=$$corner CORRELATE_SIGNOFF=$(CORRELATE_SIGNOFF)/$* \
+	    CORRELATE_DB=build/$*/layout/final.odb CORRELATE_SPEF=build/$*/layout/final.$$rc.spef \
+	    CORRELATE_BOUND_PS=$(CORRELATE_BOUND_PS) $(PNR) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
+	        scripts/correlate_slack.tcl > $$log 2>&1 \
+	        && grep -qE '^[0-9]+ passed, 0 failed$$' $$log \
+	        || failed="$$failed $$corner"; \
+	    echo "=== slack correlation, $*, $$corner corner ($$log)"; \
+	    grep -E '^(PASS|FAIL) |^(check|setup|hold) |passed, .* failed$$|^Error' $$log; \
+	done; \
+	[ -z "$$failed" ] || { echo "slack correlation failed at:$$failed"; exit 1; }

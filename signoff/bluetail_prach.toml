@@ -1,4 +1,4 @@
-include = "signoff/bluetail_prach.limits.toml"
+include = ["signoff/bluetail_prach.limits.toml", "signoff/corners.toml"]
 design = "design.json"
 
 [files]

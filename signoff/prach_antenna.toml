@@ -1,4 +1,4 @@
-include = "signoff/prach_antenna.limits.toml"
+include = ["signoff/prach_antenna.limits.toml", "signoff/corners.toml"]
 design = "designs/prach_antenna.json"
 
 [files]

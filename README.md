@@ -64,9 +64,15 @@ Every figure comes from the clean run `c03` at commit `a4ebffa`, or from
 its flat timing step (`f04`), as recorded in `runs/`. Power and drop are
 estimates, since the PHY's power is only what its Liberty view states.
 Known limits, each with its figure and run, are listed in
-`doc/integration.rst`; among them, the layout flow and flat timing read
-the kit's own cell Liberty, while sign-off reads the flow platform's copy,
-whose delays are 2 to 4% smaller.
+`doc/integration.rst`.
+
+Since runs `k02` and `k03` every step, sign-off included, reads the kit's
+own cell Liberty (revision 0.1.4), and each corner is timed on the RC that
+sign-off pairs with it (`doc/plan.rst`, "Library and parasitics"). The
+flow's slack and sign-off's then agree within 1.4 ps at the worst paths of
+both levels (`runs/correlation.rst`). The top that `make` builds now is
+rebuilt on the partition's new views, so the figures above are those of
+release 1.0's layouts.
 
 ## Building and testing
 
@@ -94,6 +100,7 @@ Other targets:
 | `make gds-LEVEL` | the level through spares, clock tree, routing, the closing repair stage and the GDS merge |
 | `make flat-timing` | both routed levels timed flat in the functional and shift modes at three corners, with insertion, skew and the partition's port budgets |
 | `make views` | the hand-off views of both levels and the PHY in `build/views/` (`doc/integration.rst`) |
+| `make correlate` | the flow's slack against sign-off's at the three worst setup and hold endpoints of each level, within 5 ps (`runs/correlation.rst`) |
 | `make metal-eco-LEVEL` | a metal-only change on the spare cells of a routed level, judged by `signoff/LEVEL_metal_eco.toml` (`runs/metal_eco.rst`) |
 | `make signoff` | both levels to GDS, a whole sign-off run of each, the project's own checks and the views |
 | `signoff run signoff/LEVEL.toml --release` | a release run of one level, after `make signoff` (run `r01`, `runs/closure.rst`) |
