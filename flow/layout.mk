@@ -71,8 +71,10 @@ $(call routed_stage,$(1),eco,detail_route,eco,$(ROUTE_THREADS))
 $(call routed_stage,$(1),finish,eco,final,$(LAYOUT_THREADS))
 build/$(1)/layout/final.odb: flow/extraction.tcl flow/extract_def.tcl
 
+# The finish stage writes these before its database, so each takes the
+# database's date, or every later make would take them for stale.
 build/$(1)/layout/final.def build/$(1)/layout/final.v $(foreach rc,$(RC_CORNERS),build/$(1)/layout/final.$(rc).spef): build/$(1)/layout/final.odb
-	@test -f $$@
+	@test -f $$@ && touch -r $$< $$@
 
 build/$(1)/layout/final.gds: build/$(1)/layout/final.def flow/merge_gds.py $($(1)_GDS_VIEWS)
 	FLOW_LEVEL=$(1) FLOW_DEF=$$< FLOW_OUT=build/$(1)/layout/final \

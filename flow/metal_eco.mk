@@ -19,7 +19,7 @@ $$($(1)_METAL_ECO_DIR)/final.odb: $$($(1)_METAL_ECO_START) $$($(1)_METAL_ECO_PAT
 	    || { tail -20 $$($(1)_METAL_ECO_DIR)/final.log; exit 1; }
 
 $$($(1)_METAL_ECO_DIR)/final.def $$($(1)_METAL_ECO_DIR)/final.v $(foreach rc,$(RC_CORNERS),$$($(1)_METAL_ECO_DIR)/final.$(rc).spef): $$($(1)_METAL_ECO_DIR)/final.odb
-	@test -f $$@
+	@test -f $$@ && touch -r $$< $$@
 
 $$($(1)_METAL_ECO_DIR)/final.gds: $$($(1)_METAL_ECO_DIR)/final.def flow/merge_gds.py $$($(1)_GDS_VIEWS)
 	FLOW_LEVEL=$(1) FLOW_DEF=$$< FLOW_OUT=$$($(1)_METAL_ECO_DIR)/final \
