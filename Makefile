@@ -45,6 +45,7 @@ placed_netlist = $(call PLACED_PREFIX,$(1)).v
 -include flow/views.mk
 -include scripts/checks.mk
 -include flow/metal_eco.mk
+-include eco/eco.mk
 
 .PHONY: all synth equivalence early signoff ci clean
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) equivalence-$(level) early-$(level) bench-$(level))
@@ -105,8 +106,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # The partition is signed off first, since the top's levels check needs
-# its whole run. Each level's run goes to build/signoff/LEVEL, and the
-# project's own checks and the hand-off views follow. Every step runs, and
+# its whole run. Each level's run goes to build/signoff/LEVEL. The release
+# top is then changed by metal only (eco/eco.mk) and the changed top is
+# signed off in build/signoff/bluetail_prach_metal_eco. The project's own
+# checks, the comparison of the flow's slack with sign-off's and the hand-off
+# views follow, on the changed top. Every step runs, and
 # the make fails at the end if any did.
 SIGNOFF_JOBS ?= 4
 
@@ -115,7 +119,7 @@ signoff-%: gds-%
 
 signoff:
 	@failed=""; \
-	for step in signoff-prach_antenna signoff-bluetail_prach \
+	for step in signoff-prach_antenna signoff-bluetail_prach correlate signoff-eco scan-shift-eco \
 	    floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views; do \
 	    echo "=== $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
@@ -124,7 +128,7 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts the steps that failed.
-CI_STEPS = bench-prach_antenna bench-bluetail_prach \
+CI_STEPS = bench-prach_antenna bench-bluetail_prach bench-eco \
     place-prach_antenna equivalence-prach_antenna floorplan-check-prach_antenna \
     early-prach_antenna early-bluetail_prach \
     xcheck-prach_antenna xcheck-bluetail_prach scan-shift-prach_antenna

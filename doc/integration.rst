@@ -17,7 +17,10 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/views/`` from the routed
-databases of both levels. ``flow/views.mk`` holds the rules.
+databases of both levels. ``flow/views.mk`` holds the rules. From release
+1.1 on, the top's views come from the top as changed by metal after
+release (``build/bluetail_prach/metal_eco``, see "Release 1.1 change"
+below), and the partition's views are those of release 1.0's partition.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +579,25 @@ patch that reconnects spares on a routed database and reroutes only the
 touched nets, and ``signoff/prach_antenna_metal_eco.toml`` and
 ``signoff/bluetail_prach_metal_eco.toml`` judge the result against the
 frozen layout (``runs/metal_eco.rst``).
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds ``STATUS.NO_OCCASION`` (``interface.rst``) to the routed
+release top by metal alone. The frozen RTL, testbench, model and scripts
+rebuild the release database unchanged. The change lives in ``eco/``: the
+RTL, model, testbench and design description as patches that ``make``
+applies to a copy in ``build/eco/source``, and the layout patch
+``eco/bluetail_prach.metal.tcl``, which ``flow/metal_eco.tcl`` runs on
+the routed release top. The patch wires spare cells of the top's own
+spare groups (``flow/spares.tcl``), adds, moves and resizes no cell, and
+routes only the nets that it touched. The new register is a spare scan
+flop on the register file's core reset. It stays off the scan chains,
+with its scan inputs tied as placed, so the chains are those of release
+1.0. ``signoff/bluetail_prach_metal_eco.toml`` signs the changed top off
+against the patched RTL, with the release limits, a ``[frozen]`` table
+and goals that hold it to the release top's setup, hold and power.
+``runs/metal_eco.rst`` records the change.
 
 Known limits and open items
 ---------------------------

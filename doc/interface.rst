@@ -102,8 +102,15 @@ open or ``frm_first`` is 1. A marker is ignored otherwise:
 
 - while a slot is in progress, which also sets ``STATUS.OVERRUN``;
 - without ``frm_first`` when no occasion is open, which includes every
-  marker after a core reset up to the first one with ``frm_first``;
+  marker after a core reset up to the first one with ``frm_first``; from
+  release 1.1 on, such a marker sets ``STATUS.NO_OCCASION``;
 - while ``CTRL.ENABLE`` is 0, or while the core is in reset.
+
+Only the second case sets ``STATUS.NO_OCCASION``: a marker that is ignored
+because ``CTRL.ENABLE`` is 0, because a slot is in progress or because the
+core is in reset leaves it as it is, whatever ``frm_first`` and the
+occasion are. The bit lets software see that an occasion lost its first
+repetition, which release 1.0 drops without a trace.
 
 ``frm_first`` opens an occasion and latches ``frm_root``, ``WINDOW``,
 ``SCALE`` and ``DRIFT`` for it. If an occasion is already open, it is
@@ -192,7 +199,9 @@ writes.
      - 0x0000_0000
      - 3:0 ``LANE_SILENT``, 4 ``OVERRUN``, 5 ``DISCARD``, 6 ``SATURATED``,
        7 ``UNDERRUN`` (sticky, write 1 to clear); 8 ``BUSY`` (slot in
-       progress), 9 ``SEARCHING`` (live, read only)
+       progress), 9 ``SEARCHING`` (live, read only); 10 ``NO_OCCASION``
+       (sticky, write 1 to clear; present from release 1.1 on, reads 0 in
+       release 1.0)
    * - 0x00C
      - ``WINDOW``
      - RW

@@ -127,6 +127,120 @@ RTL is left as it is.
        the output, while the accumulator takes every word it uses from the
        output in the cycle after that word's read
 
+Release 1.1: NO_OCCASION
+------------------------
+
+Release 1.1 adds the sticky bit ``STATUS.NO_OCCASION`` (``interface.rst``,
+"Frame port"). The release 1.0 sources stay as they are, and the change is
+made by the patches in ``eco/``. ``make eco-sources`` applies them to a copy
+in ``build/eco/source``, which the ECO sign-off configuration reads:
+
+- ``rtl.patch`` changes the RTL.
+- ``model.patch`` sets the bit in the model for a marker without
+  ``frm_first`` that finds ``CTRL.ENABLE`` at 1 and no occasion open, and
+  adds the case ``no_occasion`` to the generator.
+- ``tb.patch`` adds the run ``no_occasion`` and makes ``core_reset`` expect
+  the bit after its marker without ``frm_first``.
+- ``design.patch`` adds ``+test=no_occasion`` to the runs. Sign-off takes
+  twelve runs at most, so ``lanes`` and ``clamps`` now share one run
+  (``+test=lanes,clamps``), and the testbench runs the tests of a
+  comma-separated list in turn.
+
+The case ``no_occasion`` in ``tests/cases/`` holds two occasions, with a
+marker without ``frm_first`` before the first and another after the first
+has closed. The patched generator writes it, and the patched model's tests
+read the project's cases, when run from the project root:
+
+::
+
+    make eco-sources
+    CASES_DIRECTORY=tests/cases python3 build/eco/source/model/gen_cases.py no_occasion
+    CASES_DIRECTORY=tests/cases python3 -m unittest build/eco/source/model/test_model.py
+
+The run ``no_occasion`` was written from ``interface.rst`` and uses the
+ports only. It checks that:
+
+- markers while ``CTRL.ENABLE`` is 0 leave the bit at 0, and that one with
+  ``frm_first`` opens no occasion;
+- a marker without ``frm_first`` sets the bit after a core reset, also when
+  an occasion was open at the reset, and is accepted without setting it in
+  an open occasion;
+- a write of 0 keeps the bit and a write of 1 clears it;
+- the first ``STATUS`` read that the core takes after a core reset reads 0,
+  with the bit set before the reset and a marker during it (the read starts
+  at the first ``hclk`` falling edge after the core leaves reset, and one
+  cycle later after each ERROR);
+- a marker without ``frm_first`` at each of the 17 core edges around the
+  end of a closing slot sets ``OVERRUN`` while the slot is in progress and
+  ``NO_OCCASION`` after it, never both;
+- a set in the core cycle of a clearing write stays set;
+- in the case, the bit is set before the first occasion and after the
+  first one closes, while its search runs, and markers during both slots
+  of the first occasion set ``OVERRUN`` alone. Reports, ``STATUS``,
+  ``OCCASIONS``, ``GROUPS`` and ``ANGLE`` are as the model has them.
+
+The crossing gives no control over the core cycle of a transfer, so the
+marker is swept over 28 core edges around a transfer to ``STATUS``. Each
+trial starts where ``clk_core`` and ``hclk`` return to the same phase,
+every 4,340 ns. A read and a write cross as the same request
+(``plan.rst``), so at the same offset both are taken in the same core
+cycle. The reads see the marker up to some offset and miss it
+from the next one on, and that first missed marker sets the bit in the
+write's own cycle. At every offset the write of 1 must clear the bit
+exactly when the read saw the marker. This covers the first item of "Not
+covered" below for ``NO_OCCASION``, at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - run
+   * - ``no_occasion`` on the release 1.0 RTL
+     - fails with "marker without frm_first after a core reset: 0x008
+       reads 0x00000000, expected 0x00000400"
+     - ``build/v02/obj_release_1_0/runs``
+   * - ``no_occasion`` on the release 1.1 RTL, seeds 1 to 9
+     - passes, and the marker at offset 5 or 6 (by seed) sets the bit in
+       the write's cycle
+     - ``build/v02/obj_release_1_1/runs``
+   * - a copy of the testbench that sends each write's marker one edge
+       early, which is what a design in which the clear wins would show
+     - fails with "marker at offset 5: a read misses it and a write of one
+       clears the bit"
+     - ``build/v02/neg``
+   * - sign-off bench, release 1.1 copy
+     - all 12 runs pass, in 11.0 s of simulation
+     - ``build/v02/eco``
+   * - sign-off coverage
+     - lines 98.97% (1,350 of 1,364) and branches 98.13% (628 of 640),
+       with the same 12 points unreached as in release 1.0
+     - ``build/v02/eco``
+   * - sign-off mutants
+     - 29 of 30 over all modules and 17 of 20 in control logic
+     - ``build/v02/eco``
+   * - gate level, synthesized release 1.1 netlist
+     - all 12 runs pass from three random starts and from all ones
+     - ``build/v02/gs/all``
+   * - the patched model's tests
+     - 33 pass
+     - the command above
+
+The sign-off draw holds no mutant in the new logic, and its four survivors
+are the known ones listed under "Mutants": the arrival argument bit 3,
+``occasion_has_half``, the correlator's ``active`` and the coherent RAM read
+enable. Review draws with ``--seed`` 2 to 8 (``build/v02/mut2`` to
+``build/v02/mut8``) drew two mutants in the new logic, ``no_occasion`` never
+reset and stuck at 1, and both were caught. Three of those draws stay under
+the bar over all modules (24, 25 and 21 of 30) through survivors in logic
+that release 1.1 does not change, listed in their ``mutants.csv``.
+
+Gate-level runs used a copy of the ECO configuration limited to this check
+(``build/v02/gs/gatesim.toml``). The final netlist of the metal-only change
+is simulated by the gate-level check of the changed top's whole run, in
+the clean run of release 1.1. The register
+file's unit bench in ``tests/unit`` was not run on the release 1.1 RTL.
+
 Own checks
 ----------
 
@@ -140,6 +254,11 @@ Own checks
    * - scan shift through every chain of both levels, spare flops on no
        chain
      - ``scan-shift``
+   * - the same on the top as changed by metal after release
+     - ``scan-shift-eco``
+   * - the flow's slack against sign-off's at the three worst setup and
+       hold endpoints of each level
+     - ``correlate``
    * - floorplan, halo, channels, pins, orientations, supply pins, grid
        layers, chains, spare flops
      - ``floorplan-check-LEVEL``

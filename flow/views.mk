@@ -7,9 +7,9 @@
 VIEWS_DIR = build/views
 VIEW_LEVELS = prach_antenna bluetail_prach
 
-# The routed layout that each level's views are taken from.
+# The top is delivered as changed by metal after release (eco/eco.mk).
 VIEW_LAYOUT_prach_antenna = build/prach_antenna/layout
-VIEW_LAYOUT_bluetail_prach = build/bluetail_prach/layout
+VIEW_LAYOUT_bluetail_prach = build/bluetail_prach/metal_eco
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
 VIEW_THREADS ?= 4

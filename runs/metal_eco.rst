@@ -265,3 +265,108 @@ MD5 sums), with the commands of ``e02`` and the folder
 The DEF kept its 178,182 components and gained one net (26,808 to 26,809).
 Not run on ``e03``: equiv, rtl, gate simulation, electrical, clocks, power
 and IR.
+
+Release 1.1: STATUS.NO_OCCASION on the release top
+==================================================
+
+Release 1.1 adds ``STATUS.NO_OCCASION`` (``doc/interface.rst``) to the
+routed release top by metal alone. The RTL, model, testbench and design
+description change by the patches in ``eco/``, which ``make`` applies to
+a copy in ``build/eco/source``, and the layout by
+``eco/bluetail_prach.metal.tcl``, which ``make metal-eco-bluetail_prach``
+runs on ``build/bluetail_prach/layout/final.odb``.
+
+Logic
+-----
+
+The bit is set by a marker that finds ``CTRL.ENABLE`` at 1, no slot in
+progress, no occasion open and ``frm_first`` at 0. The patch takes each
+input from the net that synthesis gave it, and checks those nets before it
+uses them: the marker and enable term of ``u_slot_sequencer`` (``_0069_``),
+the slot-in-progress term that also feeds ``set_overrun`` (``_1718_``),
+the registers ``occasion_is_open`` and ``frame_first``, the
+``STATUS`` write strobe (``u_register_file._0350_``), write data bit 10 and
+the ``STATUS`` address decode (``u_register_file._0022_``). A new load goes
+on the copy of the net, through the repair buffers, nearest to its spare
+and with fewer than eight loads.
+
+- set: ``NOR2(occasion_is_open, frame_first)``, an inverter, ``NOR2`` with
+  the slot-in-progress term and ``NAND2`` with the marker term give the
+  inverted set term.
+- the register: a spare scan flop on the register file's core reset (a
+  free branch of the same reset tree), with ``D`` from
+  ``NAND2(set_n, NAND2(q, NAND2(wdata[10], write_status)))``.
+- the read: bit 10 of every other register reads 0 at the ``STATUS``
+  address, so a ``MUX2`` on the address decode between the old read value
+  and the new register feeds the response register's AOI.
+
+The flop keeps its scan inputs tied as placed, so it is on no chain and
+the chains are release 1.0's. ``make scan-shift-eco`` shifts every chain of
+the changed netlist.
+
+Layout
+------
+
+.. code-block:: text
+
+   eco: spare cells used, sg13g2_nor2_1: 2
+   eco: spare cells used, sg13g2_inv_1: 1
+   eco: spare cells used, sg13g2_nand2_1: 4
+   eco: spare cells used, sg13g2_sdfrbpq_1: 1
+   eco: spare cells used, sg13g2_mux2_1: 1
+   metal_eco: 21 nets touched
+   metal_eco: 21 nets rerouted, 0 of them not touched by the patch
+   metal_eco: longest touched net no_occasion_next, 465.8 um
+   metal_eco: setup 0.726 ns, hold 0.081 ns
+
+Nine spare cells of groups 19 and 13 are used. Group 19 lies beside the
+register file and the slot sequencer. Its two NAND2 went to the set and
+clear terms, so the last two NAND2 came from group 13, 320 um east, which
+makes ``no_occasion_next`` and the flop's output the longest new wires
+(466 and 441 um). The stage took about 20 s with 8 threads.
+
+Sign-off
+--------
+
+``signoff/bluetail_prach_metal_eco.toml`` holds the locked limits, the
+corners, ``design`` on the patched copy, ``files.synth`` on the patched
+RTL synthesized afresh (``make eco-synth``), a ``[frozen]`` table over
+placement, base layers, clock tree, ports, pins, pin order, outline and
+the grid layers TopVia1 to TopMetal2, and goals that allow 20 ps less
+setup or hold slack and 1% more power than the release top of run
+``d01``.
+
+Run ``e04`` took the layout groups, equivalence and gate simulation on
+the layout of run ``d01`` (``--only``; the bench, power, decks, mutants
+and coverage followed in the clean run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release top (``d01``)
+     - changed top (``e04``)
+   * - setup slack, slow, functional (ns)
+     - +0.728
+     - +0.726
+   * - hold slack, fast, functional (ns)
+     - +0.081
+     - +0.081
+   * - setup slack, slow, shift (ns)
+     - +11.618
+     - +11.618
+   * - hold slack, fast, shift (ns)
+     - +0.120
+     - +0.120
+   * - cells added, removed, resized, moved
+     - n/a
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - n/a
+     - 21
+
+``frozen``, ``equiv`` (the changed netlist against the patched RTL
+synthesized afresh), ``rtl``, ``gatesim`` (the patched testbench, its
+``no_occasion`` run included, on both netlists from three random starts
+and from all ones), ``routing``, ``antenna``, ``crossings``, ``slack``,
+``clocks`` and ``electrical`` passed.

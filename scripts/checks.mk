@@ -31,8 +31,9 @@ $(foreach level,$(LEVELS),xcheck-$(level)): xcheck-%:
 # every partition linked as its netlist and given its own parasitics. The
 # inputs are each level's sign-off outputs. The functional logs keep the
 # corner's name alone and the others take the mode's name in front. A run
-# passes only with a clean exit and a closing count without a miss.
-FLAT_TOP_SIGNOFF ?= build/signoff/bluetail_prach
+# passes only with a clean exit and a closing count without a miss. The top
+# is the one delivered, as changed by metal after release.
+FLAT_TOP_SIGNOFF ?= build/signoff/bluetail_prach_metal_eco
 FLAT_PARTITION_SIGNOFF ?= build/signoff/prach_antenna
 FLAT_CONSTRAINTS ?= constraints
 FLAT_OUT ?= build/flat

@@ -1,5 +1,5 @@
-include = "signoff/bluetail_prach.limits.toml"
-design = "design.json"
+include = ["signoff/bluetail_prach.limits.toml", "signoff/corners.toml"]
+design = "build/eco/source/design.json"
 
 # A metal-only change at the top reconnects the top's own spare cells. A
 # trial on a copy sets both entries with -D.
@@ -7,8 +7,10 @@ design = "design.json"
 start = "build/bluetail_prach/layout/final.def"
 eco = "build/bluetail_prach/metal_eco"
 
+# The changed RTL, synthesized afresh, is what the changed netlist is
+# proved against.
 [files]
-synth = "build/bluetail_prach/synth/bluetail_prach.v"
+synth = "build/eco/synth/bluetail_prach.v"
 def = "$eco/final.def"
 gds = "$eco/final.gds"
 
@@ -119,3 +121,19 @@ reason = "held in unreset registers from before the request rises until the ackn
 scheme = "qualified"
 from = ["u_register_file.response"]
 reason = "held stable while the acknowledge is high"
+
+# GOALS
+# The change may cost at most 20 ps of setup or hold slack and 1% of power
+# against the release top of run d01: setup +0.7277 ns, hold +0.0807 ns,
+# 123.79 mW.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.7077
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0607
+
+[[goal]]
+figure = "power_mw"
+max = 125.03

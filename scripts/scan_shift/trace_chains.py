@@ -2,7 +2,9 @@ import netlist
 
 SCAN_FLOP = "sg13g2_sdf"
 FLOP = ("sg13g2_df", "sg13g2_sdf", "sg13g2_dl")
-BUFFERS = {"sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16"}
+# The routed netlist also carries the hold repair's delay cells.
+BUFFERS = {"sg13g2_buf_1", "sg13g2_buf_2", "sg13g2_buf_4", "sg13g2_buf_8", "sg13g2_buf_16",
+           "sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd2_1", "sg13g2_dlygate4sd3_1"}
 INVERTERS = {"sg13g2_inv_1", "sg13g2_inv_2", "sg13g2_inv_4", "sg13g2_inv_8", "sg13g2_inv_16"}
 PARTITION = "prach_antenna"
 CLOCK_GATE = "sg13g2_slgcp_1"
