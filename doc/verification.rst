@@ -210,7 +210,7 @@ covered" below for ``NO_OCCASION``, at the top.
        clears the bit"
      - ``build/v02/neg``
    * - sign-off bench, release 1.1 copy
-     - all 12 runs pass, in 11.0 s of simulation
+     - all 12 runs pass, in 9.0 s of simulation
      - ``build/v02/eco``
    * - sign-off coverage
      - lines 98.97% (1,350 of 1,364) and branches 98.13% (628 of 640),
@@ -219,8 +219,10 @@ covered" below for ``NO_OCCASION``, at the top.
    * - sign-off mutants
      - 29 of 30 over all modules and 17 of 20 in control logic
      - ``build/v02/eco``
-   * - gate level, synthesized release 1.1 netlist
-     - all 12 runs pass from three random starts and from all ones
+   * - gate level, the synthesized release 1.1 netlist and the final
+       netlist of the metal-only change
+     - all 12 runs pass on both, from three random starts and from all
+       ones
      - ``build/v02/gs/all``
    * - the patched model's tests
      - 33 pass
@@ -235,11 +237,11 @@ reset and stuck at 1, and both were caught. Three of those draws stay under
 the bar over all modules (24, 25 and 21 of 30) through survivors in logic
 that release 1.1 does not change, listed in their ``mutants.csv``.
 
-Gate-level runs used a copy of the ECO configuration limited to this check
-(``build/v02/gs/gatesim.toml``). The final netlist of the metal-only change
-is simulated by the gate-level check of the changed top's whole run, in
-the clean run of release 1.1. The register
-file's unit bench in ``tests/unit`` was not run on the release 1.1 RTL.
+The gate-level runs used a copy of the ECO configuration limited to that
+check (``build/v02/gs/gatesim.toml``), on the metal-only layout written at
+03:37 on 2026-12-22 (``build/bluetail_prach/metal_eco/final.def``). The
+register file's unit bench in ``tests/unit`` was not run on the release 1.1
+RTL.
 
 Own checks
 ----------

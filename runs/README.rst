@@ -287,6 +287,29 @@ The record of each run is in the file named.
      - n/a
      - 1762.56 x 941.22 / 3865.44 x 2577.96 um
      - ``correlation.rst``
+   * - ``d01``
+     - both, working build after ``k03``
+     - whole sign-off runs with ``--record``: SIGNOFF PASS at both levels
+       (28 and 30 passed), figures written to ``signoff.csv``
+     - +0.446 / +0.728
+     - 0
+     - +0.116 / +0.081
+     - none
+     - 0 / 0
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``correlation.rst``
+   * - ``e04``
+     - top changed by metal for release 1.1, on the layout of ``d01``
+     - ``--only`` the layout, equivalence, gate-level and timing groups of
+       ``signoff/bluetail_prach_metal_eco.toml``, all passed; then the
+       figures' groups with ``--record``
+     - +0.726
+     - 0
+     - +0.081
+     - none
+     - 0 routing violations
+     - 3865.44 x 2577.96 um
+     - ``metal_eco.rst``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,
