@@ -287,6 +287,29 @@ The record of each run is in the file named.
      - n/a
      - 1762.56 x 941.22 / 3865.44 x 2577.96 um
      - ``correlation.rst``
+   * - ``v01``
+     - both, RTL
+     - bench, coverage and mutants after ``test_mode`` was made static:
+       every run passes, 29 of 30 and 17 of 20 mutants at each level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``doc/verification.rst``
+   * - ``v02``
+     - top, release 1.1 RTL copy
+     - the patched bench with ``no_occasion``: fails on release 1.0's RTL,
+       passes on the patched RTL, coverage 98.97% / 98.13%, 29 of 30 and
+       17 of 20 mutants, gate level on both netlists
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``doc/verification.rst``
    * - ``d01``
      - both, working build after ``k03``
      - whole sign-off runs with ``--record``: SIGNOFF PASS at both levels
