@@ -9,7 +9,7 @@ rests on them.
 
 Figures below name the run that made them (``runs/README.rst``). Those
 of the views, clocks, supplies and open items come from the closed
-layouts, signed off by the clean run ``c03`` and timed flat by ``f04``
+layouts, signed off by the clean run ``c04`` and timed flat by ``f05``
 within it.
 Figures named after earlier runs describe how the budgets were derived.
 
@@ -139,7 +139,7 @@ DEF instead (``flow/extract_def.tcl``). The partition's nominal SPEF then
 equals sign-off's typical SPEF line for line, and at the three worst setup
 and hold endpoints of each level the flow's slack and sign-off's agree
 within 1.4 ps (``make correlate``, run ``k03`` in
-``runs/correlation.rst``).
+``runs/correlation.rst``, and again in run ``c04``).
 
 Stand-alone SDC
 ~~~~~~~~~~~~~~~
@@ -157,8 +157,8 @@ arrival, and the slack that the source constraints gave. The rule fails
 if a delivered file still sources a file or names the helper.
 
 The top's reference pins at the slow, typical and fast corners arrive at
-2.818, 1.826 and 1.253 ns for ``clk_core`` and at 0.377, 0.241 and
-0.162 ns for ``hclk`` (``make views`` in run ``c03``).
+2.913, 1.874 and 1.284 ns for ``clk_core`` and at 0.388, 0.247 and
+0.166 ns for ``hclk`` (``make views`` in run ``c04``).
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~
@@ -176,7 +176,7 @@ from 4.5 to 5.5 ns, whose port sum moved by 1.000 ns while the worst
 slack did not, and on the partition's nominal SPEF read at the slow
 corner, whose setup slack came out 0.530 ns against 0.448 ns.
 
-In run ``k01`` ``make views`` built 36 files and a manifest and passed
+In run ``c04`` ``make views`` built 36 files and a manifest and passed
 all twelve sessions, eleven items each. Liberty views read with
 94 pins (partition), 212 pins (top) and 34 pins (PHY) at every corner.
 
@@ -253,30 +253,31 @@ Clocks
      - fast
      - run
    * - partition tree, ``clk_core`` pin to its sinks (ns)
-     - 0.96 to 1.29
+     - 1.03 to 1.37
      -
      -
-     - ``b03``
+     - ``c04``
    * - partition view, clock-pin insertion over its slew table (ns)
-     - 1.03 to 1.27
-     - 0.68 to 0.85
-     - 0.46 to 0.58
-     - ``make views``
+     - 1.11 to 1.43
+     - 0.72 to 0.96
+     - 0.51 to 0.68
+     - ``make views``, ``c04``
    * - top, ``clk_core`` pin to any sink, flat (ns)
-     - 3.204
-     - 2.069
-     - 1.435
-     - ``f04``
+     - 3.131
+     - 2.017
+     - 1.400
+     - ``f05``
    * - skew over every sink, flat (ns)
-     - 0.400
-     - 0.265
-     - 0.210
-     - ``f04``
+     - 0.564
+     - 0.398
+     - 0.327
+     - ``f05``
    * - top, ``hclk`` pin to its 96 registers (ns)
-     - 0.377 to 0.382
-     - 0.239 to 0.244
-     - 0.159 to 0.165
-     - ``c03``
+     - 0.384 to 0.391
+     - 0.244 to 0.250
+     - 0.164 to 0.169
+     - ``c04``'s changed top, read afterwards with the timer, one corner a
+       session on its paired SPEF
 
 The specification allows 5.1 ns of insertion and 0.8 ns of skew from the
 ``clk_core`` pin. Each partition builds its own tree from its pin, and
@@ -284,10 +285,11 @@ the top's tree builder reads the partitions' and the PHY's clock-pin
 insertion from their Liberty views and balances the sinks behind them.
 
 The PHY's capture flops lie 0.9 ns inside its ``clk`` pin at the slow
-corner. The top's tree reaches that pin at 2.072 ns, about 0.96 ns before
-the mean arrival at the top's registers, 3.032 ns (``c03``), so the
-capture flops sit at 2.97 ns, among the registers. Flat timing put them at
-2.986 ns at slow, 1.946 ns typical and 1.335 ns at fast (``f04``), the
+corner. The top's tree reaches that pin at 1.852 ns, about 1.06 ns before
+the mean arrival at the top's registers, 2.915 ns (read afterwards from the
+changed top of ``c04`` with the timer), so the
+capture flops sit at 2.75 ns, among the registers. Flat timing put them at
+2.752 ns at slow, 1.770 ns typical and 1.198 ns at fast (``f05``), the
 typical and fast figures on the estimated internal insertion of the PHY's
 views.
 
@@ -295,17 +297,17 @@ For the chip-level tree:
 
 - The port budgets count from the mean arrival at the block's port
   registers, so the chip must balance the ``clk_core`` pin as a sink with
-  2.82 ns of insertion at slow (1.83 ns typical, 1.25 ns fast) against the
+  2.91 ns of insertion at slow (1.87 ns typical, 1.28 ns fast) against the
   registers that the frame and report ports talk to. The Liberty view's
   clock-pin arcs give the same to a tree builder.
 - The uplink demodulator and frame timer are built to the same 5.1 ns cap.
   Where the chip counts that cap from a common point, the chip tree must
-  reach the block's ``clk_core`` pin within 5.1 - 3.204 = 1.896 ns of
+  reach the block's ``clk_core`` pin within 5.1 - 3.131 = 1.969 ns of
   that point at slow.
 - ``hclk`` has no insertion cap. The AHB-Lite budgets count from the mean
   arrival at the bus registers, so the fabric's tree must balance the
-  ``hclk`` pin with 0.38 ns of insertion at slow (0.24 ns typical,
-  0.16 ns fast).
+  ``hclk`` pin with 0.39 ns of insertion at slow (0.25 ns typical,
+  0.17 ns fast).
 
 Resets
 ------
@@ -429,9 +431,9 @@ figure is the ``-min`` that the flat design needs at the fast corner.
 
 The hold window did not move. The shift-mode flat run (``f02``) met the
 scan budgets at every corner, using at most 21.333 ns of the 22 ns at
-slow. On the closed layouts (``f04``, slow corner) the groups use 0.991 ns
-(lane), 0.978 ns (coefficient), 0.718 ns (command), 2.919 ns (reset),
-0.898 ns (result) and 0.666 ns (status) of their setup budgets, and every
+slow. On the closed layouts (``f05``, slow corner) the groups use 0.582 ns
+(lane), 0.707 ns (coefficient), 0.635 ns (command), 4.162 ns (reset),
+1.015 ns (result) and 0.694 ns (status) of their setup budgets, and every
 hold figure lies inside the window.
 
 Test
@@ -467,8 +469,8 @@ synchronizers.
      - ``hclk``
      - 96
 
-Chain lengths are those that the stitch stage reported on the present
-layouts. Chain ``c`` of a partition has the same length in every copy.
+Chain lengths are those that the stitch stage reported on the layouts of
+run ``c04``. Chain ``c`` of a partition has the same length in every copy.
 ``scan_en`` reaches every scan flop through its own buffer tree (559
 buffers at the top, 210 in each partition).
 
@@ -480,8 +482,8 @@ Supplies
 
    * - supply
      - where the chip grid joins it
-     - static drop, partition ``c03``
-     - static drop, top ``c03``
+     - static drop, partition ``c04``
+     - static drop, top ``c04``
    * - ``VDD`` (1.2 V core)
      - 51 horizontal TopMetal2 straps, 6 um wide at a 50.4 um pitch
      - 0.027%
@@ -512,9 +514,9 @@ so the chip grid must feed every strap, and its own drop to the straps
 adds to the figures above. Measured, the two levels take 0.91% of the 3%
 (``VSS``) and 0.014% of the 2% on ``VDDPHY``.
 
-Power on the testbench's workload is 122.2 mW at the typical corner
-(``c03``), with each partition counted at the 16.7 mW of its own run.
-Of the remaining 55.3 mW at the top, 26.4 mW is the PHY's typical
+Power on the testbench's workload is 123.8 mW at the typical corner
+(``c04``), with each partition counted at the 17.0 mW of its own run.
+Of the remaining 55.6 mW at the top, 26.4 mW is the PHY's typical
 Liberty figure (the data sheet's slow-corner currents at 1.2 V), so the
 total and the drop at the PHY's pins are estimates.
 
@@ -571,14 +573,16 @@ two NOR2, two inverters, a buffer and a 2:1 mux, with a low and a high tie
 cell (``spare_GROUP_tielo``, ``spare_GROUP_tiehi``) that hold every input.
 The cells are named ``spare_GROUP_KIND_INDEX``. The flops' clock pins are
 on ``clk_core`` and balanced in the tree, their resets are tied high, and
-they are on no scan chain. The groups stand among the logic: the core is
+they are on no scan chain. From release 1.1 on, ``spare_19_flop_1`` holds
+``STATUS.NO_OCCASION`` and is on the register file's core reset. The groups stand among the logic: the core is
 cut into an even grid of bins and each group is placed at the middle cell
 of a bin that holds cells, so the top's groups lie in the band and the
 edge channels. ``flow/metal_eco.tcl`` (``make metal-eco-LEVEL``) applies a
 patch that reconnects spares on a routed database and reroutes only the
 touched nets, and ``signoff/prach_antenna_metal_eco.toml`` and
 ``signoff/bluetail_prach_metal_eco.toml`` judge the result against the
-frozen layout (``runs/metal_eco.rst``).
+frozen layout (``runs/metal_eco.rst``). The release 1.1 change uses nine of
+the top's spare cells, in groups 13 and 19 (``c04``).
 
 Release 1.1 change
 ------------------
@@ -603,7 +607,7 @@ Known limits and open items
 ---------------------------
 
 - Power and the drop at the PHY's supply pins are estimates, since the
-  PHY's power is only what its Liberty view states (``c03``).
+  PHY's power is only what its Liberty view states (``c04``).
 - The PHY's typical and fast views are estimates scaled from its slow
   figures, and its hold, capacitances and transitions are our margins.
 - The top's Liberty arcs through the partitions and the PHY are estimates.
@@ -614,7 +618,9 @@ Known limits and open items
 - Six partition outputs drive nothing at the top (``res_valid`` and
   ``res_kind`` of ``u_antenna_1`` to ``u_antenna_3``), since synthesis of
   the top merged them with those of ``u_antenna_0`` (``f01``).
-- The metal-only change stage was tried on copies of routed layouts only,
-  with one function-neutral patch: the partition's on an earlier layout
-  (``e01``), the top's on the layout of ``c02`` (``e02``) and on the
-  release layout (``e03``, decks included).
+- The metal-only change stage has run one functional change, release
+  1.1's at the top (``c04``). At the partition it was tried once, with a
+  function-neutral patch on an earlier layout (``e01``).
+- The release 1.1 change uses nine spare cells of groups 13 and 19, so
+  group 19 has a buffer and a flop left and group 13 no NAND2. A later
+  change near the register file reaches further for its cells.

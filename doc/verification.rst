@@ -274,11 +274,11 @@ each was seen to fail on a broken input.
 Not covered
 -----------
 
-- A sticky bit set in the same cycle as a clearing write, and a
-  ``REP_CYCLES`` write in the cycle a slot ends, are checked only by the
-  register file's unit bench (``tests/unit``), since the testbench has no
-  cycle control over the crossing.
-- Flat timing passes every session on the release layouts (``f04``), but
-  it reads the kit's own cell Liberty where sign-off reads the flow
-  platform's copy, so the two sets of figures differ by the libraries as
-  well as by the partitions' views.
+- A sticky bit of release 1.0 set in the same cycle as a clearing write,
+  and a ``REP_CYCLES`` write in the cycle a slot ends, are checked only by
+  the register file's unit bench (``tests/unit``). The release 1.1 run
+  ``no_occasion`` reaches the same cycle for ``NO_OCCASION`` at the top,
+  through clock phases that repeat every 4,340 ns.
+- The partition port budgets are checked by flat timing (``f05``), which
+  reads the same cell Liberty as sign-off but takes the partitions'
+  netlists where the top's sign-off takes their views.

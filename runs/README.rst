@@ -333,6 +333,30 @@ The record of each run is in the file named.
      - 0 routing violations
      - 3865.44 x 2577.96 um
      - ``metal_eco.rst``
+   * - ``c04``
+     - both and the changed top, clean ``make signoff`` at ``496ec74``
+     - one uninterrupted ``make signoff`` in a clean checkout: SIGNOFF PASS
+       for the partition, the release top and the changed top, slack
+       correlation, scan shift, floorplan and four-state checks, flat
+       timing (``f05``) and views pass; 92 minutes
+     - +0.446 / +0.728 / +0.726
+     - 0
+     - +0.116 / +0.081 / +0.081
+     - none
+     - 0 / 0 / 0
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``closure.rst``, ``metal_eco.rst``, ``signoff/*.txt``
+   * - ``f05``
+     - both, flat, func and shift, the partition and the changed top of
+       ``c04``
+     - flat timing, three corners, every session passes
+     - +0.562
+     - 0
+     - +0.081
+     - n/a
+     - n/a
+     - n/a
+     - ``closure.rst``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

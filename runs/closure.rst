@@ -368,6 +368,67 @@ equal those of ``c03`` (top setup +0.883 ns, hold +0.107 ns, power
 cells, and each run says so in a note. The partition's plain run in
 ``c03`` did run them (its DRC passed with no such note); the top's runs
 leave them out by configuration (``decks.extra_rules = false``). The summary lines are in
-``signoff/prach_antenna_release.txt`` and
-``signoff/bluetail_prach_release.txt``. This is release 1.0 of commit
-``a4ebffa``.
+``signoff/bluetail_prach_release.txt``, and the partition's were in
+``signoff/prach_antenna_release.txt`` until run ``r02`` replaced them. This
+is release 1.0 of commit ``a4ebffa``.
+
+Release 1.1: clean run ``c04``
+------------------------------
+
+A fresh clone at ``496ec74``, with ``build/`` linked to an empty folder,
+ran ``make signoff`` once, uninterrupted. It took 92 minutes and exited 0:
+synthesis, both layouts, the partition's and the release top's whole
+sign-off runs, the comparison of the flow's slack with sign-off's, the
+release 1.1 change of the top by metal (``eco/``) and its whole sign-off
+run, the scan shift of the changed netlist, the floorplan checks, the
+project's own checks on the changed top and the views.
+
+.. code-block:: text
+
+   SIGNOFF PASS prach_antenna: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   SIGNOFF PASS bluetail_prach: 31 passed; not applicable: frozen, rebuilt, faults
+   slack correlation: 5 passed, 0 failed in each of four sessions
+   SIGNOFF PASS bluetail_prach_metal_eco: 32 passed; not applicable: rebuilt, faults
+   scan shift of the changed netlist: 40 passed, 0 failed
+   floorplan check of prach_antenna: 48 passed, 0 failed
+   floorplan check of bluetail_prach: 71 passed, 0 failed
+   four-state checks: 11 passed, 0 failed (partition); 41 passed, 0 failed (top)
+   scan shift: 10 passed, 0 failed (partition); 40 passed, 0 failed (top)
+   flat timing (f05): 27, 27, 27, 19, 19 and 19 passed, 0 failed
+   views: twelve sessions of 11 passed, 0 failed
+
+The partition's routed DEF is the same file as release 1.0's (MD5
+``ffe53b94...``), and the top's is the one of the working build's run
+``d01`` (MD5 ``c63be831...``). Every run's ``record`` passed against
+``runs/signoff.csv``. Flat timing ran on the changed top. Its figures
+moved from ``f04`` with the new top layout: setup +0.562 ns at the slow
+corner and hold +0.081 ns at the fast one, insertion 2.568 to 3.131 ns and
+skew 0.564 ns at the slow corner, and the reset group uses 4.162 of its
+4.3 ns. The summaries are
+in ``signoff/prach_antenna.txt``, ``signoff/bluetail_prach.txt`` and
+``signoff/bluetail_prach_metal_eco.txt``.
+
+Release runs ``r02``
+--------------------
+
+In the checkout of ``c04``, after its ``make signoff`` had passed, the
+partition and the changed top were run again with the release bars, each
+into a folder of its own so that the whole runs of ``c04`` stayed in
+place:
+
+.. code-block:: text
+
+   signoff run signoff/prach_antenna.toml --release -j 4 --out build/r02/prach_antenna     (19.5 minutes)
+   SIGNOFF PASS prach_antenna: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   (the changed top's release run follows)
+
+Both reports carry ``"release": true`` and no check left out, and their
+figures equal those of ``c04``. A release run leaves the kit's extra DRC
+rules out of a design of over 10,000 cells, and says so in a note. The
+partition's plain run in ``c04`` ran them (its DRC passed with no such
+note); the top's runs leave them out by configuration. The summary lines
+are in ``signoff/prach_antenna_release.txt`` and
+``signoff/bluetail_prach_metal_eco_release.txt``. This is release 1.1 of
+commit ``496ec74``: the partition of release 1.0 and the top as changed by
+metal.
+

@@ -370,3 +370,54 @@ synthesized afresh), ``rtl``, ``gatesim`` (the patched testbench, its
 ``no_occasion`` run included, on both netlists from three random starts
 and from all ones), ``routing``, ``antenna``, ``crossings``, ``slack``,
 ``clocks`` and ``electrical`` passed.
+
+In the clean run ``c04`` (commit ``496ec74``) ``make signoff`` ran the
+change after the release top's whole run and signed it off whole:
+
+.. code-block:: text
+
+   SIGNOFF PASS bluetail_prach: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS bluetail_prach_metal_eco: 32 passed; not applicable: rebuilt, faults
+   scan shift of the changed netlist: 40 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release top (``c04``)
+     - changed top (``c04``)
+   * - setup slack, slow (ns)
+     - +0.7277
+     - +0.7264
+   * - hold slack, fast (ns)
+     - +0.0807
+     - +0.0807
+   * - shift setup, slow / hold, fast (ns)
+     - +11.618 / +0.120
+     - +11.618 / +0.120
+   * - power (mW)
+     - 123.789
+     - 123.790
+   * - static drop, worst net
+     - 0.885%
+     - 0.885%
+   * - wire length (um)
+     - 2,154,461
+     - 2,158,355
+   * - cells added, removed, resized, moved
+     - n/a
+     - 0, 0, 0, 0
+   * - nets rerouted
+     - n/a
+     - 21
+   * - DRC, LVS
+     - clean
+     - clean
+
+Every check of the changed top passed: ``frozen`` (11 items, no change),
+``equiv`` against the patched RTL synthesized afresh, ``rtl``,
+``gatesim`` (the patched testbench on both netlists), ``bench``,
+``coverage`` and ``mutants`` on the patched RTL, the decks, both modes at
+three corners, ``ir``, ``power``, ``goals`` (5 items) and ``record``. Its
+summary is ``signoff/bluetail_prach_metal_eco.txt``. The kit's extra DRC
+rules are left out at the top by configuration, as for the release top.

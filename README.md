@@ -15,53 +15,64 @@ cyclic-shift window. The design is built on IHP SG13G2 at 115.2 MHz with
 
 ![Top level after routing](runs/bluetail_prach_routed.png)
 
-The top after routing (run `c03`): the PHY in the north-west corner, the
+The top after routing (run `c04`): the PHY in the north-west corner, the
 power RAMs and the top's logic in the north band, and the four partitions
 in a 2 x 2 array with the coefficient and result buses in the edge
 channels.
 
 ## Status
 
-**Release 1.0 is commit `a4ebffa`.** It is signed off at both levels:
-`make signoff` ran once, uninterrupted, in a clean checkout of that commit
-(run `c03`), and in the same checkout `signoff run signoff/LEVEL.toml
---release` then gave `SIGNOFF PASS` for `prach_antenna` (29 passed,
-16.5 minutes) and for `bluetail_prach` (31 passed, 30 minutes), run `r01`.
-The results below match both runs. Commits after `a4ebffa` change only
-records and notes.
+**Release 1.1 is commit `496ec74`.** It adds `STATUS.NO_OCCASION`,
+made on the routed release top by metal alone (`eco/`,
+`runs/metal_eco.rst`), and closes four findings on release 1.0
+(`doc/design_review.rst`, cases 16 to 19): `test_mode` is static, the
+shift mode times scan capture and the `scan_en` edges, every step reads
+one Liberty release, and the views come at three RC corners.
 
-Run `c03` is one uninterrupted `make signoff` in a clean checkout of commit
-`a4ebffa` with an empty `build/`. It gave `SIGNOFF PASS` for the partition
-`prach_antenna` (29 checks passed) and for the top `bluetail_prach`
-(31 passed, DRC and LVS clean), and the project's own checks all passed:
-both floorplan checks, the four-state reset checks, the scan shift
-simulations of both levels, flat timing of both levels in the functional
-and shift modes at three corners (`f04`), and the twelve check sessions of
-the hand-off views. `signoff/pending` holds no row. The RTL is frozen at
-commit `8492364`.
+Run `c04` is one uninterrupted `make signoff` in a clean checkout of
+`496ec74` with an empty `build/` (92 minutes, exit 0). It gave
+`SIGNOFF PASS` for the partition `prach_antenna` (29 checks passed), the
+release top `bluetail_prach` (31 passed) and the changed top
+`bluetail_prach_metal_eco` (32 passed, DRC and LVS clean, goals met), and
+the project's own checks all passed: the slack correlation, the scan shift
+of the changed netlist, both floorplan checks, the four-state reset checks,
+the scan shift simulations of both levels, flat timing on the changed top
+in the functional and shift modes at three corners (`f05`), and the twelve
+check sessions of the hand-off views. In the same checkout
+`signoff run --release` then gave `SIGNOFF PASS` for `prach_antenna`
+(29 passed, 19.5 minutes, run `r02`); the changed top's release run
+follows.
+`signoff/pending` holds no row. Commits after `496ec74` change only records
+and notes.
+
+Release 1.0 is commit `a4ebffa` (runs `c03` and `r01`). The RTL of both
+releases is frozen at commit `8492364`; release 1.1's RTL change is
+`eco/rtl.patch`, applied by `make` to a copy.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| `clk_core`, slow corner, setup | 8.680 ns | +0.547 ns (partition), +0.883 ns (top), +0.562 ns flat | `c03`, `f04` |
-| hold, fast corner | 0.05 ns uncertainty | +0.144 ns (partition), +0.107 ns (top), +0.086 ns flat | `c03`, `f04` |
-| `hclk` | 20 ns, 0.6 ns uncertainty | met in both modes | `c03` |
-| shift mode, 40 ns | met at every corner | +16.634 ns setup (slow), +0.086 ns hold (fast), flat | `f04` |
-| slot interval | 14,400 cycles | 14,145 cycles (`FIGURE repetition_cycles`) | `c03`, testbench `workload` |
-| insertion to any sink | 5.1 ns | 3.204 ns (slow) | `f04` |
-| skew over every sink | 0.8 ns | 0.400 ns (slow) | `f04` |
-| partition port budgets | derived budgets (`doc/integration.rst`) | every group within its setup budget and hold window; reset 2.919 of 4.3 ns | `f04` |
-| cells | about 78,000 | 76,680 after synthesis by sign-off's count (4 x 14,487 + 18,732), and 1,032 spare cells (4 x 192 + 264) | `c03` |
-| partition utilization | 52% with macros | 52.6% after placement | floorplan check, `c03` |
-| outline | 3:2, at most 9,965,000 um2 | 3865.44 x 2577.96 um, 9,964,950 um2 | `c03` |
-| channels between partitions | 40 um max | 39.84 and 37.80 um | floorplan check, `c03` |
-| PHY halo | 25 um, cell-free | empty | floorplan check, `c03` |
-| power, workload | none | 122.2 mW, 16.7 mW a partition (estimate: the PHY's power is its Liberty's) | `c03` |
-| static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | `c03` |
-| static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | `c03` |
-| DRC, LVS | no marker | 0 and 0 at both levels | `c03` |
+| `clk_core`, slow corner, setup | 8.680 ns | +0.446 ns (partition), +0.726 ns (top), +0.562 ns flat | `c04`, `f05` |
+| hold, fast corner | 0.05 ns uncertainty | +0.116 ns (partition), +0.081 ns (top), +0.081 ns flat | `c04`, `f05` |
+| `hclk` | 20 ns, 0.6 ns uncertainty | met in both modes | `c04` |
+| shift mode, 40 ns | met at every corner | +11.555 ns setup (slow), +0.116 ns hold (fast), flat | `f05` |
+| slot interval | 14,400 cycles | 14,145 cycles (`FIGURE repetition_cycles`) | `c04`, testbench `workload` |
+| insertion to any sink | 5.1 ns | 3.131 ns (slow) | `f05` |
+| skew over every sink | 0.8 ns | 0.564 ns (slow) | `f05` |
+| partition port budgets | derived budgets (`doc/integration.rst`) | every group within its setup budget and hold window; reset 4.162 of 4.3 ns | `f05` |
+| cells | about 78,000 | 76,731 after synthesis by sign-off's count (4 x 14,487 + 18,783), and 1,032 spare cells (4 x 192 + 264), of which the release 1.1 change uses 9 | `c04` |
+| partition utilization | 52% with macros | 52.6% after placement | floorplan check, `c04` |
+| outline | 3:2, at most 9,965,000 um2 | 3865.44 x 2577.96 um, 9,964,950 um2 | `c04` |
+| channels between partitions | 40 um max | 39.84 and 37.80 um | floorplan check, `c04` |
+| PHY halo | 25 um, cell-free | empty | floorplan check, `c04` |
+| power, workload | none | 123.8 mW, 17.0 mW a partition (estimate: the PHY's power is its Liberty's) | `c04` |
+| static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | `c04` |
+| static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | `c04` |
+| DRC, LVS | no marker | 0 and 0 at both levels | `c04` |
 
-Every figure comes from the clean run `c03` at commit `a4ebffa`, or from
-its flat timing step (`f04`), as recorded in `runs/`. Power and drop are
+Every figure comes from the clean run `c04` at commit `496ec74`, or from
+its flat timing step (`f05`), as recorded in `runs/`. The top's figures
+are those of the top as changed by metal for release 1.1, which is the
+one delivered (`signoff/bluetail_prach_metal_eco.toml`). Power and drop are
 estimates, since the PHY's power is only what its Liberty view states.
 Known limits, each with its figure and run, are listed in
 `doc/integration.rst`.
@@ -70,9 +81,9 @@ Since runs `k02` and `k03` every step, sign-off included, reads the kit's
 own cell Liberty (revision 0.1.4), and each corner is timed on the RC that
 sign-off pairs with it (`doc/plan.rst`, "Library and parasitics"). The
 flow's slack and sign-off's then agree within 1.4 ps at the worst paths of
-both levels (`runs/correlation.rst`). The top that `make` builds now is
-rebuilt on the partition's new views, so the figures above are those of
-release 1.0's layouts.
+both levels (`runs/correlation.rst`, and again in run `c04`). The top that
+`make` builds now is rebuilt on the partition's new views, and the figures
+above are those of its layouts in run `c04`.
 
 ## Building and testing
 
@@ -81,7 +92,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels, the
+levels and on the release 1.1 copy of the RTL and testbench, the
 partition's flow through placement with its stage checks, the equivalence
 proof of the placed partition netlist against the RTL, `signoff run --early`
 on both levels, the floorplan check, the four-state reset check and the
@@ -102,12 +113,13 @@ Other targets:
 | `make views` | the hand-off views of both levels and the PHY in `build/views/` (`doc/integration.rst`) |
 | `make correlate` | the flow's slack against sign-off's at the three worst setup and hold endpoints of each level, within 5 ps (`runs/correlation.rst`) |
 | `make metal-eco-LEVEL` | a metal-only change on the spare cells of a routed level, judged by `signoff/LEVEL_metal_eco.toml` (`runs/metal_eco.rst`) |
-| `make signoff` | both levels to GDS, a whole sign-off run of each, the project's own checks and the views |
+| `make eco-sources`, `make eco-synth` | the release 1.1 copy of the RTL, model, testbench and design description in `build/eco/source`, patched from `eco/`, and its synthesis |
+| `make signoff` | both levels to GDS, a whole sign-off run of each, the release 1.1 change of the top by metal and its whole sign-off run, the project's own checks and the views |
 | `signoff run signoff/LEVEL.toml --release` | a release run of one level, after `make signoff` (run `r01`, `runs/closure.rst`) |
 
 The build folder `build/` starts empty and every result is rebuilt from the
 committed files. `make signoff` ran end to end from a clean checkout as
-run `c03` (`runs/README.rst`).
+run `c04` (`runs/README.rst`).
 
 ## Required tools
 
