@@ -68,6 +68,7 @@ releases is frozen at commit `8492364`; release 1.1's RTL change is
 | static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | `c04` |
 | static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | `c04` |
 | DRC, LVS | no marker | 0 and 0 at both levels | `c04` |
+| release 1.1 change, metal only (`STATUS.NO_OCCASION`) | spare cells and metal only; setup and hold at most 20 ps and power at most 1% worse than the release top | 9 spare cells, 21 nets rerouted, no cell added, removed, moved or resized; setup +0.7264 against +0.7277 ns, hold +0.0807 against +0.0807 ns, 123.790 against 123.789 mW | `c04` |
 
 Every figure comes from the clean run `c04` at commit `496ec74`, or from
 its flat timing step (`f05`), as recorded in `runs/`. The top's figures
