@@ -346,6 +346,17 @@ The record of each run is in the file named.
      - 0 / 0 / 0
      - 1762.56 x 941.22 / 3865.44 x 2577.96 um
      - ``closure.rst``, ``metal_eco.rst``, ``signoff/*.txt``
+   * - ``r02``
+     - partition and changed top, release bars, checkout of ``c04``
+     - ``signoff run --release``: SIGNOFF PASS, 29 and 32 passed, no check
+       left out; 19.5 and 39.1 minutes
+     - +0.446 / +0.726
+     - 0
+     - +0.116 / +0.081
+     - none
+     - 0 / 0
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``closure.rst``, ``signoff/*_release.txt``
    * - ``f05``
      - both, flat, func and shift, the partition and the changed top of
        ``c04``

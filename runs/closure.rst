@@ -420,10 +420,13 @@ place:
 
    signoff run signoff/prach_antenna.toml --release -j 4 --out build/r02/prach_antenna     (19.5 minutes)
    SIGNOFF PASS prach_antenna: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
-   (the changed top's release run follows)
+   signoff run signoff/bluetail_prach_metal_eco.toml --release -j 4 --out build/r02/bluetail_prach_metal_eco     (39.1 minutes)
+   SIGNOFF PASS bluetail_prach_metal_eco: 32 passed; not applicable: rebuilt, faults
 
 Both reports carry ``"release": true`` and no check left out, and their
-figures equal those of ``c04``. A release run leaves the kit's extra DRC
+figures equal those of ``c04`` (changed top setup +0.726 ns, hold
++0.081 ns, power 123.8 mW). The changed top's run took longer than
+``c04``'s because a CI run shared the machine. A release run leaves the kit's extra DRC
 rules out of a design of over 10,000 cells, and says so in a note. The
 partition's plain run in ``c04`` ran them (its DRC passed with no such
 note); the top's runs leave them out by configuration. The summary lines

@@ -40,8 +40,9 @@ the scan shift simulations of both levels, flat timing on the changed top
 in the functional and shift modes at three corners (`f05`), and the twelve
 check sessions of the hand-off views. In the same checkout
 `signoff run --release` then gave `SIGNOFF PASS` for `prach_antenna`
-(29 passed, 19.5 minutes, run `r02`); the changed top's release run
-follows.
+(29 passed, 19.5 minutes) and for the changed top
+`bluetail_prach_metal_eco` (32 passed, 39 minutes), run `r02`. The
+results below match both runs.
 `signoff/pending` holds no row. Commits after `496ec74` change only records
 and notes.
 
@@ -116,7 +117,7 @@ Other targets:
 | `make metal-eco-LEVEL` | a metal-only change on the spare cells of a routed level, judged by `signoff/LEVEL_metal_eco.toml` (`runs/metal_eco.rst`) |
 | `make eco-sources`, `make eco-synth` | the release 1.1 copy of the RTL, model, testbench and design description in `build/eco/source`, patched from `eco/`, and its synthesis |
 | `make signoff` | both levels to GDS, a whole sign-off run of each, the release 1.1 change of the top by metal and its whole sign-off run, the project's own checks and the views |
-| `signoff run signoff/LEVEL.toml --release` | a release run of one level, after `make signoff` (run `r01`, `runs/closure.rst`) |
+| `signoff run signoff/CONFIG.toml --release` | a release run of one configuration, after `make signoff` (runs `r01` and `r02`, `runs/closure.rst`) |
 
 The build folder `build/` starts empty and every result is rebuilt from the
 committed files. `make signoff` ran end to end from a clean checkout as
