@@ -9,6 +9,16 @@ SOURCE_DATES := $(shell python3 scripts/restore_mtimes.py)
 LEVELS = prach_antenna bluetail_prach
 LEVEL ?= prach_antenna
 
+# GRADE
+# A make with GRADE=122 builds the 122.88 MHz grade from its own copy of the
+# sources (grade/grade.mk). Every level's build folder, constraint files and
+# sign-off configuration then take the suffix $(G).
+GRADE ?=
+G = $(if $(GRADE),_$(GRADE))
+GRADE_SOURCE_DIR = build/grade/source
+GRADE_SETTINGS = $(if $(GRADE),grade/settings.tcl)
+GRADE_FLOW_ENV = $(if $(GRADE),FLOW_GRADE_SETTINGS=grade/settings.tcl FLOW_ABSTRACT=build/prach_antenna$(G)/layout)
+
 # KIT VIEWS
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_SLOW = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -18,8 +28,8 @@ SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).le
 
 # LEVELS
 # The RTL files of each level are those of its design description.
-design_config = $(if $(filter bluetail_prach,$(1)),design.json,designs/$(1).json)
-design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(call design_config,$(1))"))["files"]))')
+design_config = $(if $(GRADE),$(GRADE_SOURCE_DIR)/)$(if $(filter bluetail_prach,$(1)),design.json,designs/$(1).json)
+design_files = $(shell test -f $(call design_config,$(1)) && python3 -c 'import json; print(" ".join(json.load(open("$(call design_config,$(1))"))["files"]))')
 
 prach_antenna_LIBS = $(SRAM_SLOW_LIBS)
 prach_antenna_LEFS = $(SRAM_LEFS)
@@ -34,10 +44,10 @@ bluetail_prach_BLACKBOXES = prach_antenna sample_link_phy
 bluetail_prach_CLOCKS = clk_core hclk
 bluetail_prach_RESETS = rst_core_n hresetn
 
-netlist = build/$(1)/synth/$(1).v
+netlist = build/$(1)$(G)/synth/$(1).v
 
 # Layout outputs, as the layout rules name them.
-PLACED_PREFIX ?= build/$(1)/layout/detail_place
+PLACED_PREFIX ?= build/$(1)$(G)/layout/detail_place
 placed_def = $(call PLACED_PREFIX,$(1)).def
 placed_netlist = $(call PLACED_PREFIX,$(1)).v
 
@@ -46,6 +56,7 @@ placed_netlist = $(call PLACED_PREFIX,$(1)).v
 -include scripts/checks.mk
 -include flow/metal_eco.mk
 -include eco/eco.mk
+-include grade/grade.mk
 
 .PHONY: all synth equivalence early signoff ci clean
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) equivalence-$(level) early-$(level) bench-$(level))
@@ -58,15 +69,15 @@ synth: synth-$(LEVEL)
 define synthesis_rules
 synth-$(1): $(call netlist,$(1))
 
-$(call netlist,$(1)): $$(call design_files,$(1)) $$(call design_config,$(1)) constraints/$(1).sdc tools/synth.tcl tools/tools.mk $$($(1)_LIBS) $$($(1)_LEFS)
-	rm -rf build/$(1)/synth
-	mkdir -p build/$(1)/synth
-	SYNTH_TOP=$(1) SYNTH_OUT=build/$(1)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
-	SYNTH_FILES="$$(call design_files,$(1))" SYNTH_SDC=constraints/$(1).sdc \
+$(call netlist,$(1)): $$(call design_files,$(1)) $$(call design_config,$(1)) constraints/$(1)$(G).sdc tools/synth.tcl tools/tools.mk $$($(1)_LIBS) $$($(1)_LEFS)
+	rm -rf build/$(1)$(G)/synth
+	mkdir -p build/$(1)$(G)/synth
+	SYNTH_TOP=$(1) SYNTH_OUT=build/$(1)$(G)/synth SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_FILES="$$(call design_files,$(1))" SYNTH_SDC=constraints/$(1)$(G).sdc \
 	SYNTH_LIBS="$$($(1)_LIBS)" SYNTH_LEFS="$$($(1)_LEFS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" \
-	$(SYNTH_RUN) > build/$(1)/synth/synth.log 2>&1 || { tail -20 build/$(1)/synth/synth.log; exit 1; }
-	python3 scripts/unit_cells.py $$@ > build/$(1)/synth/units.txt
-	cat build/$(1)/synth/units.txt
+	$(SYNTH_RUN) > build/$(1)$(G)/synth/synth.log 2>&1 || { tail -20 build/$(1)$(G)/synth/synth.log; exit 1; }
+	python3 scripts/unit_cells.py $$@ > build/$(1)$(G)/synth/units.txt
+	cat build/$(1)$(G)/synth/units.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
 
@@ -85,7 +96,7 @@ equivalence-$(1): $$($(1)_LAST) $(call netlist,$(1))
 	EQUIV_FILES="$$(call design_files,$(1))" EQUIV_LIBS="$(STDCELL_SLOW) $$($(1)_LIBS)" \
 	EQUIV_CLOCKS="$$($(1)_CLOCKS)" EQUIV_RESETS="$$($(1)_RESETS)" EQUIV_BLACKBOXES="$$($(1)_BLACKBOXES)" EQUIV_SCAN_PORTS=scan_out \
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
-	$(EQUIV_RUN) $(1) $$($(1)_LAST) build/$(1)/synth/stages build/$(1)/equivalence
+	$(EQUIV_RUN) $(1) $$($(1)_LAST) build/$(1)$(G)/synth/stages build/$(1)$(G)/equivalence
 endef
 $(foreach level,$(LEVELS),$(eval $(call equivalence_rules,$(level))))
 
@@ -98,10 +109,10 @@ early: $(foreach level,$(LEVELS),early-$(level))
 
 define signoff_rules
 early-$(1): $$($(1)_EARLY)
-	signoff run signoff/$(1).toml --early $$($(1)_EARLY)
+	signoff run signoff/$(1)$(G).toml --early $$($(1)_EARLY) --out build/early/$(1)$(G)
 
 bench-$(1):
-	signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out build/ci/$(1)
+	signoff run signoff/$(1)$(G).toml --only lock,design,bench,coverage,mutants --out build/ci/$(1)$(G)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
@@ -115,7 +126,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 SIGNOFF_JOBS ?= 4
 
 signoff-%: gds-%
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/$*$(G).toml -j $(SIGNOFF_JOBS)
 
 signoff:
 	@failed=""; \

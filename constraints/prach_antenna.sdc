@@ -30,20 +30,28 @@ set_max_transition 1.0 [current_design]
 # 0.3 ns after it, the port-register spread allowed at each level, so the
 # partition pads its own boundary and the top pads none of it. The flat run
 # left at least 0.29 ns of that window unused.
+# The budgets below are the release's. A grade's constraints set
+# port_budgets before they source this file (doc/plan.rst, "Port budgets").
+if {![info exists port_budgets]} {
+    set port_budgets {lane 1.9 coef 1.3 seq 1.4 res 1.1 sts 1.0 reset 4.3 reset_hold -0.3}
+}
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set hold_window -0.3
 
-set_input_delay {*}$outside -max 1.9 [get_ports {lane_data* lane_valid}]
-set_input_delay {*}$outside -max 1.3 [get_ports {coef_data* coef_valid}]
-set_input_delay {*}$outside -max 1.4 [get_ports seq_cmd*]
-set_output_delay {*}$outside -max 1.1 [get_ports {res_data* res_valid res_kind}]
-set_output_delay {*}$outside -max 1.0 [get_ports {sts_busy sts_saturated}]
+set_input_delay {*}$outside -max [dict get $port_budgets lane] [get_ports {lane_data* lane_valid}]
+set_input_delay {*}$outside -max [dict get $port_budgets coef] [get_ports {coef_data* coef_valid}]
+set_input_delay {*}$outside -max [dict get $port_budgets seq] [get_ports seq_cmd*]
+set_output_delay {*}$outside -max [dict get $port_budgets res] [get_ports {res_data* res_valid res_kind}]
+set_output_delay {*}$outside -max [dict get $port_budgets sts] [get_ports {sts_busy sts_saturated}]
 
 # rst_core_n leaves the top's reset synchronizer and is released on
 # clk_core, so it is budgeted like data and its recovery and removal are
-# timed. Its buffer tree across the top took 3.7 ns in the flat run.
-set_input_delay {*}$outside -max 4.3 [get_ports rst_core_n]
+# timed. Its buffer tree across the top took 3.7 ns in the flat run. Its
+# hold budget is the window in the release. The grade sets it from what the
+# top's reset tree delivers, so that the partition pads no delay at the pin.
+set_input_delay {*}$outside -max [dict get $port_budgets reset] [get_ports rst_core_n]
+set_input_delay {*}$outside -min [dict get $port_budgets reset_hold] [get_ports rst_core_n]
 
 # scan_en and test_mode are buffered straight through the top. The
 # functional mode holds both by case analysis and the shift mode only
@@ -53,7 +61,7 @@ set test_budget [expr {0.55 * $core_period}]
 set_input_delay {*}$outside -max $test_budget [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$outside -max $test_budget [get_ports scan_out*]
 
-set inputs [get_ports {lane_data* lane_valid coef_data* coef_valid seq_cmd* rst_core_n scan_en test_mode scan_in*}]
+set inputs [get_ports {lane_data* lane_valid coef_data* coef_valid seq_cmd* scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -min $hold_window $inputs
 
 set outputs [get_ports {res_data* res_valid res_kind sts_busy sts_saturated scan_out*}]

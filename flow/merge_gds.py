@@ -23,15 +23,17 @@ for master in sram_masters:
     lef_files.append(os.path.join(references, f"sg13g2_sram/lef/{master}.lef"))
     gds_files.append(os.path.join(references, f"sg13g2_sram/gds/{master}.gds"))
 kit_gds_files = list(gds_files)
+# The partition's layout folder, the release's unless a grade names its own.
+partition_dir = os.environ.get("FLOW_ABSTRACT", "build/prach_antenna/layout")
 if level == "bluetail_prach":
     lef_files.append(os.path.abspath("views/sample_link_phy.lef"))
-    lef_files.append(os.path.abspath("build/prach_antenna/layout/prach_antenna.lef"))
+    lef_files.append(os.path.abspath(os.path.join(partition_dir, "prach_antenna.lef")))
     # The partition's layout is read first, so that the kit masters inside
     # it keep their names and the top's own cells and SRAMs use the same
     # cells. Read after the kit's files, its masters were renamed with a
     # suffix ($1), and the decks then checked the kit's own 1 nm offsets
     # inside a renamed SRAM.
-    gds_files.insert(0, os.path.abspath("build/prach_antenna/layout/final.gds"))
+    gds_files.insert(0, os.path.abspath(os.path.join(partition_dir, "final.gds")))
 for path in lef_files + gds_files:
     if not os.path.exists(path):
         sys.exit(f"merge_gds: {path} is missing")
