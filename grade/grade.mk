@@ -1,0 +1,18 @@
+# 122.88 MHZ GRADE
+# The grade runs clk_core at 8.138 ns and is otherwise release 1.1. Its
+# sources are a copy of release 1.1's (eco/eco.mk) with the grade's own RTL
+# patches, if any, in grade/. Its levels build with GRADE=122, which gives
+# every build folder, constraint file and configuration the suffix _122
+# (Makefile, GRADE); the make targets keep their names.
+GRADE_PERIOD = 8.138
+GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
+
+.PHONY: grade-sources
+
+grade-sources: $(GRADE_SOURCE_DIR)/design.json
+
+$(GRADE_SOURCE_DIR)/design.json: $(ECO_DESIGN) designs/prach_antenna.json grade/sources.py $(GRADE_PATCHES)
+	python3 grade/sources.py $(ECO_SOURCE_DIR) $(GRADE_SOURCE_DIR) $(GRADE_PERIOD) $(GRADE_PATCHES)
+
+$(GRADE_SOURCE_DIR)/designs/prach_antenna.json: $(GRADE_SOURCE_DIR)/design.json
+	@test -f $@
