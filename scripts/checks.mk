@@ -32,11 +32,12 @@ $(foreach level,$(LEVELS),xcheck-$(level)): xcheck-%:
 # inputs are each level's sign-off outputs. The functional logs keep the
 # corner's name alone and the others take the mode's name in front. A run
 # passes only with a clean exit and a closing count without a miss. The top
-# is the one delivered, as changed by metal after release.
-FLAT_TOP_SIGNOFF ?= build/signoff/bluetail_prach_metal_eco
-FLAT_PARTITION_SIGNOFF ?= build/signoff/prach_antenna
+# is the one delivered, as changed by metal after release. With GRADE set,
+# the grade's own levels, sign-off runs and constraints are timed.
+FLAT_TOP_SIGNOFF ?= build/signoff/$(if $(GRADE),bluetail_prach$(G),bluetail_prach_metal_eco)
+FLAT_PARTITION_SIGNOFF ?= build/signoff/prach_antenna$(G)
 FLAT_CONSTRAINTS ?= constraints
-FLAT_OUT ?= build/flat
+FLAT_OUT ?= build/flat$(G)
 FLAT_SCRIPT ?= scripts/flat_timing/flat_timing.tcl
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= slow fast typ
@@ -48,13 +49,13 @@ flat-timing:
 	    for corner in $(FLAT_CORNERS); do \
 	        log=$(FLAT_OUT)/$$corner.log; \
 	        [ $$mode = func ] || log=$(FLAT_OUT)/$${mode}_$$corner.log; \
-	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
+	        FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) FLAT_GRADE=$(GRADE) \
 	        FLAT_TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) FLAT_PARTITION_SIGNOFF=$(FLAT_PARTITION_SIGNOFF) \
 	        $(PNR) -no_init -no_splash -exit -threads $(CHECK_THREADS) $(FLAT_SCRIPT) > $$log 2>&1 \
 	            && grep -qE '^[0-9]+ passed, 0 failed$$' $$log \
 	            || failed="$$failed $$mode/$$corner"; \
 	        echo "=== flat timing, $$mode mode, $$corner corner ($$log)"; \
-	        grep -E '^(PASS|FAIL) |^clock sinks |^group |^(lane|coef|seq|rst|res|sts)_ |^scan_(in|out) |passed, .* failed$$|^Error' $$log; \
+	        grep -E '^(PASS|FAIL) |^clock (sinks|mean) |^group |^(lane|coef|seq|rst|res|sts)_ |^scan_(in|out) |passed, .* failed$$|^Error' $$log; \
 	    done; \
 	done; \
 	[ -z "$$failed" ] || { echo "flat timing failed at:$$failed"; exit 1; }
@@ -86,3 +87,24 @@ $(foreach level,$(LEVELS),correlate-$(level)): correlate-%:
 	    grep -E '^(PASS|FAIL) |^(check|setup|hold) |passed, .* failed$$|^Error' $$log; \
 	done; \
 	[ -z "$$failed" ] || { echo "slack correlation failed at:$$failed"; exit 1; }
+
+# EXTRA DRC RULES
+# The kit's extra rules (its maximal deck) on the delivered top's GDS, which
+# the top's sign-off leaves out as a release run does over 10,000 cells.
+# They take over an hour on the top, so they run outside make signoff. With
+# GRADE set, the grade's top is checked.
+DRC_EXTRA_GDS ?= $(if $(GRADE),build/bluetail_prach$(G)/layout/final.gds,build/bluetail_prach/metal_eco/final.gds)
+DRC_EXTRA_OUT ?= build/drc_extra$(G)
+DRC_EXTRA_THREADS ?= 4
+DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+
+.PHONY: drc-extra
+drc-extra: $(DRC_EXTRA_GDS)
+	@rm -rf $(DRC_EXTRA_OUT) && mkdir -p $(DRC_EXTRA_OUT)
+	@start=$$(date +%s); \
+	klayout -b -r $(DRC_DECKS)/rule_decks/sg13g2_maximal.drc -rd input=$(abspath $<) -rd topcell=bluetail_prach \
+	    -rd report=$(abspath $(DRC_EXTRA_OUT))/maximal.lyrdb -rd log=$(abspath $(DRC_EXTRA_OUT))/maximal.log \
+	    -rd run_mode=deep -rd threads=$(DRC_EXTRA_THREADS) > $(DRC_EXTRA_OUT)/klayout.log 2>&1 \
+	    || { tail -20 $(DRC_EXTRA_OUT)/klayout.log; exit 1; }; \
+	echo "extra rules on $< took $$(( ($$(date +%s) - start) / 60 )) minutes"
+	python3 scripts/drc_extra/count_markers.py $(DRC_EXTRA_OUT)/maximal.lyrdb

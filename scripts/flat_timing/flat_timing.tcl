@@ -82,8 +82,10 @@ set top_netlist $top_signoff/layout/final.v
 set top_parasitics $top_signoff/parasitics/$cell_corner.spef
 set partition_netlist $partition_signoff/layout/final.v
 set partition_parasitics $partition_signoff/parasitics/$cell_corner.spef
-set top_sdc $constraints/bluetail_prach.$mode.sdc
-set partition_sdc $constraints/prach_antenna.$mode.sdc
+# A grade's constraint files and build folders take its suffix.
+set suffix [expr {[info exists ::env(FLAT_GRADE)] && $::env(FLAT_GRADE) ne {} ? "_$::env(FLAT_GRADE)" : {}}]
+set top_sdc $constraints/bluetail_prach$suffix.$mode.sdc
+set partition_sdc $constraints/prach_antenna$suffix.$mode.sdc
 
 set inputs [concat $liberty_files $top_netlist $top_parasitics $partition_netlist $partition_parasitics $top_sdc $partition_sdc]
 set missing [lmap file $inputs {expr {[file isfile $file] ? [continue] : $file}}]
@@ -94,7 +96,7 @@ if {$missing ne {}} {
 
 # A level routed again after its sign-off run has parasitics of an older layout.
 foreach {level parasitics} [list bluetail_prach $top_parasitics prach_antenna $partition_parasitics] {
-    set routed build/$level/layout/final.def
+    set routed build/$level$suffix/layout/final.def
     set current [expr {![file exists $routed] || [file mtime $parasitics] >= [file mtime $routed]}]
     result $current current_$level "parasitics [file mtime $parasitics], routed layout [expr {[file exists $routed] ? [file mtime $routed] : {absent}}]"
 }
@@ -217,6 +219,7 @@ set phy_insertion [number $phy_text {max_clock_tree_path;[^\}]*?values \("([0-9.
 
 set sinks {}
 set partition_latency {}
+set top_latency {}
 # The PHY and the SRAMs are taken apart below.
 set registers [get_cells [all_registers -clock clk_core -edge_triggered] -filter "ref_name =~ sg13g2_*"]
 foreach pin [get_pins -of_objects $registers -filter "is_clock"] {
@@ -228,6 +231,7 @@ foreach pin [get_pins -of_objects $registers -filter "is_clock"] {
         dict lappend partition_latency $partition [expr {($early + $late) / 2}]
     } else {
         dict lappend sinks top_registers $late
+        lappend top_latency [expr {($early + $late) / 2}]
     }
 }
 
@@ -254,6 +258,22 @@ foreach class {top_registers top_rams partition_registers partition_rams phy_cap
     puts [format "clock sinks %-20s %5d pins, insertion %s to %s ns" $class [llength $times] [ns [lindex $times 0]] [ns [lindex $times end]]]
 }
 set all_sinks [lsort -real $all_sinks]
+
+# The top's own registers: their mean clk_core arrival, which the top's port
+# budgets count from, and the hclk tree's insertion at its registers. Both
+# are printed for the integration notes and judged by no limit here.
+puts [format "clock mean clk_core top_registers %5d pins, mean arrival %s ns" \
+    [llength $top_latency] [ns [expr {[tcl::mathop::+ {*}$top_latency] / [llength $top_latency]}]]]
+set bus_registers [get_cells [all_registers -clock hclk -edge_triggered] -filter "ref_name =~ sg13g2_*"]
+set bus_sinks [lsort -real [lmap pin [get_pins -of_objects $bus_registers -filter "is_clock"] {
+    get_property $pin arrival_max_rise
+}]]
+if {$bus_sinks eq {}} {
+    result 0 sinks "no hclk registers found"
+    finish
+}
+puts [format "clock sinks %-20s %5d pins, insertion %s to %s ns" hclk_registers [llength $bus_sinks] \
+    [ns [lindex $bus_sinks 0]] [ns [lindex $bus_sinks end]]]
 set earliest [lindex $all_sinks 0]
 set latest [lindex $all_sinks end]
 result [expr {[dict size $partition_latency] == [llength $partitions]}] sinks \
