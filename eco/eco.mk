@@ -1,5 +1,5 @@
 # FUNCTIONAL CHANGE AFTER RELEASE
-# The change to the RTL, model and testbench is a set of patches, applied to
+# The change to the RTL, model, testbench and unit benches is a set of patches, applied to
 # a copy of the frozen sources in build/eco/source. The copy is synthesized
 # for the equivalence check, and the routed top is changed by metal only
 # (flow/metal_eco.mk, with eco/bluetail_prach.metal.tcl).
@@ -13,10 +13,11 @@ ECO_NETLIST = $(ECO_DIR)/synth/bluetail_prach.v
 
 eco-sources: $(ECO_DESIGN)
 
-$(ECO_DESIGN): design.json eco/design.py $(ECO_PATCHES) $(wildcard rtl/*.v tb/*.sv model/*.py)
+$(ECO_DESIGN): design.json eco/design.py $(ECO_PATCHES) $(wildcard rtl/*.v tb/*.sv model/*.py tests/unit/*)
 	rm -rf $(ECO_SOURCE_DIR)
-	mkdir -p $(ECO_SOURCE_DIR)
+	mkdir -p $(ECO_SOURCE_DIR)/tests
 	cp -r rtl tb model design.json $(ECO_SOURCE_DIR)/
+	cp -r tests/unit $(ECO_SOURCE_DIR)/tests/
 	for patch in $(ECO_PATCHES); do \
 	    echo "applying $$patch"; \
 	    patch -p1 --forward --no-backup-if-mismatch -r - -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \

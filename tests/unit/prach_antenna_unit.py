@@ -1,12 +1,14 @@
 """Writes the cases of the partition's unit testbench from the reference model.
 
-Usage: python3 tests/unit/prach_antenna_unit.py [--check] [--run] [--work DIR]
+Usage: python3 tests/unit/prach_antenna_unit.py [--check] [--run] [--source DIR] [--work DIR]
 
 Each case is a pair of $readmemh files in tests/cases, unit_NAME.stim.hex with
 the step sequence and its inputs, and unit_NAME.expect.hex with every word
 that the testbench checks, in the order it checks them. --check compares the
 stored cases with the model instead of writing them, and --run builds the
 testbench in Verilator and runs every case at each multiplier count.
+--source names the folder that the RTL and the model are read from, the
+project root by default.
 """
 
 import argparse
@@ -20,9 +22,8 @@ import sys
 import tempfile
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-sys.path.insert(0, os.path.join(ROOT, "model"))
 
-import bluetail_model as model  # noqa: E402
+model = None
 
 # OPERATIONS
 END = 0x00
@@ -367,9 +368,9 @@ def check_cases():
     return not differing and not missing
 
 
-def run_cases(work):
+def run_cases(work, source):
     bench = os.path.join(ROOT, "tests", "unit", "prach_antenna_unit_tb.sv")
-    sources = KIT_MODELS + [os.path.join(ROOT, "rtl", name + ".v") for name in PARTITION_RTL] + [bench]
+    sources = KIT_MODELS + [os.path.join(source, "rtl", name + ".v") for name in PARTITION_RTL] + [bench]
     failed = []
     for count in MULTIPLIER_COUNTS:
         build = os.path.join(work, "multiplier_count_%d" % count)
@@ -396,11 +397,16 @@ def run_cases(work):
 
 
 def main():
+    global model
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
     parser.add_argument("--run", action="store_true")
+    parser.add_argument("--source", default=ROOT)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "partition_rtl", "unit"))
     arguments = parser.parse_args()
+    source = os.path.abspath(arguments.source)
+    sys.path.insert(0, os.path.join(source, "model"))
+    import bluetail_model as model
     passed = True
     if arguments.check:
         passed = check_cases()
@@ -408,7 +414,7 @@ def main():
         write_cases(os.path.join(ROOT, "tests", "cases"))
     if arguments.run:
         os.makedirs(arguments.work, exist_ok=True)
-        passed = run_cases(arguments.work) and passed
+        passed = run_cases(os.path.abspath(arguments.work), source) and passed
     return 0 if passed else 1
 
 
