@@ -4,12 +4,14 @@
 # files, and the partition's abstract is the one that the top was built on.
 # The top's abstract and the stand-alone SDC of each level, mode and corner
 # are written here from the routed databases, each corner on its own RC.
-VIEWS_DIR = build/views
+VIEWS_DIR = build/views$(G)
 VIEW_LEVELS = prach_antenna bluetail_prach
 
-# The top is delivered as changed by metal after release (eco/eco.mk).
-VIEW_LAYOUT_prach_antenna = build/prach_antenna/layout
-VIEW_LAYOUT_bluetail_prach = build/bluetail_prach/metal_eco
+# The release's top is delivered as changed by metal after release
+# (eco/eco.mk). With GRADE set, the grade's views go to a folder of their
+# own, under the same file names.
+VIEW_LAYOUT_prach_antenna = build/prach_antenna$(G)/layout
+VIEW_LAYOUT_bluetail_prach = $(if $(GRADE),build/bluetail_prach$(G)/layout,build/bluetail_prach/metal_eco)
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
 VIEW_THREADS ?= 4
@@ -45,22 +47,22 @@ endef
 $(foreach level,$(VIEW_LEVELS),$(eval $(call level_copies,$(level))))
 
 # PARTITION ABSTRACT
-$(VIEWS_DIR)/prach_antenna.lef: build/prach_antenna/layout/prach_antenna.lef
+$(VIEWS_DIR)/prach_antenna.lef: build/prach_antenna$(G)/layout/prach_antenna.lef
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_DIR)/prach_antenna_%.lib: build/prach_antenna/layout/prach_antenna_%.lib
+$(VIEWS_DIR)/prach_antenna_%.lib: build/prach_antenna$(G)/layout/prach_antenna_%.lib
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # TOP ABSTRACT
 # Written like the partition's, one session a corner, on the partition's
 # and the PHY's views and the top's own RC of the same corner.
-$(VIEWS_DIR)/bluetail_prach_%.lib: $(VIEW_LAYOUT_bluetail_prach)/final.odb build/prach_antenna/layout/prach_antenna_%.lib \
+$(VIEWS_DIR)/bluetail_prach_%.lib: $(VIEW_LAYOUT_bluetail_prach)/final.odb build/prach_antenna$(G)/layout/prach_antenna_%.lib \
 	    $(foreach rc,$(RC_CORNERS),$(VIEW_LAYOUT_bluetail_prach)/final.$(rc).spef) \
-	    flow/abstract.tcl flow/top_constraints.tcl constraints/bluetail_prach.sdc $(PHY_LIBRARIES) $(LAYOUT_SCRIPTS)
+	    flow/abstract.tcl flow/top_constraints.tcl constraints/bluetail_prach$(G).sdc $(PHY_LIBRARIES) $(LAYOUT_SCRIPTS)
 	@mkdir -p $(VIEWS_DIR)
-	FLOW_LEVEL=bluetail_prach FLOW_SDC=constraints/bluetail_prach.sdc FLOW_CORNER=$* \
+	FLOW_LEVEL=bluetail_prach $(GRADE_FLOW_ENV) FLOW_SDC=constraints/bluetail_prach$(G).sdc FLOW_CORNER=$* \
 	FLOW_IN=$< FLOW_SPEF=$(VIEW_LAYOUT_bluetail_prach)/final.$(RC_OF_$*).spef \
 	FLOW_OUT=$(VIEWS_DIR)/bluetail_prach FLOW_THREADS=$(VIEW_THREADS) \
 	$(PNR_RUN) flow/abstract.tcl > $(VIEWS_DIR)/abstract_$*.log 2>&1 \
@@ -78,9 +80,9 @@ SDC_SOURCES_NOTHING = ! grep -nE '^[[:space:]]*source[[:space:]]|at_mean_arrival
 
 define delivered_sdc
 $(VIEWS_DIR)/$(1).$(2).$(3).sdc: $(VIEW_LAYOUT_$(1))/final.odb $(VIEW_LAYOUT_$(1))/final.$(RC_OF_$(3)).spef \
-	    constraints/$(1).$(2).sdc constraints/$(1).sdc flow/deliver_sdc.tcl flow/port_slacks.tcl $(LAYOUT_SCRIPTS) $$($(1)_LAYOUT_VIEWS) $(PHY_LIBRARIES)
+	    constraints/$(1)$(G).$(2).sdc constraints/$(1)$(G).sdc flow/deliver_sdc.tcl flow/port_slacks.tcl $(LAYOUT_SCRIPTS) $$($(1)_LAYOUT_VIEWS) $(PHY_LIBRARIES)
 	@mkdir -p $(VIEWS_DIR)
-	FLOW_LEVEL=$(1) FLOW_CORNER=$(3) FLOW_SDC=constraints/$(1).$(2).sdc \
+	FLOW_LEVEL=$(1) $(GRADE_FLOW_ENV) FLOW_CORNER=$(3) FLOW_SDC=constraints/$(1)$(G).$(2).sdc \
 	FLOW_IN=$(VIEW_LAYOUT_$(1))/final.odb FLOW_SPEF=$(VIEW_LAYOUT_$(1))/final.$(RC_OF_$(3)).spef \
 	FLOW_OUT=$(VIEWS_DIR)/$(1).$(2) FLOW_THREADS=$(VIEW_THREADS) \
 	$(PNR_RUN) flow/deliver_sdc.tcl > $(VIEWS_DIR)/$(1).$(2).$(3).log 2>&1 \
@@ -114,7 +116,7 @@ failed=""; \
 	    rc=$${check##*.}; check=$${check%.*}; \
 	    level=$${check%%.*}; rest=$${check#*.}; mode=$${rest%%.*}; corner=$${rest#*.}; \
 	    log=$(VIEWS_DIR)/check.$$check.log; \
-	    FLOW_LEVEL=$$level FLOW_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
+	    FLOW_LEVEL=$$level $(GRADE_FLOW_ENV) FLOW_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) \
 	    FLOW_SPEF=$(VIEWS_DIR)/$$level.$$rc.spef \
 	    $(PNR) -no_init -no_splash -exit -threads $(VIEW_THREADS) flow/check_views.tcl > $$log 2>&1 \
 	        && grep -qE '^[0-9]+ passed, 0 failed$$' $$log \

@@ -1,25 +1,20 @@
-"""Write the 122.88 MHz grade's copy of the sources.
-
-The grade builds from release 1.1's patched copy of the frozen sources
-(make eco-sources). This script copies its rtl/, tb/ and model/ folders
-into the grade's source folder, applies the grade's own RTL patches there,
-and writes both levels' design descriptions with every source file in the
-copy and the grade's clk_core period. A grade patch may change RTL only:
-the testbench, the model and the test cases stay release 1.1's.
-
-    python3 grade/sources.py ECO_SOURCE_DIR OUT_DIR PERIOD_NS [PATCH ...]
-"""
+import filecmp
 import json
 import os
 import shutil
 import subprocess
 import sys
+import tempfile
 
-eco_dir, out_dir, period = sys.argv[1], sys.argv[2], float(sys.argv[3])
+eco_dir, grade_dir, period = sys.argv[1], sys.argv[2], float(sys.argv[3])
 patches = sys.argv[4:]
 
 # COPY
-shutil.rmtree(out_dir, ignore_errors=True)
+# The copy is written to a scratch folder first, and only files whose
+# content changed replace those of an earlier copy, so that their dates
+# start no new synthesis.
+scratch = tempfile.mkdtemp(prefix="grade_source_")
+out_dir = scratch
 os.makedirs(os.path.join(out_dir, "designs"))
 for folder in ("rtl", "tb", "model"):
     shutil.copytree(os.path.join(eco_dir, folder), os.path.join(out_dir, folder))
@@ -38,10 +33,9 @@ for patch in patches:
 
 
 def in_copy(name):
-    """A source file's name in the grade's copy, where the copy holds it."""
     for prefix in (eco_dir.rstrip("/") + "/", ""):
         if name.startswith(prefix) and os.path.exists(os.path.join(out_dir, name[len(prefix):])):
-            return os.path.join(out_dir, name[len(prefix):])
+            return os.path.join(grade_dir, name[len(prefix):])
     return name
 
 
@@ -67,3 +61,18 @@ for design, level, path in ((top, "bluetail_prach", "design.json"),
     with open(os.path.join(out_dir, path), "w") as output:
         json.dump(graded(design, level), output, indent=2)
         output.write("\n")
+
+# UPDATE
+for folder, _, names in os.walk(scratch):
+    for name in names:
+        source = os.path.join(folder, name)
+        target = os.path.join(grade_dir, os.path.relpath(source, scratch))
+        if not os.path.exists(target) or not filecmp.cmp(source, target, shallow=False):
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            shutil.copy2(source, target)
+for folder, _, names in os.walk(grade_dir):
+    for name in names:
+        target = os.path.join(folder, name)
+        if not os.path.exists(os.path.join(scratch, os.path.relpath(target, grade_dir))):
+            os.remove(target)
+shutil.rmtree(scratch)

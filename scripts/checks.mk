@@ -13,18 +13,19 @@ checks: xcheck scan-shift flat-timing
 scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 
 scan-shift-prach_antenna: $(call placed_netlist,prach_antenna)
-	SIM_RUN="$(SIM_RUN)" python3 scripts/scan_shift/scan_shift.py --level prach_antenna --threads $(CHECK_THREADS)
+	SIM_RUN="$(SIM_RUN)" python3 scripts/scan_shift/scan_shift.py --level prach_antenna --grade "$(GRADE)" --threads $(CHECK_THREADS)
 
 scan-shift-bluetail_prach: $(call placed_netlist,bluetail_prach) $(call placed_netlist,prach_antenna)
-	SIM_RUN="$(SIM_RUN)" python3 scripts/scan_shift/scan_shift.py --level bluetail_prach --threads $(CHECK_THREADS)
+	SIM_RUN="$(SIM_RUN)" python3 scripts/scan_shift/scan_shift.py --level bluetail_prach --grade "$(GRADE)" --threads $(CHECK_THREADS)
 
 # FOUR-STATE RESET CHECK
 # The RTL of each level from both resets through a short run of traffic, with
 # every control output watched for an unknown value.
 xcheck: $(foreach level,$(LEVELS),xcheck-$(level))
 
-$(foreach level,$(LEVELS),xcheck-$(level)): xcheck-%:
-	SIM_RUN="$(SIM_RUN)" python3 scripts/xcheck/xcheck.py --level $* --threads $(CHECK_THREADS)
+$(foreach level,$(LEVELS),xcheck-$(level)): xcheck-%: $(if $(GRADE),$(GRADE_SOURCE_DIR)/design.json)
+	SIM_RUN="$(SIM_RUN)" python3 scripts/xcheck/xcheck.py --level $* --threads $(CHECK_THREADS) \
+	    $(if $(GRADE),--design $(call design_config,$*) --work build/checks/xcheck/$*$(G))
 
 # FLAT TIMING
 # Both routed levels in one timer session for each mode and corner, with
@@ -76,14 +77,15 @@ $(foreach level,$(LEVELS),correlate-$(level)): correlate-%:
 	@failed=""; \
 	for corner in slow fast; do \
 	    case $$corner in slow) rc=$(RC_OF_slow);; fast) rc=$(RC_OF_fast);; esac; \
-	    log=$(CORRELATE_OUT)/$*.$$corner.log; \
-	    FLOW_LEVEL=$* FLOW_CORNER=$$corner CORRELATE_SIGNOFF=$(CORRELATE_SIGNOFF)/$* \
-	    CORRELATE_DB=build/$*/layout/final.odb CORRELATE_SPEF=build/$*/layout/final.$$rc.spef \
+	    log=$(CORRELATE_OUT)/$*$(G).$$corner.log; \
+	    FLOW_LEVEL=$* $(GRADE_FLOW_ENV) FLOW_CORNER=$$corner CORRELATE_SIGNOFF=$(CORRELATE_SIGNOFF)/$*$(G) \
+	    CORRELATE_DB=build/$*$(G)/layout/final.odb CORRELATE_SPEF=build/$*$(G)/layout/final.$$rc.spef \
+	    CORRELATE_SDC=constraints/$*$(G).func.sdc \
 	    CORRELATE_BOUND_PS=$(CORRELATE_BOUND_PS) $(PNR) -no_init -no_splash -exit -threads $(CHECK_THREADS) \
 	        scripts/correlate_slack.tcl > $$log 2>&1 \
 	        && grep -qE '^[0-9]+ passed, 0 failed$$' $$log \
 	        || failed="$$failed $$corner"; \
-	    echo "=== slack correlation, $*, $$corner corner ($$log)"; \
+	    echo "=== slack correlation, $*$(G), $$corner corner ($$log)"; \
 	    grep -E '^(PASS|FAIL) |^(check|setup|hold) |passed, .* failed$$|^Error' $$log; \
 	done; \
 	[ -z "$$failed" ] || { echo "slack correlation failed at:$$failed"; exit 1; }

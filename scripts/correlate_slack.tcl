@@ -9,6 +9,10 @@ if {[info exists ::env(CORRELATE_PATHS)]} {
     set path_count $::env(CORRELATE_PATHS)
 }
 set mode func
+set sdc constraints/$level.$mode.sdc
+if {[info exists ::env(CORRELATE_SDC)]} {
+    set sdc $::env(CORRELATE_SDC)
+}
 set checks {slow {setup max setup.rpt} fast {hold min hold.rpt}}
 
 # RESULTS
@@ -46,7 +50,7 @@ if {![dict exists $checks $corner]} {
 }
 lassign [dict get $checks $corner] check side report
 set folder $signoff_dir/timing/$mode/[dict get $corner_names $corner]
-set inputs [concat $folder/sta.tsv $folder/$report $database $parasitics constraints/$level.$mode.sdc $liberty_files]
+set inputs [concat $folder/sta.tsv $folder/$report $database $parasitics $sdc $liberty_files]
 set missing [lmap file $inputs {expr {[file isfile $file] ? [continue] : $file}}]
 result [expr {$missing eq {}}] inputs "[llength $inputs] files[expr {$missing eq {} ? {} : ", missing $missing"}]"
 if {$missing ne {}} {
@@ -88,7 +92,7 @@ foreach library $liberty_files {
 read_db $database
 read_spef $parasitics
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $parasitics
 

@@ -20,8 +20,8 @@ PATTERN_BITS = 136              # header, 0101 and 0011, as the shifter sends th
 TIMEOUT = 1800
 
 
-def placed(level, name):
-    return os.path.join(ROOT, "build", level, "layout", name)
+def placed(level, name, suffix=""):
+    return os.path.join(ROOT, "build", level + suffix, "layout", name)
 
 
 # CELL MODELS
@@ -65,14 +65,17 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=[PARTITION, "bluetail_prach"])
     parser.add_argument("--netlist")
-    parser.add_argument("--partition", default=placed(PARTITION, "detail_place.v"))
+    parser.add_argument("--partition")
+    parser.add_argument("--grade", default="", help="a grade's build folders, such as 122 for build/LEVEL_122")
     parser.add_argument("--work")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
     level = arguments.level
     top = level != PARTITION
-    netlist_path = arguments.netlist or placed(level, "detail_place.v")
-    work = arguments.work or os.path.join(ROOT, "build", "checks", "scan_shift", level)
+    suffix = "_" + arguments.grade if arguments.grade else ""
+    arguments.partition = arguments.partition or placed(PARTITION, "detail_place.v", suffix)
+    netlist_path = arguments.netlist or placed(level, "detail_place.v", suffix)
+    work = arguments.work or os.path.join(ROOT, "build", "checks", "scan_shift", level + suffix)
     os.makedirs(work, exist_ok=True)
     results = []
 
@@ -81,9 +84,9 @@ def main():
         print("%s %s: %s" % ("PASS" if passed else "FAIL", name, detail))
 
     simulator = shlex.split(os.environ.get("SIM_RUN", ""))
-    inputs = [netlist_path, placed(level, "scan_stitch.log")]
+    inputs = [netlist_path, placed(level, "scan_stitch.log", suffix)]
     if top:
-        inputs += [arguments.partition, placed(PARTITION, "scan_stitch.log")]
+        inputs += [arguments.partition, placed(PARTITION, "scan_stitch.log", suffix)]
     missing = [path for path in inputs if not os.path.exists(path)]
     if not simulator or missing:
         result("inputs", False, "no simulator command in SIM_RUN" if not simulator else "missing " + ", ".join(missing))
@@ -107,9 +110,9 @@ def main():
     module = modules[level]
     chains, loose, spares, stitched_spares = trace_chains.trace_level(module, partition_chains)
 
-    layout = reported_lengths(placed(level, "scan_stitch.log"))
+    layout = reported_lengths(placed(level, "scan_stitch.log", suffix))
     if top:
-        inner = reported_lengths(placed(PARTITION, "scan_stitch.log"))
+        inner = reported_lengths(placed(PARTITION, "scan_stitch.log", suffix))
         for bit in range(16):
             if bit % 4 in inner:
                 layout[bit] = inner[bit % 4]

@@ -20,10 +20,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=sorted(CONFIGS))
     parser.add_argument("--replace", nargs="*", default=[], help="RTL files that stand in for those of the same name")
+    parser.add_argument("--design", help="another copy of the level's design description, such as a grade's")
     parser.add_argument("--work")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
     level = arguments.level
+    config = arguments.design or CONFIGS[level]
     work = arguments.work or os.path.join(ROOT, "build", "checks", "xcheck", level)
     os.makedirs(work, exist_ok=True)
     results = []
@@ -43,7 +45,7 @@ def main():
 
     # SOURCES
     # The PHY runs on its simulation model, the SRAMs on the kit's.
-    with open(os.path.join(ROOT, CONFIGS[level])) as handle:
+    with open(os.path.join(ROOT, config)) as handle:
         files = [path for path in json.load(handle)["files"] if not path.endswith("sample_link_phy.v")]
     replacements = {os.path.basename(path): os.path.abspath(path) for path in arguments.replace}
     unused = set(replacements) - {os.path.basename(path) for path in files}
