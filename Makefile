@@ -57,6 +57,7 @@ placed_netlist = $(call PLACED_PREFIX,$(1)).v
 -include flow/metal_eco.mk
 -include eco/eco.mk
 -include grade/grade.mk
+-include tests/unit/units.mk
 
 .PHONY: all synth equivalence early signoff ci clean
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) equivalence-$(level) early-$(level) bench-$(level))
@@ -121,28 +122,66 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 # top is then changed by metal only (eco/eco.mk) and the changed top is
 # signed off in build/signoff/bluetail_prach_metal_eco. The project's own
 # checks, the comparison of the flow's slack with sign-off's and the hand-off
-# views follow, on the changed top. Every step runs, and
+# views follow, on the changed top. The 122.88 MHz grade runs the same steps
+# on its own levels with GRADE=122, beside the release with its own threads,
+# and each chain writes its log to build/signoff_logs. Every step runs, and
 # the make fails at the end if any did.
 SIGNOFF_JOBS ?= 4
 
 signoff-%: gds-%
 	signoff run signoff/$*$(G).toml -j $(SIGNOFF_JOBS)
 
-signoff:
+RELEASE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate signoff-eco scan-shift-eco \
+    floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views
+GRADE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate \
+    floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views
+
+.PHONY: signoff-release signoff-grade
+signoff-release:
 	@failed=""; \
-	for step in signoff-prach_antenna signoff-bluetail_prach correlate signoff-eco scan-shift-eco \
-	    floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views; do \
+	for step in $(RELEASE_STEPS); do \
 	    echo "=== $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
 
+signoff-grade: grade-sources
+	@failed=""; \
+	for step in $(GRADE_STEPS); do \
+	    echo "=== $$step (grade $(or $(GRADE),122))"; \
+	    $(MAKE) --no-print-directory $$step GRADE=$(or $(GRADE),122) || failed="$$failed $$step"; \
+	done; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+signoff:
+	@mkdir -p build/signoff_logs
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory signoff-release > build/signoff_logs/release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory signoff-grade > build/signoff_logs/grade.log 2>&1 & grade=$$!; \
+	failed=""; \
+	wait $$release || failed="$$failed release"; \
+	wait $$grade || failed="$$failed grade"; \
+	for chain in release grade; do \
+	    echo "=== $$chain (build/signoff_logs/$$chain.log)"; \
+	    grep -E '^=== |^SIGNOFF |passed, [0-9]+ failed$$|^failed:' build/signoff_logs/$$chain.log; \
+	done; \
+	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	[ -z "$$failed" ] || { echo "failed chains:$$failed"; exit 1; }
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts the steps that failed.
-CI_STEPS = bench-prach_antenna bench-bluetail_prach bench-eco \
+CI_STEPS = bench-prach_antenna bench-bluetail_prach bench-eco units-eco \
     place-prach_antenna equivalence-prach_antenna floorplan-check-prach_antenna \
-    early-prach_antenna early-bluetail_prach \
+    early-prach_antenna early-bluetail_prach grade-early \
     xcheck-prach_antenna xcheck-bluetail_prach scan-shift-prach_antenna
+
+# The grade's two configurations are read with their design descriptions,
+# and judged early on the grade's placed partition and synthesized top.
+.PHONY: grade-early
+grade-early: grade-sources
+	signoff run signoff/prach_antenna_122.toml --only lock,design --out build/ci/prach_antenna_122
+	signoff run signoff/bluetail_prach_122.toml --only lock,design --out build/ci/bluetail_prach_122
+	$(MAKE) --no-print-directory early-prach_antenna early-bluetail_prach GRADE=122
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -159,4 +198,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/prach_antenna build/bluetail_prach build/signoff
+	rm -rf build/prach_antenna build/bluetail_prach build/prach_antenna_122 build/bluetail_prach_122 build/grade build/signoff

@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work began, by reading it against the
 requirements and working concrete cases through it by hand. A second
 reading of the plan later added cases 11 to 15, and a reading of release
-1.0 against its layout constraints and sign-off added cases 16 to 19. Each row gives the
+1.0 against its layout constraints and sign-off added cases 16 to 19. The
+plan of the 122.88 MHz grade was worked against its budgets, with the
+release's sign-off and flat timing reports, and added cases 20 to 22. Each row gives the
 concrete case, the fix that the specification now carries, and the test or
 run that must show the fix holding. Case 14 did not hold against the
 specification's timing rules and is kept with the reason. Test names are runs of
@@ -203,10 +205,53 @@ the top-level testbench (``+test=NAME``) unless a run record is named.
        typical with nominal, fast with min).
      - ``make views`` and its check, one session a level, mode and corner
        on the paired SPEF
+   * - 20
+     - The grade's reset row assumed the partition's 4.3 ns reset budget.
+       The budget rule turns the 4.162 ns that the release's flat timing
+       measured outside the partition into 4.7 ns, so recovery at
+       ``u_shared_multiplier.c_real[9]`` becomes
+       8.758 - (1.353 + 4.7 + 3.201) = -0.496 ns, and seven recovery
+       endpoints fail, not one. A smaller budget is not available, since
+       the top's reset tree has used between 2.9 and 4.8 ns over earlier
+       layouts.
+     - high
+     - The reset's setup and hold budgets are set together in the grade's
+       one derivation: setup by the rule and the hold budget raised to
+       +0.4 ns, below what flat timing measures at the fast corner, so that
+       the partition's hold repair adds no delay cell at the reset pin.
+     - grade partition sign-off (recovery at slow, removal at fast) and flat
+       timing of the grade at three corners with the reset's budget check
+       (runs ``g02`` and ``c05``, ``runs/grade.rst``)
+   * - 21
+     - The grade's top row named the drift estimator as the worst path.
+       The worst is the synchronizer to ``u_antenna_1/rst_core_n`` at
+       +0.726 ns, timed against the partition's setup arc that holds the
+       delay cells, then the drift estimator at +0.728 ns. The reset row
+       counted 12 buffers where there are 11.
+     - medium
+     - The table in the plan is corrected. Taking the delay cells out
+       improves the reset at both levels.
+     - grade top sign-off, worst paths recorded in ``runs/grade.rst``
+       (``g02``, ``c05``)
+   * - 22
+     - The figures 1.811 ns and 0.781 ns were called hold slack. They are
+       the ``-min`` that the flat design needs, and the text set the reset
+       budget before the one derivation.
+     - low
+     - Reworded as hold figures, and the reset budget is set in the one
+       derivation.
+     - flat timing of the grade (``g01``, ``c05``)
 
 The review also worked through, and found sound, the slot arithmetic, the
 transform's parity banking and its two-port use with a drain between
 stages, the odd-latency coherent banking, the power RAM rate, the macro fit
 in a partition, the 3-cycle coefficient bus, the insertion budget with the
 PHY pin reached 0.9 ns early, the SRAM read and hold figures, port budgets
-counted from the mean clock arrival, and the IR split.
+counted from the mean clock arrival, and the IR split. At 8.138 ns it
+found sound the frame inputs (+1.932 ns), the reports (+3.051 ns), the PHY
+lane capture (+5.846 ns, hold 0.314 ns at fast) and configuration
+(+4.960 ns), the ``hclk`` to ``clk_core`` bound (+3.145 ns), the
+coefficient-bus hop (+1.717 ns), the SRAM reads (+0.516 ns in the
+partition, +0.381 ns at the top), insertion of 2.568 to 3.131 ns with
+0.564 ns of skew, a top ``VSS`` drop near 0.944%, and the released outline
+at about 53% partition utilization.

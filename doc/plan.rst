@@ -810,3 +810,155 @@ frame, lane and AHB-Lite ports and checks every report against the model.
 One run is a sustained workload at the real slot rate, which reads
 ``REP_CYCLES`` and prints ``FIGURE repetition_cycles N``. Its activity is
 used for power.
+
+122.88 MHz grade
+----------------
+
+The grade runs ``clk_core`` at 122.88 MHz (32 x 3.84 MHz, 8.138 ns) and is
+otherwise release 1.1: the same function with ``STATUS.NO_OCCASION``, the
+same testbench and cases, ``hclk`` at 50 MHz, the shift mode at 25 MHz,
+the uncertainties, 5% OCV, the I/O delays in ns, the 5.1 ns insertion cap
+and 0.8 ns skew, and the IR shares. The 14,400-cycle slot takes 117.2 us,
+so eight slots fill 0.9375 ms of a subframe, and the schedule's cycle
+counts stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - constraints
+     - build folder
+   * - partition
+     - ``signoff/prach_antenna_122.toml``
+     - ``constraints/prach_antenna_122.*.sdc``
+     - ``build/prach_antenna_122``
+   * - top
+     - ``signoff/bluetail_prach_122.toml``
+     - ``constraints/bluetail_prach_122.*.sdc``
+     - ``build/bluetail_prach_122``
+
+Modules, instances, clocks, modes, supplies and ports are the release's.
+``make GRADE=122`` builds the grade with the release's targets, from a copy
+of release 1.1's sources in ``build/grade/source`` (``grade/grade.mk``). A
+change that only the grade needs would be an RTL patch in ``grade/``,
+applied to that copy. None has been needed.
+
+The footprint is the release's: the die, the partition outline, pin sides
+and order, macro places and orientations, the PHY and its halo, and both
+grids, so the grade drops into the same chip floorplan. Synthesis reads the
+grade's period, and the netlist it gives for the partition has 1% more
+logic cells than the release's. The routed partition fills 53% of its core.
+
+Paths at the grade's period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the release's sign-off at 8.680 ns, less 0.542 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - at 8.680 ns
+     - at 8.138 ns
+   * - partition, ``rst_core_n`` recovery at ``u_shared_multiplier.c_real[9]``
+       (4.3 ns budget, two delay cells of 0.904 ns at the pin, then 11
+       buffers)
+     - +0.446
+     - -0.096, or -0.496 with a 4.7 ns budget
+   * - top, ``u_reset_synchronizer.second_stage`` to
+       ``u_antenna_1/rst_core_n``
+     - +0.726
+     - +0.184
+   * - top, ``u_drift_estimator.count[1]`` to ``v[17]``
+     - +0.728
+     - +0.186
+   * - partition, ``u_shared_multiplier.x_real[6]`` to ``real_imag[31]``
+     - +0.563
+     - +0.021
+   * - flat, worst setup
+     - +0.562
+     - +0.020
+
+Seven recovery endpoints of the partition lie within 0.542 ns, and the
+delay cells at the reset pin are there only for the release's reset hold
+budget of -0.3 ns. Flat timing of release 1.1 showed that the partitions'
+reset pins change no earlier than 0.781 ns after the mean clock edge at the
+fast corner. The grade therefore sets the reset's setup and hold budgets
+together in its one derivation of the port budgets (below), and the
+partition's hold repair then adds no delay at the reset pin. Removal rests
+on the top's reset tree, which flat timing checks at every corner.
+
+Port budgets
+~~~~~~~~~~~~
+
+We derived the grade's budgets once, from flat timing of the grade's first
+layouts with their own extracted parasitics at every corner (run ``g01``),
+by the release's rule: the setup time used outside the partition plus
+0.5 ns, rounded up to 0.1 ns. The first layouts had the release's data
+budgets, a 4.7 ns reset setup budget and a +0.4 ns reset hold budget.
+The data ports keep the 0.3 ns hold window. The reset's hold budget is
++0.4 ns, below the least figure of 0.851 ns by more than the 0.3 ns margin,
+since the top's reset tree moves when the top is routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup used outside (ns)
+     - release budget (ns)
+     - grade budget (ns)
+     - least hold figure (ns)
+     - release hold budget (ns)
+     - grade hold budget (ns)
+   * - lane
+     - 0.868
+     - 1.9
+     - 1.4
+     - -0.016
+     - -0.3
+     - -0.3
+   * - coefficient
+     - 0.895
+     - 1.3
+     - 1.4
+     - -0.028
+     - -0.3
+     - -0.3
+   * - command
+     - 0.670
+     - 1.4
+     - 1.2
+     - -0.205
+     - -0.3
+     - -0.3
+   * - reset
+     - 3.777
+     - 4.3
+     - 4.3
+     - 0.851
+     - -0.3
+     - +0.4
+   * - result
+     - 1.037
+     - 1.1
+     - 1.6
+     - 0.062
+     - -0.3
+     - -0.3
+   * - status
+     - 0.813
+     - 1.0
+     - 1.4
+     - 0.093
+     - -0.3
+     - -0.3
+
+Setup is taken at the slow corner and hold over all three. The reset's
+setup budget comes out at 4.3 ns, not the 4.7 ns that the release's flat
+timing (4.162 ns outside) would have given, because the grade's top reaches
+the partitions' reset pins 0.385 ns sooner. The scan ports keep 55% of the
+period (4.476 ns), which the functional run does not time, and half the
+shift period at the top. ``constraints/prach_antenna_122.sdc`` sets the
+budgets, and ``constraints/prach_antenna.sdc`` keeps the release's as its
+default.

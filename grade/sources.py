@@ -6,8 +6,8 @@ import subprocess
 import sys
 import tempfile
 
-eco_dir, grade_dir, period = sys.argv[1], sys.argv[2], float(sys.argv[3])
-patches = sys.argv[4:]
+eco_dir, grade_dir, period, bench_period = sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4])
+patches = sys.argv[5:]
 
 # COPY
 # The copy is written to a scratch folder first, and only files whose
@@ -45,7 +45,7 @@ def graded(design, level):
     design["model"] = in_copy(design["model"])
     for clock in design["clocks"]:
         if clock["port"] == "clk_core":
-            clock["period_ns"] = period
+            clock["period_ns"] = bench_period
             clock["target_ns"] = period
     design["flow"]["sdc"] = [f"constraints/{level}_122.func.sdc"]
     return design
