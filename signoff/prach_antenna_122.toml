@@ -18,11 +18,13 @@ sdc = ["constraints/prach_antenna_122.shift.sdc"]
 # grade's layouts (doc/plan.rst, 122.88 MHz grade): the time used outside
 # the partition plus 0.5 ns for setup, and a hold window of 0.3 ns on each
 # side of the mean clock edge. The reset's hold budget is what the top's
-# reset tree delivers at the fast corner less the margin. Scan and test
-# ports keep 55% of the functional period (4.476 ns), as in the release.
+# reset tree delivers at the fast corner less the margin, so the default
+# entry takes the reset's hold budget and every other input names its own.
+# Scan and test ports keep 55% of the functional period (4.476 ns), as in
+# the release.
 [[timing.port]]
 name = ["*"]
-input_ns = [-0.3, 1.0]
+input_ns = [0.4, 1.0]
 output_ns = [-0.3, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
