@@ -16,8 +16,7 @@ LEVEL ?= prach_antenna
 GRADE ?=
 G = $(if $(GRADE),_$(GRADE))
 GRADE_SOURCE_DIR = build/grade/source
-GRADE_SETTINGS = $(if $(GRADE),grade/settings.tcl)
-GRADE_FLOW_ENV = $(if $(GRADE),FLOW_GRADE_SETTINGS=grade/settings.tcl FLOW_ABSTRACT=build/prach_antenna$(G)/layout)
+GRADE_FLOW_ENV = $(if $(GRADE),FLOW_ABSTRACT=build/prach_antenna$(G)/layout)
 
 # KIT VIEWS
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref

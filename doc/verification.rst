@@ -239,9 +239,35 @@ that release 1.1 does not change, listed in their ``mutants.csv``.
 
 The gate-level runs used a copy of the ECO configuration limited to that
 check (``build/v02/gs/gatesim.toml``), on the metal-only layout written at
-03:37 on 2026-12-22 (``build/bluetail_prach/metal_eco/final.def``). The
-register file's unit bench in ``tests/unit`` was not run on the release 1.1
-RTL.
+03:37 on 2026-12-22 (``build/bluetail_prach/metal_eco/final.def``).
+
+The unit benches in ``tests/unit`` run with ``make units`` on the frozen
+sources and ``make units-eco`` on release 1.1's copy, which CI runs beside
+the patched bench. The first run on the copy (``u01``) failed the register
+file's bench in 11 of its 313 checks: every read of ``STATUS`` returned bit
+10 unknown, because the frozen bench leaves the new input
+``set_no_occasion`` open and the four-state simulator carries the unknown
+into the sticky bit. Release 1.1's patches now include ``eco/unit.patch``,
+which ties that input in the copy of the bench and adds eight checks of
+the new bit (set, kept over a write of 0, cleared by a write of 1). With
+it, ``units-eco`` passes all seven benches, 321 checks in the register
+file's (``u02``). The other six benches run files that release 1.1 does
+not change.
+
+122.88 MHz grade
+----------------
+
+The grade's configurations run the same testbench, cases, mutants and
+coverage on release 1.1's copy of the RTL (``build/grade/source``). The
+benches run ``clk_core`` at 8.130 ns, 8 ps faster than the grade's
+8.138 ns. At 8.138 ns the test ``no_occasion`` stopped at its sweep
+(partition sign-off run ``g02a``): each trial of the sweep starts where
+``clk_core`` and ``hclk`` are in phase again, which at 8.138 ns and 20 ns
+happens only every 81.38 us, and the bench refuses more than 20 us. At
+8.130 ns the clocks line up every 16.26 us and the test passes. The
+benches count cycles, so every other result is the same, and the
+workload's activity, from which sign-off computes power, is 0.1% higher
+than at the grade's period. The grade's timing is signed off at 8.138 ns.
 
 Own checks
 ----------
@@ -278,7 +304,10 @@ Not covered
   and a ``REP_CYCLES`` write in the cycle a slot ends, are checked only by
   the register file's unit bench (``tests/unit``). The release 1.1 run
   ``no_occasion`` reaches the same cycle for ``NO_OCCASION`` at the top,
-  through clock phases that repeat every 4,340 ns.
+  through clock phases that repeat every 4,340 ns (16,260 ns in the
+  grade's benches).
+- The grade's benches run ``clk_core`` at 8.130 ns, not at the grade's
+  8.138 ns, for the reason above. No bench runs at exactly 8.138 ns.
 - The partition port budgets are checked by flat timing (``f05``), which
   reads the same cell Liberty as sign-off but takes the partitions'
   netlists where the top's sign-off takes their views.

@@ -114,10 +114,3 @@ set scan_chain_count [expr {$level eq "prach_antenna" ? 4 : 5}]
 set scan_chain_first [expr {$level eq "prach_antenna" ? 0 : 16}]
 set scan_enable_fanout 8
 set scan_buffer sg13g2_buf_4
-
-# GRADE
-# A faster grade of a level builds in a folder of its own and sources its
-# own settings after these (flow/grade_122.tcl).
-if {[info exists ::env(FLOW_GRADE_SETTINGS)]} {
-    source $::env(FLOW_GRADE_SETTINGS)
-}

@@ -14,6 +14,21 @@ bluetail_prach,setup_slack_ns,0.727738
 bluetail_prach,synth_cells,18732
 bluetail_prach,timed_endpoints,27969
 bluetail_prach,wire_length_um,2.15446e+06
+bluetail_prach_122,bench_cycles,161058
+bluetail_prach_122,bench_repetition_cycles,14145
+bluetail_prach_122,cell_area_um2,485004
+bluetail_prach_122,core_area_um2,9.87944e+06
+bluetail_prach_122,die_area_um2,9.96495e+06
+bluetail_prach_122,excepted_endpoints,8564
+bluetail_prach_122,exceptions,9
+bluetail_prach_122,hold_slack_ns,0.07121
+bluetail_prach_122,max_delays_ns,68.138
+bluetail_prach_122,period_ns,8.138
+bluetail_prach_122,power_mw,131.123
+bluetail_prach_122,setup_slack_ns,0.39097
+bluetail_prach_122,synth_cells,18559
+bluetail_prach_122,timed_endpoints,27976
+bluetail_prach_122,wire_length_um,2.2928e+06
 bluetail_prach_metal_eco,bench_cycles,161021
 bluetail_prach_metal_eco,bench_repetition_cycles,14145
 bluetail_prach_metal_eco,cell_area_um2,483949
@@ -43,3 +58,17 @@ prach_antenna,setup_slack_ns,0.44566
 prach_antenna,synth_cells,14487
 prach_antenna,timed_endpoints,10607
 prach_antenna,wire_length_um,895940
+prach_antenna_122,bench_cycles,161058
+prach_antenna_122,bench_repetition_cycles,14145
+prach_antenna_122,cell_area_um2,252975
+prach_antenna_122,core_area_um2,1.60046e+06
+prach_antenna_122,die_area_um2,1.65896e+06
+prach_antenna_122,excepted_endpoints,0
+prach_antenna_122,exceptions,2
+prach_antenna_122,hold_slack_ns,0.118157
+prach_antenna_122,period_ns,8.138
+prach_antenna_122,power_mw,18.3291
+prach_antenna_122,setup_slack_ns,0.30365
+prach_antenna_122,synth_cells,14659
+prach_antenna_122,timed_endpoints,10607
+prach_antenna_122,wire_length_um,901753

@@ -94,12 +94,14 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-levels and on the release 1.1 copy of the RTL and testbench, the
-partition's flow through placement with its stage checks, the equivalence
-proof of the placed partition netlist against the RTL, `signoff run --early`
-on both levels, the floorplan check, the four-state reset check and the
-partition's scan shift simulation, and ends with a line `N passed, N
-failed`.
+levels and on the release 1.1 copy of the RTL and testbench, the unit
+benches on that copy, the partition's flow through placement with its
+stage checks, the equivalence proof of the placed partition netlist against
+the RTL, `signoff run --early` on both levels, the 122.88 MHz grade's two
+configurations through `lock` and `design` and `--early` on the grade's
+placed partition and synthesized top, the floorplan check, the four-state
+reset check and the partition's scan shift simulation, and ends with a line
+`N passed, N failed`.
 
 Other targets:
 
@@ -116,7 +118,10 @@ Other targets:
 | `make correlate` | the flow's slack against sign-off's at the three worst setup and hold endpoints of each level, within 5 ps (`runs/correlation.rst`) |
 | `make metal-eco-LEVEL` | a metal-only change on the spare cells of a routed level, judged by `signoff/LEVEL_metal_eco.toml` (`runs/metal_eco.rst`) |
 | `make eco-sources`, `make eco-synth` | the release 1.1 copy of the RTL, model, testbench and design description in `build/eco/source`, patched from `eco/`, and its synthesis |
-| `make signoff` | both levels to GDS, a whole sign-off run of each, the release 1.1 change of the top by metal and its whole sign-off run, the project's own checks and the views |
+| `make units`, `make units-eco` | the unit benches on the frozen sources and on the release 1.1 copy |
+| `make TARGET GRADE=122` | the 122.88 MHz grade's levels, checks and views with the release's targets, in `build/LEVEL_122` and `build/views_122` (`grade/`, `doc/plan.rst`) |
+| `make drc-extra`, `make drc-extra GRADE=122` | the kit's extra DRC rules on the delivered top's GDS, which the top's sign-off leaves out; over an hour |
+| `make signoff` | both levels to GDS, a whole sign-off run of each, the release 1.1 change of the top by metal and its whole sign-off run, the project's own checks and the views; beside it the same for the grade |
 | `signoff run signoff/CONFIG.toml --release` | a release run of one configuration, after `make signoff` (runs `r01` and `r02`, `runs/closure.rst`) |
 
 The build folder `build/` starts empty and every result is rebuilt from the
@@ -146,6 +151,8 @@ run `c04` (`runs/README.rst`).
 | `flow/` | floorplan, power grid, scan, placement, clock tree and routing stages |
 | `views/` | the PHY's LEF, Liberty and simulation model |
 | `scripts/` | the floorplan check, scan shift simulation and four-state check |
+| `eco/` | the release 1.1 change: patches to a copy of the sources and the metal-only layout patch |
+| `grade/` | the 122.88 MHz grade's copy of the sources |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | run records and the table of runs |
