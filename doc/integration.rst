@@ -603,6 +603,106 @@ against the patched RTL, with the release limits, a ``[frozen]`` table
 and goals that hold it to the release top's setup, hold and power.
 ``runs/metal_eco.rst`` records the change.
 
+122.88 MHz grade
+----------------
+
+The grade (``doc/plan.rst``, "122.88 MHz grade") is release 1.1 with
+``clk_core`` at 8.138 ns. It drops into the same chip floorplan: the die,
+the partition outline, pins, macros, the PHY with its halo and both grids
+are the release's. Its views come from ``make views GRADE=122`` in
+``build/views_122``, under the release's file names, with the same checks.
+Every figure below is from run ``c05``.
+
+The grade assumes that the PHY runs its lanes at 122.88 MHz. The PHY's
+views are still those of its data sheet at 115.2 MHz, and its timing
+figures are taken unchanged, so that rate is for the PHY's owners to
+confirm.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - partition view, clock-pin insertion over its slew table (ns)
+     - 1.16 to 1.45
+     - 0.77 to 0.98
+     - 0.54 to 0.70
+   * - top, ``clk_core`` pin to any sink, flat (ns)
+     - 3.564
+     - 2.280
+     - 1.566
+   * - skew over every sink, flat (ns)
+     - 0.661
+     - 0.400
+     - 0.275
+   * - mean ``clk_core`` arrival at the top's registers, flat (ns)
+     - 3.108
+     - 1.998
+     - 1.368
+   * - top, ``hclk`` pin to its 96 registers, flat (ns)
+     - 0.366 to 0.375
+     - 0.234 to 0.239
+     - 0.158 to 0.162
+
+The chip must balance the ``clk_core`` pin as a sink with the mean
+arrival above, and reach it within 5.1 - 3.564 = 1.536 ns of a common
+point at slow where the cap counts from there. The ``hclk`` pin is
+balanced with about 0.37 ns of insertion at slow.
+
+The port budgets at the block's pins are the release's in ns. The
+partitions' budgets were derived again from flat timing of the grade's
+layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup budget (ns)
+     - hold budget (ns)
+     - used outside at slow, flat (ns)
+     - least hold figure, flat (ns)
+   * - lane
+     - 1.4
+     - -0.3
+     - 0.745
+     - -0.044
+   * - coefficient
+     - 1.4
+     - -0.3
+     - 0.992
+     - -0.081
+   * - command
+     - 1.2
+     - -0.3
+     - 1.021
+     - -0.043
+   * - reset
+     - 4.3
+     - +0.4
+     - 3.986
+     - 0.699
+   * - result
+     - 1.6
+     - -0.3
+     - 0.888
+     - 0.041
+   * - status
+     - 1.4
+     - -0.3
+     - 0.762
+     - 0.124
+   * - test and scan
+     - 55% of the period (4.476 ns, 22 ns in shift)
+     - -0.3
+     - 20.992 in shift
+     - -0.051 in shift
+
+A partition used on its own must see its reset pin change no earlier than
+0.4 ns after its mean clock edge. The grade's top delivers 0.699 ns at the
+fast corner.
+
 Known limits and open items
 ---------------------------
 

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per run that decided something. Slack is at the slow corner
-(1.08 V, 125 C) against 8.680 ns, hold before repair unless the stage
+(1.08 V, 125 C) against 8.680 ns (8.138 ns for the grade's runs ``g``), hold before repair unless the stage
 follows the clock tree. Area is the die, or the cell area for synthesis.
 The record of each run is in the file named.
 
@@ -368,6 +368,62 @@ The record of each run is in the file named.
      - n/a
      - n/a
      - ``closure.rst``
+   * - ``u01``
+     - unit benches, release 1.1 copy
+     - ``make units-eco``: six benches pass, the register file's fails 11 of
+       313 checks (``STATUS`` bit 10 unknown, the new input left open)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``doc/verification.rst``
+   * - ``u02``
+     - unit benches, release 1.1 copy with ``eco/unit.patch``
+     - seven benches pass, 321 checks in the register file's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``doc/verification.rst``
+   * - ``g01``
+     - grade, both, first layouts
+     - routed at 8.138 ns with the release's data budgets and a 4.7 / +0.4 ns
+       reset budget; flat timing on the layouts' own extraction, from which
+       the grade's port budgets were derived
+     - +0.109 flat
+     - 0
+     - +0.097 flat
+     - none
+     - n/a
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``grade.rst``
+   * - ``g02a``
+     - grade partition, layout of ``g02``
+     - whole sign-off: ``no_occasion`` stops at 8.138 ns (clock phases
+       repeat every 81.38 us), so bench, coverage, mutants and gatesim fail;
+       timing and layout checks pass
+     - +0.304
+     - 0
+     - +0.118
+     - none
+     - 0
+     - 1762.56 x 941.22 um
+     - ``grade.rst``
+   * - ``g02``
+     - grade, both, derived budgets, benches at 8.130 ns
+     - whole sign-off runs with ``--record``: SIGNOFF PASS (28 and 30
+       passed); flat timing, slack correlation and views pass
+     - +0.304 / +0.391 / +0.303 flat
+     - 0
+     - +0.118 / +0.071 / +0.071 flat
+     - none
+     - 0 / 0
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``grade.rst``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,
