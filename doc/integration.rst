@@ -272,12 +272,16 @@ Clocks
      - 0.398
      - 0.327
      - ``f05``
-   * - top, ``hclk`` pin to its 96 registers (ns)
+   * - mean ``clk_core`` arrival at the top's registers, flat (ns)
+     - 2.751
+     - 1.765
+     - 1.207
+     - ``make flat-timing``, ``c05``
+   * - top, ``hclk`` pin to its 96 registers, flat (ns)
      - 0.384 to 0.391
      - 0.244 to 0.250
      - 0.164 to 0.169
-     - ``c04``'s changed top, read afterwards with the timer, one corner a
-       session on its paired SPEF
+     - ``make flat-timing``, ``c05``
 
 The specification allows 5.1 ns of insertion and 0.8 ns of skew from the
 ``clk_core`` pin. Each partition builds its own tree from its pin, and
@@ -285,10 +289,13 @@ the top's tree builder reads the partitions' and the PHY's clock-pin
 insertion from their Liberty views and balances the sinks behind them.
 
 The PHY's capture flops lie 0.9 ns inside its ``clk`` pin at the slow
-corner. The top's tree reaches that pin at 1.852 ns, about 1.06 ns before
-the mean arrival at the top's registers, 2.915 ns (read afterwards from the
-changed top of ``c04`` with the timer), so the
-capture flops sit at 2.75 ns, among the registers. Flat timing put them at
+corner. The top's tree reaches that pin at 1.852 ns, 0.90 ns before the
+mean arrival at the top's registers, 2.751 ns (``make flat-timing``, run
+``c05``), so the capture flops sit at 2.75 ns, at the registers' mean.
+Flat timing takes each register's arrival as the mean of its early and
+late arrival. The 2.915 ns given here before release 1.2 was read by hand
+after ``c04`` and lies near the late arrival of the delivered SDC's
+reference pin (2.913 ns), which carries the 5% late derate. Flat timing put them at
 2.752 ns at slow, 1.770 ns typical and 1.198 ns at fast (``f05``), the
 typical and fast figures on the estimated internal insertion of the PHY's
 views.
@@ -297,7 +304,7 @@ For the chip-level tree:
 
 - The port budgets count from the mean arrival at the block's port
   registers, so the chip must balance the ``clk_core`` pin as a sink with
-  2.91 ns of insertion at slow (1.87 ns typical, 1.28 ns fast) against the
+  2.75 ns of insertion at slow (1.77 ns typical, 1.21 ns fast) against the
   registers that the frame and report ports talk to. The Liberty view's
   clock-pin arcs give the same to a tree builder.
 - The uplink demodulator and frame timer are built to the same 5.1 ns cap.
@@ -724,3 +731,14 @@ Known limits and open items
 - The release 1.1 change uses nine spare cells of groups 13 and 19, so
   group 19 has a buffer and a flop left and group 13 no NAND2. A later
   change near the register file reaches further for its cells.
+- The top's sign-off runs the kit's main DRC rules only, as a release run
+  does over 10,000 cells. The kit's extra rules ran once on each delivered
+  top with ``make drc-extra``, outside ``make signoff`` since each took
+  over 100 minutes: no marker on release 1.1's changed top (``d02``) nor
+  on the grade's top (``d03``), ``runs/grade.rst``.
+- The grade's benches run ``clk_core`` at 8.130 ns, not 8.138 ns, because
+  the testbench's ``NO_OCCASION`` sweep needs the two clocks in phase
+  within 20 us. Its power comes from that workload, 0.1% above the figure
+  at 8.138 ns (``doc/verification.rst``).
+- The grade takes the PHY's views at 115.2 MHz unchanged. Its lane rate
+  of 122.88 MHz is for the PHY's owners to confirm.

@@ -269,6 +269,12 @@ benches count cycles, so every other result is the same, and the
 workload's activity, from which sign-off computes power, is 0.1% higher
 than at the grade's period. The grade's timing is signed off at 8.138 ns.
 
+In run ``c05`` the grade's sign-off gave line and branch coverage of
+98.94% and 98.75% in the partition and 98.97% and 98.13% at the top, and
+caught 29 of 30 mutants overall and 17 of 20 in control logic at each
+level, the figures of release 1.1. The gate-level runs passed on both
+grade netlists.
+
 Own checks
 ----------
 

@@ -424,6 +424,49 @@ The record of each run is in the file named.
      - 0 / 0
      - 1762.56 x 941.22 / 3865.44 x 2577.96 um
      - ``grade.rst``
+   * - ``d02``
+     - release 1.1's changed top, GDS of ``c05``
+     - the kit's extra DRC rules (``make drc-extra``): 0 markers in 272
+       rules, 106 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3865.44 x 2577.96 um
+     - ``grade.rst``
+   * - ``d03``
+     - the grade's top, GDS of ``c05``
+     - the same: 0 markers in 272 rules, 110 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 3865.44 x 2577.96 um
+     - ``grade.rst``
+   * - ``c05``
+     - release and grade, clean ``make signoff`` at ``2f8cc91``
+     - one uninterrupted ``make signoff``, both chains side by side: SIGNOFF
+       PASS for all five configurations (29, 31, 32, 29 and 31 passed),
+       every project check and the views pass; 57 minutes
+     - release as ``c04``; grade +0.304 / +0.391 / +0.303 flat
+     - 0
+     - release as ``c04``; grade +0.118 / +0.071 / +0.071 flat
+     - none
+     - 0 at every level
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``grade.rst``, ``signoff/*.txt``
+   * - ``r03``
+     - grade, release bars, checkout of ``c05``
+     - ``signoff run --release`` on both grade configurations: SIGNOFF PASS, 29 and 31 passed, no check left out; 12.3 and 19.7 minutes
+     - +0.304 / +0.391
+     - 0
+     - +0.118 / +0.071
+     - none
+     - 0 / 0
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``grade.rst``, ``signoff/*_122_release.txt``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

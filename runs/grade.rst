@@ -194,3 +194,78 @@ sign-off's at the three worst setup and hold endpoints of both levels, and
 ``make flat-timing GRADE=122`` on the sign-off outputs passed every item
 in both modes at three corners (27, 27, 27, 19, 19 and 19), with the same
 figures as the layout-based run above.
+
+The kit's extra DRC rules (``d02``, ``d03``)
+--------------------------------------------
+
+The top's sign-off runs the kit's main rules only, as a release run does
+over 10,000 cells. ``make drc-extra`` runs the kit's extra rule deck
+(``sg13g2_maximal.drc``, 272 rules) on the delivered top's GDS with
+KLayout, 4 threads, and counts the markers of its report. Both runs shared
+the machine with other runs, and both GDS files are the same files (MD5)
+as those that run ``c05`` delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - GDS
+     - time
+     - markers
+   * - ``d02``
+     - release 1.1's changed top, ``build/bluetail_prach/metal_eco/final.gds``
+     - 106 minutes
+     - 0 in 272 rules
+   * - ``d03``
+     - the grade's top, ``build/bluetail_prach_122/layout/final.gds``
+     - 110 minutes
+     - 0 in 272 rules
+
+::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 6393.53 seconds
+    0 markers in 0 rules, 272 rules checked
+
+The counter was seen to fail on a report with one marker written by
+KLayout's report API (``FAIL rule/NW.c1.dig: 1 markers``, exit 1) and on
+an unreadable report.
+
+Clean run ``c05`` and release runs ``r03``
+------------------------------------------
+
+Run ``c05`` is one ``make signoff`` in a clean clone of ``2f8cc91`` with an
+empty ``build/``. The release chain and the grade's chain ran side by side,
+each with its own threads (4 for sign-off and the stages, 8 for the
+router), and the make exited 0 after 57 minutes::
+
+    SIGNOFF PASS prach_antenna: 29 passed
+    SIGNOFF PASS bluetail_prach: 31 passed
+    SIGNOFF PASS bluetail_prach_metal_eco: 32 passed
+    SIGNOFF PASS prach_antenna_122: 29 passed
+    SIGNOFF PASS bluetail_prach_122: 31 passed
+    make signoff took 57 minutes
+
+Every project check passed in both chains: the slack correlation of both
+levels, both floorplan checks (48 and 71), the four-state checks (11 and
+41), the scan shift of both levels (10 and 40) and of the changed top (40),
+flat timing in both modes at three corners (27, 27, 27, 19, 19 and 19),
+and the twelve view sessions (11 each). Every ``record`` check passed
+against ``runs/signoff.csv``, and every routed DEF is the same file as in
+the working build: the release's partition and top as in ``c04``
+(``ffe53b94...``, ``c63be831...``), the grade's as in ``g02``
+(``d2497a58...``, ``84422dff...``). The sign-off logs are in
+``signoff/*.txt``.
+
+In the checkout of ``c05`` the grade's configurations were then run with
+the release bars, each with its own ``--out``::
+
+    SIGNOFF PASS prach_antenna_122: 29 passed          (12.3 minutes)
+    SIGNOFF PASS bluetail_prach_122: 31 passed         (19.7 minutes)
+
+The logs are in ``signoff/prach_antenna_122_release.txt`` and
+``signoff/bluetail_prach_122_release.txt``.
+
+The routed grade is drawn in ``bluetail_prach_122_routed.png`` and
+``prach_antenna_122_routed.png`` (run ``c05``), made and reduced as the
+release's pictures are.

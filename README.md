@@ -10,8 +10,8 @@ correlate the new delay profile with the coherent sum, rotate it and add
 it. The top (`bluetail_prach`) drives the partitions in lockstep, estimates
 the drift angle, closes a coherent group when the drift becomes unsteady,
 accumulates power over antennas and groups, and reports the peak of each
-cyclic-shift window. The design is built on IHP SG13G2 at 115.2 MHz with
-18 SRAMs and about 75,000 cells.
+cyclic-shift window. The design is built on IHP SG13G2 at 115.2 MHz, and
+as a grade at 122.88 MHz, with 18 SRAMs and about 77,000 cells.
 
 ![Top level after routing](runs/bluetail_prach_routed.png)
 
@@ -22,61 +22,72 @@ channels.
 
 ## Status
 
-**Release 1.1 is commit `496ec74`.** It adds `STATUS.NO_OCCASION`,
-made on the routed release top by metal alone (`eco/`,
-`runs/metal_eco.rst`), and closes four findings on release 1.0
-(`doc/design_review.rst`, cases 16 to 19): `test_mode` is static, the
-shift mode times scan capture and the `scan_en` edges, every step reads
-one Liberty release, and the views come at three RC corners.
+**Release 1.2 adds the 122.88 MHz grade** (`doc/plan.rst`, "122.88 MHz
+grade"): release 1.1's function with `clk_core` at 8.138 ns, in the
+release's footprint, built from a copy of release 1.1's sources
+(`grade/`). It needed no RTL change. Its partition port budgets were
+derived again once from flat timing of its first layouts, with the reset's
+setup and hold budgets set together, so that the partition no longer puts
+delay cells at its reset pin (`runs/grade.rst`). The grade's benches run
+`clk_core` at 8.130 ns, since the testbench's `NO_OCCASION` sweep needs
+`clk_core` and `hclk` in phase within 20 us (`doc/verification.rst`).
+Release 1.2 also closes three findings on release 1.1: the unit benches
+now run on release 1.1's copy in CI (the register file's bench needed the
+new input tied, `eco/unit.patch`), flat timing prints the `hclk` insertion
+and the mean `clk_core` arrival at the top's registers, and the kit's
+extra DRC rules ran on both delivered tops (`make drc-extra`).
 
-Run `c04` is one uninterrupted `make signoff` in a clean checkout of
-`496ec74` with an empty `build/` (92 minutes, exit 0). It gave
-`SIGNOFF PASS` for the partition `prach_antenna` (29 checks passed), the
-release top `bluetail_prach` (31 passed) and the changed top
-`bluetail_prach_metal_eco` (32 passed, DRC and LVS clean, goals met), and
-the project's own checks all passed: the slack correlation, the scan shift
-of the changed netlist, both floorplan checks, the four-state reset checks,
-the scan shift simulations of both levels, flat timing on the changed top
-in the functional and shift modes at three corners (`f05`), and the twelve
-check sessions of the hand-off views. In the same checkout
-`signoff run --release` then gave `SIGNOFF PASS` for `prach_antenna`
-(29 passed, 19.5 minutes) and for the changed top
-`bluetail_prach_metal_eco` (32 passed, 39 minutes), run `r02`. The
-results below match both runs.
-`signoff/pending` holds no row. Commits after `496ec74` change only records
-and notes.
+Run `c05` is one uninterrupted `make signoff` in a clean clone of
+`2f8cc91` with an empty `build/` (57 minutes, exit 0), the release and the
+grade side by side. It gave `SIGNOFF PASS` for `prach_antenna` (29 checks
+passed), `bluetail_prach` (31), `bluetail_prach_metal_eco` (32, goals
+met), `prach_antenna_122` (29) and `bluetail_prach_122` (31), and every
+project check passed in both: slack correlation, floorplan, four-state and
+scan shift checks, flat timing in both modes at three corners, and the
+view checks. The release's layouts and figures are those of `c04`. In the
+same checkout `signoff run --release` gave `SIGNOFF PASS` for
+`prach_antenna_122` (29 passed) and `bluetail_prach_122` (31
+passed), run `r03` (`runs/grade.rst`). **Release 1.2 is commit
+`2f8cc91`.** Commits after it change only records and notes.
+`signoff/pending` holds no row, and no check is open for any release.
 
-Release 1.0 is commit `a4ebffa` (runs `c03` and `r01`). The RTL of both
-releases is frozen at commit `8492364`; release 1.1's RTL change is
-`eco/rtl.patch`, applied by `make` to a copy.
+**Release 1.1 is commit `496ec74`** (runs `c04` and `r02`). It adds
+`STATUS.NO_OCCASION`, made on the routed release top by metal alone
+(`eco/`, `runs/metal_eco.rst`), and closes four findings on release 1.0
+(`doc/design_review.rst`, cases 16 to 19). Release 1.0 is commit `a4ebffa`
+(runs `c03` and `r01`). The RTL of every release is frozen at commit
+`8492364`; release 1.1's RTL change is `eco/rtl.patch`, applied by `make`
+to a copy.
 
-| target | specification | measured | run |
+| target | specification | release 1.1 at 115.2 MHz, runs `c04` and `f05` (the same in `c05`) | 122.88 MHz grade, run `c05` and its flat timing |
 |---|---|---|---|
-| `clk_core`, slow corner, setup | 8.680 ns | +0.446 ns (partition), +0.726 ns (top), +0.562 ns flat | `c04`, `f05` |
-| hold, fast corner | 0.05 ns uncertainty | +0.116 ns (partition), +0.081 ns (top), +0.081 ns flat | `c04`, `f05` |
-| `hclk` | 20 ns, 0.6 ns uncertainty | met in both modes | `c04` |
-| shift mode, 40 ns | met at every corner | +11.555 ns setup (slow), +0.116 ns hold (fast), flat | `f05` |
-| slot interval | 14,400 cycles | 14,145 cycles (`FIGURE repetition_cycles`) | `c04`, testbench `workload` |
-| insertion to any sink | 5.1 ns | 3.131 ns (slow) | `f05` |
-| skew over every sink | 0.8 ns | 0.564 ns (slow) | `f05` |
-| partition port budgets | derived budgets (`doc/integration.rst`) | every group within its setup budget and hold window; reset 4.162 of 4.3 ns | `f05` |
-| cells | about 78,000 | 76,731 after synthesis by sign-off's count (4 x 14,487 + 18,783), and 1,032 spare cells (4 x 192 + 264), of which the release 1.1 change uses 9 | `c04` |
-| partition utilization | 52% with macros | 52.6% after placement | floorplan check, `c04` |
-| outline | 3:2, at most 9,965,000 um2 | 3865.44 x 2577.96 um, 9,964,950 um2 | `c04` |
-| channels between partitions | 40 um max | 39.84 and 37.80 um | floorplan check, `c04` |
-| PHY halo | 25 um, cell-free | empty | floorplan check, `c04` |
-| power, workload | none | 123.8 mW, 17.0 mW a partition (estimate: the PHY's power is its Liberty's) | `c04` |
-| static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | `c04` |
-| static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | `c04` |
-| DRC, LVS | no marker | 0 and 0 at both levels | `c04` |
-| release 1.1 change, metal only (`STATUS.NO_OCCASION`) | spare cells and metal only; setup and hold at most 20 ps and power at most 1% worse than the release top | 9 spare cells, 21 nets rerouted, no cell added, removed, moved or resized; setup +0.7264 against +0.7277 ns, hold +0.0807 against +0.0807 ns, 123.790 against 123.789 mW | `c04` |
+| `clk_core`, slow corner, setup | 8.680 ns; 8.138 ns for the grade | +0.446 ns (partition), +0.726 ns (top), +0.562 ns flat | +0.304 ns (partition), +0.391 ns (top), +0.303 ns flat |
+| hold, fast corner | 0.05 ns uncertainty | +0.116 ns (partition), +0.081 ns (top), +0.081 ns flat | +0.118 ns (partition), +0.071 ns (top), +0.071 ns flat |
+| partition reset, recovery (slow) and removal (fast) | met | +0.446 ns and met, two delay cells at the pin | +0.973 ns and +0.523 ns, no delay cell at the pin |
+| `hclk` | 20 ns, 0.6 ns uncertainty | met in both modes | met in both modes |
+| shift mode, 40 ns | met at every corner | +11.555 ns setup (slow), +0.116 ns hold (fast), flat | +12.513 ns setup (slow), +0.071 ns hold (fast), flat |
+| slot interval | 14,400 cycles | 14,145 cycles (`FIGURE repetition_cycles`) | 14,145 cycles, 115.1 us of the 117.2 us slot |
+| insertion to any sink | 5.1 ns | 3.131 ns (slow) | 3.564 ns (slow) |
+| skew over every sink | 0.8 ns | 0.564 ns (slow) | 0.661 ns (slow) |
+| partition port budgets | derived budgets (`doc/integration.rst`) | every group within its setup budget and hold window; reset 4.162 of 4.3 ns | every group within the grade's budgets; reset 3.986 of 4.3 ns, hold 0.699 ns against +0.4 ns |
+| cells | about 78,000 | 76,731 after synthesis by sign-off's count (4 x 14,487 + 18,783), and 1,032 spare cells (4 x 192 + 264), of which the release 1.1 change uses 9 | 77,195 (4 x 14,659 + 18,559), and the same spare cells |
+| partition utilization | 52% with macros | 52.6% after placement | 52.7% after placement |
+| outline | 3:2, at most 9,965,000 um2 | 3865.44 x 2577.96 um, 9,964,950 um2 | the same |
+| channels between partitions, PHY halo | 40 um max, 25 um cell-free | 39.84 and 37.80 um, halo empty | the same |
+| power, workload | none | 123.8 mW, 17.0 mW a partition (estimate: the PHY's power is its Liberty's) | 131.1 mW, 18.3 mW a partition (the same estimate) |
+| static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | 0.035% (VDD), 0.028% (VSS) |
+| static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% |
+| DRC, LVS | no marker | 0 and 0 at both levels; the kit's extra rules on the changed top, 0 (`d02`) | 0 and 0 at both levels; the kit's extra rules on the top, 0 (`d03`) |
+| release 1.1 change, metal only (`STATUS.NO_OCCASION`) | spare cells and metal only; setup and hold at most 20 ps and power at most 1% worse than the release top | 9 spare cells, 21 nets rerouted, no cell added, removed, moved or resized; setup +0.7264 against +0.7277 ns, hold +0.0807 against +0.0807 ns, 123.790 against 123.789 mW | built into the grade's RTL and laid out afresh |
 
-Every figure comes from the clean run `c04` at commit `496ec74`, or from
-its flat timing step (`f05`), as recorded in `runs/`. The top's figures
-are those of the top as changed by metal for release 1.1, which is the
-one delivered (`signoff/bluetail_prach_metal_eco.toml`). Power and drop are
-estimates, since the PHY's power is only what its Liberty view states.
-Known limits, each with its figure and run, are listed in
+The release 1.1 figures come from the clean run `c04` at commit `496ec74`
+and its flat timing (`f05`), and run `c05` gave the same layouts and
+figures. The grade's figures come from `c05` and its flat timing. The
+top's release figures are those of the top as changed by metal for release
+1.1, which is the one delivered (`signoff/bluetail_prach_metal_eco.toml`).
+Power and drop are estimates, since the PHY's power is only what its
+Liberty view states, and the grade's power comes from a workload run at
+8.130 ns. Known limits, each with its figure and run, are listed in
 `doc/integration.rst`.
 
 Since runs `k02` and `k03` every step, sign-off included, reads the kit's
@@ -125,8 +136,9 @@ Other targets:
 | `signoff run signoff/CONFIG.toml --release` | a release run of one configuration, after `make signoff` (runs `r01` and `r02`, `runs/closure.rst`) |
 
 The build folder `build/` starts empty and every result is rebuilt from the
-committed files. `make signoff` ran end to end from a clean checkout as
-run `c04` (`runs/README.rst`).
+committed files. `make signoff` ran end to end from a clean checkout in 57
+minutes as run `c05` (`runs/README.rst`), with the release and the grade
+side by side. Each chain writes its log to `build/signoff_logs/`.
 
 ## Required tools
 
