@@ -406,7 +406,9 @@ corner and hold +0.081 ns at the fast one, insertion 2.568 to 3.131 ns and
 skew 0.564 ns at the slow corner, and the reset group uses 4.162 of its
 4.3 ns. The summaries are
 in ``signoff/prach_antenna.txt``, ``signoff/bluetail_prach.txt`` and
-``signoff/bluetail_prach_metal_eco.txt``.
+``signoff/bluetail_prach_metal_eco.txt``. Since release 1.2 those files hold the
+logs of run ``c05`` (``runs/grade.rst``), which gave the same layouts and
+figures.
 
 Release runs ``r02``
 --------------------
