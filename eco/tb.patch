@@ -12,7 +12,32 @@
  
    // DESIGN PORTS
  
-@@ -876,7 +881,7 @@
+@@ -218,8 +223,23 @@
+     end
+   end
+ 
+-  always @(posedge clk_core)
++  // The time of the last rising edge of clk_core and of the one before, in ps, for the
++  // NO_OCCASION sweep, which places transfers by the phase of hclk against clk_core.
++  longint core_edge_ps = 0;
++  longint core_step_ps = 0;
++
++  // The simulation time in ps, through a real variable, which keeps the fraction of a ns.
++  function automatic longint now_ps();
++    real now;
++    now = $realtime;
++    return longint'(now * 1000.0);
++  endfunction
++
++  always @(posedge clk_core) begin
+     core_cycle = core_cycle + 1;
++    core_step_ps = now_ps() - core_edge_ps;
++    core_edge_ps = now_ps();
++  end
+ 
+   // WATCHDOG
+ 
+@@ -876,7 +896,7 @@
      first_access_after_core_reset(SCALE_ADDRESS, 32'h0000_0005, RESET_VALUE[4]);
      expect_reset_values("after a core reset in a slot", 4);
  
@@ -21,7 +46,7 @@
      configure();
      wait_cycles(100);
      marker_edge[1] = core_cycle + 1;
-@@ -884,11 +889,11 @@
+@@ -884,11 +904,11 @@
      send_marker(1'b0, 1'b1, slot_root(1));
      wait_for_edge(marker_edge[1] + 300);
      ahb_read(STATUS_ADDRESS, read_data);
@@ -35,21 +60,12 @@
      expect_register(OCCASIONS_ADDRESS, 32'h0, "marker without frm_first");
  
      // reset in the final dump, once the occasion holds a power half
-@@ -1313,26 +1318,307 @@
+@@ -1313,6 +1333,381 @@
        fail("no report waited while rpt_ready was low");
    endtask
  
--  // MAIN
 +  // NO OCCASION
- 
--  initial begin
--    for (int lane = 0; lane < 4; lane++) begin
--      lane_valid[lane] = 1'b0;
--      lane_nibble[lane] = 4'h0;
--      lane_armed[lane] = 1'b0;
--      lane_start_edge[lane] = 0;
--      lane_word_base[lane] = 0;
--      lane_length[lane] = 0;
++
 +  // The bit is set, the core is reset with a marker during the reset, and STATUS is read
 +  // from the first falling edge of hclk after the core leaves reset. A read that starts that
 +  // early may still get ERROR, so the next try starts one hclk cycle later, until one is taken.
@@ -83,14 +99,7 @@
 +        return;
 +      end
 +      #(CORE_READY_NS);
-     end
--    void'($value$plusargs("test=%s", test_name));
--    void'($value$plusargs("seed=%d", seed));
--    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
--    if (random_state == 0)
--      random_state = 32'h1;
--    $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
--    arm_watchdog(400000);
++    end
 +    fail("no STATUS read taken within 16 hclk cycles after a core reset");
 +  endtask
 +
@@ -121,53 +130,134 @@
 +    join
 +  endtask
 +
-+  function automatic longint common_period_ps(input longint first, input longint second);
-+    longint a = first;
-+    longint b = second;
-+    longint rest;
-+    while (b != 0) begin
-+      rest = a % b;
-+      a = b;
-+      b = rest;
-+    end
-+    return first / a * second;
++  // The core's rising edges fall at core_edge_ps + k * core_step_ps, and hclk's rising
++  // edges half an hclk period after each falling edge. For an address phase that starts at
++  // the hclk falling edge at start_ps, the signature holds, for each of the next
++  // SWEEP_HCLK_EDGES rising edges of hclk, how many core rising edges lie between start_ps
++  // and it. The crossing launches a transfer at one of those hclk edges and the core takes
++  // it at a core edge that follows, so two transfers with the same signature are taken in
++  // the same core cycle counted from start_ps, whatever the ratio of the two periods.
++  // clearance_ps is the distance from start_ps or any of those hclk edges to the nearest
++  // core rising edge; a transfer is placed only where it is SWEEP_GUARD_PS or more, so that
++  // no two edges fall together.
++  localparam int SWEEP_HCLK_EDGES = 4;
++  localparam longint SWEEP_GUARD_PS = 20;
++  localparam int SWEEP_SEARCH_LIMIT = 1000;   // hclk cycles
++  localparam int SWEEP_REFERENCE_CHOICES = 64;
++
++  function automatic longint core_edges_before(input longint time_ps);
++    return (time_ps - core_edge_ps) / core_step_ps;
 +  endfunction
 +
++  function automatic longint core_edge_clearance(input longint time_ps);
++    longint rest;
++    rest = (time_ps - core_edge_ps) % core_step_ps;
++    return rest < core_step_ps - rest ? rest : core_step_ps - rest;
++  endfunction
++
++  task automatic hclk_signature(input longint start_ps, output longint signature [SWEEP_HCLK_EDGES],
++                                output longint clearance_ps);
++    longint edge_ps;
++    longint clearance;
++    clearance_ps = core_edge_clearance(start_ps);
++    for (int index = 0; index < SWEEP_HCLK_EDGES; index++) begin
++      edge_ps = start_ps + longint'(HCLK_PERIOD * 500.0) + index * longint'(HCLK_PERIOD * 1000.0);
++      signature[index] = core_edges_before(edge_ps) - core_edges_before(start_ps);
++      clearance = core_edge_clearance(edge_ps);
++      if (clearance < clearance_ps)
++        clearance_ps = clearance;
++    end
++  endtask
++
++  function automatic bit same_signature(input longint first [SWEEP_HCLK_EDGES], input longint second [SWEEP_HCLK_EDGES]);
++    for (int index = 0; index < SWEEP_HCLK_EDGES; index++)
++      if (first[index] != second[index])
++        return 1'b0;
++    return 1'b1;
++  endfunction
++
++  // The first hclk falling edge, from the one lead hclk cycles ahead on, whose signature is
++  // the reference and whose clearance is SWEEP_GUARD_PS or more. It is taken at least lead
++  // hclk cycles ahead, so that a marker before the transfer can still be sent.
++  task automatic next_transfer_start(input longint reference [SWEEP_HCLK_EDGES], input int lead,
++                                     output longint start_ps, output longint start_cycle);
++    longint signature [SWEEP_HCLK_EDGES];
++    longint clearance_ps;
++    @(negedge hclk);
++    #1;
++    if (core_step_ps <= 0)
++      fail("clk_core has not run for two cycles before the sweep");
++    start_ps = now_ps() - 1000 + lead * longint'(HCLK_PERIOD * 1000.0);
++    for (int step = 0; step < SWEEP_SEARCH_LIMIT; step++) begin
++      hclk_signature(start_ps, signature, clearance_ps);
++      if (same_signature(signature, reference) && clearance_ps >= SWEEP_GUARD_PS) begin
++        start_cycle = core_cycle + core_edges_before(start_ps) - core_edges_before(now_ps());
++        return;
++      end
++      start_ps += longint'(HCLK_PERIOD * 1000.0);
++    end
++    fail($sformatf("no hclk falling edge within %0d hclk cycles has the sweep's phase against clk_core",
++                   SWEEP_SEARCH_LIMIT));
++  endtask
++
 +  // The crossing gives no control over the core cycle of a transfer, so the marker is swept
-+  // over every core edge around one. Each trial starts where both clocks have the same phase
-+  // again, so a read and a write at the same offset take the same core cycle. A write of one
-+  // must then clear exactly what the read would have returned: a set that the read misses
-+  // falls in the transfer's own cycle or later, and must survive the write.
++  // over every core edge around one. The phase of hclk against clk_core is measured at each
++  // trial, and every transfer starts at an hclk falling edge of the same signature, so a read
++  // and a write at the same offset take the same core cycle. A write of one must then clear
++  // exactly what the read would have returned: a set that the read misses falls in the
++  // transfer's own cycle or later, and must survive the write.
 +  task automatic sweep_clear_against_set();
 +    bit seen [SWEEP_OFFSETS];
 +    bit kept [SWEEP_OFFSETS];
 +    logic [31:0] data;
 +    logic [31:0] after;
-+    longint half_ps;
-+    longint common_ps;
-+    longint period_ps;
-+    longint period_cycles;
-+    longint first_cycle;
-+    real first_time;
++    longint reference [SWEEP_HCLK_EDGES];
++    longint signature [SWEEP_HCLK_EDGES];
++    longint clearance_ps;
++    longint reference_clearance_ps;
++    longint reference_phase_ps;
++    longint candidate_ps;
++    longint start_ps;
++    longint start_cycle;
++    int lead;
 +    int offset;
 +    int missed;
 +
-+    half_ps = longint'(core_period * 500.0);
-+    common_ps = common_period_ps(2 * half_ps, longint'(HCLK_PERIOD * 1000.0));
-+    if (common_ps > 20_000_000)
-+      fail($sformatf("clk_core and hclk line up only every %0d ps", common_ps));
-+    period_ps = common_ps;
-+    while (period_ps < 4_000_000)
-+      period_ps += common_ps;
-+    period_cycles = period_ps / (2 * half_ps);
++    // The transfer starts far enough ahead for a marker SWEEP_FIRST_OFFSET core edges before it.
++    lead = 2 + int'((1 - SWEEP_FIRST_OFFSET) * core_period / HCLK_PERIOD);
 +
++    // The reference is the signature of the hclk falling edge, among the next
++    // SWEEP_REFERENCE_CHOICES, that lies furthest from any core edge, so that the signature
++    // recurs often.
 +    @(negedge hclk);
-+    first_time = $realtime;
-+    first_cycle = core_cycle;
++    #1;
++    if (core_step_ps <= 0)
++      fail("clk_core has not run for two cycles before the sweep");
++    reference_clearance_ps = -1;
++    candidate_ps = now_ps() - 1000 + lead * longint'(HCLK_PERIOD * 1000.0);
++    for (int step = 0; step < SWEEP_REFERENCE_CHOICES; step++) begin
++      hclk_signature(candidate_ps, signature, clearance_ps);
++      if (clearance_ps > reference_clearance_ps) begin
++        reference = signature;
++        reference_clearance_ps = clearance_ps;
++        reference_phase_ps = (core_step_ps - (candidate_ps - core_edge_ps) % core_step_ps) % core_step_ps;
++      end
++      candidate_ps += longint'(HCLK_PERIOD * 1000.0);
++    end
++    if (reference_clearance_ps < SWEEP_GUARD_PS)
++      fail($sformatf("every hclk edge of the next %0d hclk cycles lies within %0d ps of a clk_core edge",
++                     SWEEP_REFERENCE_CHOICES, SWEEP_GUARD_PS));
++    $write("NO_OCCASION sweep: clk_core %0d ps, transfers start %0d ps before a clk_core rising edge,",
++           core_step_ps, reference_phase_ps);
++    $write(" hclk rising edges after");
++    for (int index = 0; index < SWEEP_HCLK_EDGES; index++)
++      $write(" %0d", reference[index]);
++    $write(" core edges, %0d ps or more from any\n", reference_clearance_ps);
++
 +    for (int trial = 0; trial < 2 * SWEEP_OFFSETS; trial++) begin
 +      offset = SWEEP_FIRST_OFFSET + trial / 2;
-+      marker_against_transfer(trial % 2 == 1, first_time + (trial + 1) * period_ps / 1000.0,
-+                              first_cycle + (trial + 1) * period_cycles + offset, data);
++      next_transfer_start(reference, lead, start_ps, start_cycle);
++      marker_against_transfer(trial % 2 == 1, start_ps / 1000.0, start_cycle + offset, data);
 +      wait_cycles(40);
 +      ahb_read(STATUS_ADDRESS, after);
 +      if (trial % 2 == 0) begin
@@ -217,8 +307,7 @@
 +    longint slot_cycles;
 +    longint offset;
 +    int overruns;
- 
--    case (test_name)
++
 +    load_case("no_occasion");
 +    reset_both();
 +    arm_watchdog(200000);
@@ -350,55 +439,15 @@
 +    check_case_end(STATUS_OVERRUN);
 +  endtask
 +
-+  // A run may name several tests, separated by commas, which run in turn.
-+  task automatic run_test(input string name);
-+    ready_random = 1'b0;
-+    extra_nibbles = 1'b0;
-+    random_starts = 1'b0;
-+    ready_release_edge = 0;
-+    case (name)
-       "workload":
-         run_workload();
-       "core_reset":
-@@ -1373,9 +1659,40 @@
+   // A run may name several tests, separated by commas, which run in turn.
+   task automatic run_test(input string name);
+     ready_random = 1'b0;
+@@ -1360,6 +1755,8 @@
        end
        "test_mode":
          run_test_mode();
 +      "no_occasion":
 +        run_no_occasion();
        default:
--        fail({"unknown test ", test_name});
-+        fail({"unknown test ", name});
+         fail({"unknown test ", name});
      endcase
-+  endtask
-+
-+  // MAIN
-+
-+  initial begin
-+    int first;
-+
-+    for (int lane = 0; lane < 4; lane++) begin
-+      lane_valid[lane] = 1'b0;
-+      lane_nibble[lane] = 4'h0;
-+      lane_armed[lane] = 1'b0;
-+      lane_start_edge[lane] = 0;
-+      lane_word_base[lane] = 0;
-+      lane_length[lane] = 0;
-+    end
-+    void'($value$plusargs("test=%s", test_name));
-+    void'($value$plusargs("seed=%d", seed));
-+    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
-+    if (random_state == 0)
-+      random_state = 32'h1;
-+    $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
-+    arm_watchdog(400000);
-+
-+    first = 0;
-+    for (int position = 0; position <= test_name.len(); position++)
-+      if (position == test_name.len() || test_name.getc(position) == ",") begin
-+        run_test(test_name.substr(first, position - 1));
-+        first = position + 1;
-+      end
- 
-     $display("FIGURE cycles %0d", core_cycle);
-     $display("reports checked: %0d, cycles with a report waiting: %0d", reports_checked, stall_cycles);

@@ -7,13 +7,10 @@
 GRADE_PERIOD = 8.138
 GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
 
-# The testbench runs clk_core at 8.130 ns, 8 ps faster than the grade. Its
-# STATUS.NO_OCCASION sweep starts each trial where clk_core and hclk are in
-# phase again, which at 8.138 ns happens only every 81.38 us, and the bench
-# stops above 20 us. At 8.130 ns they line up every 16.26 us. The benches
-# count cycles, so nothing else changes, and the workload's activity, which
-# power is computed from, is 0.1% higher.
-GRADE_BENCH_PERIOD = 8.130
+# The testbench runs clk_core at the grade's period, as timing does. Its
+# STATUS.NO_OCCASION sweep measures the phase of hclk against clk_core at
+# each trial, so it runs at any ratio of the two periods.
+GRADE_BENCH_PERIOD = $(GRADE_PERIOD)
 
 .PHONY: grade-sources
 

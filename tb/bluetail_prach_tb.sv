@@ -1313,26 +1313,13 @@ module bluetail_prach_tb;
       fail("no report waited while rpt_ready was low");
   endtask
 
-  // MAIN
-
-  initial begin
-    for (int lane = 0; lane < 4; lane++) begin
-      lane_valid[lane] = 1'b0;
-      lane_nibble[lane] = 4'h0;
-      lane_armed[lane] = 1'b0;
-      lane_start_edge[lane] = 0;
-      lane_word_base[lane] = 0;
-      lane_length[lane] = 0;
-    end
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
-    if (random_state == 0)
-      random_state = 32'h1;
-    $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
-    arm_watchdog(400000);
-
-    case (test_name)
+  // A run may name several tests, separated by commas, which run in turn.
+  task automatic run_test(input string name);
+    ready_random = 1'b0;
+    extra_nibbles = 1'b0;
+    random_starts = 1'b0;
+    ready_release_edge = 0;
+    case (name)
       "workload":
         run_workload();
       "core_reset":
@@ -1374,8 +1361,37 @@ module bluetail_prach_tb;
       "test_mode":
         run_test_mode();
       default:
-        fail({"unknown test ", test_name});
+        fail({"unknown test ", name});
     endcase
+  endtask
+
+  // MAIN
+
+  initial begin
+    int first;
+
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_valid[lane] = 1'b0;
+      lane_nibble[lane] = 4'h0;
+      lane_armed[lane] = 1'b0;
+      lane_start_edge[lane] = 0;
+      lane_word_base[lane] = 0;
+      lane_length[lane] = 0;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 32'h1;
+    $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
+    arm_watchdog(400000);
+
+    first = 0;
+    for (int position = 0; position <= test_name.len(); position++)
+      if (position == test_name.len() || test_name.getc(position) == ",") begin
+        run_test(test_name.substr(first, position - 1));
+        first = position + 1;
+      end
 
     $display("FIGURE cycles %0d", core_cycle);
     $display("reports checked: %0d, cycles with a report waiting: %0d", reports_checked, stall_cycles);
