@@ -58,6 +58,7 @@ placed_netlist = $(call PLACED_PREFIX,$(1)).v
 -include grade/grade.mk
 -include tests/unit/units.mk
 -include tests/mutants/draws.mk
+-include tests/periods/periods.mk
 
 .PHONY: all synth equivalence early signoff ci clean
 .PHONY: $(foreach level,$(LEVELS),synth-$(level) equivalence-$(level) early-$(level) bench-$(level))
