@@ -68,16 +68,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
+      "+test=core_reset,short_resets",
       "+test=ahb_reset",
-      "+test=lanes",
-      "+test=backpressure",
+      "+test=lanes,clamps",
+      "+test=backpressure,stalled_search,steady",
       "+test=unsteady",
       "+test=saturate",
       "+test=registers",
       "+test=long",
       "+test=abandon",
-      "+test=clamps",
       "+test=test_mode"
     ]
   },

@@ -58,7 +58,7 @@
  COMMAND = "python3 model/gen_cases.py"
  PEAK_GAIN = model.BINS / model.POINTS
  CONTROL_ON = 0x000000F3
-@@ -52,7 +55,7 @@
+@@ -53,7 +56,7 @@
      def __init__(self, name, seed, occasions, gaps, noise, latest_start=8, gain_range=(0.5, 1.0),
                   win_len=64, win_count=16, drift_limit=0x800, dump_shift=None, threshold=None,
                   discarded_occasions=(), saturating=False, minimum_reports=1, window_length=None,
@@ -67,7 +67,7 @@
          self.name = name
          self.seed = seed
          self.occasions = occasions
-@@ -76,6 +79,10 @@
+@@ -77,6 +80,10 @@
          self.crafted = crafted or {}         # slot: lanes that carry the saturating butterfly block
          # Every clamp that the case may contain, as (step, partition, kind); None leaves them free.
          self.clamps = clamps
@@ -78,7 +78,7 @@
  
  
  def slot_gaps(first, count, later=model.SLOT_CYCLES):
-@@ -136,6 +143,11 @@
+@@ -150,6 +157,11 @@
          OccasionPlan(77, 2, [Path(354, 6000), Path(680, 4500)], -1500),
          OccasionPlan(333, 1, [Path(346, 6000), Path(940, 4500), Path(150, 4000)], 0),
      ], slot_gaps(200, 6), noise=2000),
@@ -90,7 +90,7 @@
  ]}
  
  
-@@ -195,11 +207,20 @@
+@@ -209,11 +221,20 @@
      return starts
  
  
@@ -112,7 +112,7 @@
          gains = antenna_gains(case, plan, rng)
          gains_by_occasion.append(gains)
          offset = rng.uniform(0, 2 * math.pi)
-@@ -390,6 +411,8 @@
+@@ -406,6 +427,8 @@
          status |= model.STATUS_DISCARD
      if case.saturating:
          status |= model.STATUS_SATURATED
@@ -121,7 +121,7 @@
      return status
  
  
-@@ -531,20 +554,33 @@
+@@ -547,20 +570,33 @@
  
  # FILES
  
@@ -163,7 +163,7 @@
      with open(path, "w") as handle:
          handle.write("\n".join(lines) + "\n")
  
-@@ -552,7 +588,7 @@
+@@ -568,7 +604,7 @@
  def write_expect(path, case, result):
      words = model.expect_words(result)
      count = 1 + 2 * len(result.reports)

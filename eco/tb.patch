@@ -12,7 +12,7 @@
  
    // DESIGN PORTS
  
-@@ -218,8 +223,23 @@
+@@ -220,8 +225,23 @@
      end
    end
  
@@ -37,7 +37,7 @@
  
    // WATCHDOG
  
-@@ -876,7 +896,7 @@
+@@ -887,7 +907,7 @@
      first_access_after_core_reset(SCALE_ADDRESS, 32'h0000_0005, RESET_VALUE[4]);
      expect_reset_values("after a core reset in a slot", 4);
  
@@ -46,7 +46,7 @@
      configure();
      wait_cycles(100);
      marker_edge[1] = core_cycle + 1;
-@@ -884,11 +904,11 @@
+@@ -895,11 +915,11 @@
      send_marker(1'b0, 1'b1, slot_root(1));
      wait_for_edge(marker_edge[1] + 300);
      ahb_read(STATUS_ADDRESS, read_data);
@@ -60,7 +60,7 @@
      expect_register(OCCASIONS_ADDRESS, 32'h0, "marker without frm_first");
  
      // reset in the final dump, once the occasion holds a power half
-@@ -1313,6 +1333,381 @@
+@@ -1518,6 +1538,381 @@
        fail("no report waited while rpt_ready was low");
    endtask
  
@@ -442,8 +442,8 @@
    // A run may name several tests, separated by commas, which run in turn.
    task automatic run_test(input string name);
      ready_random = 1'b0;
-@@ -1360,6 +1755,8 @@
-       end
+@@ -1571,6 +1966,8 @@
+         run_stalled_search();
        "test_mode":
          run_test_mode();
 +      "no_occasion":

@@ -27,7 +27,7 @@ class Path:
 
 class OccasionPlan:
     def __init__(self, root, repetitions, paths, drift_step, jump=0, jump_at=None,
-                 silent=None, late=None, abandoned=False):
+                 silent=None, late=None, abandoned=False, dry=None):
         self.root = root
         self.repetitions = repetitions
         self.paths = paths                 # first path is the one the peak window follows
@@ -37,6 +37,7 @@ class OccasionPlan:
         self.silent = silent or {}         # repetition: silent lanes
         self.late = late or {}             # repetition: {lane: start}
         self.abandoned = abandoned         # no frm_last, so the next frm_first abandons it
+        self.dry = dry or {}               # repetition: {lane: first bin after the lane runs dry}
 
     def accepted(self):
         return [r for r in range(self.repetitions) if not self.silent.get(r)]
@@ -104,6 +105,10 @@ CASES = {case.name: case for case in [
     Case("unsteady", 1005, [
         OccasionPlan(220, 9, [Path(520, 5000), Path(840, 3000)], 1500, jump=12000, jump_at=8),
     ], slot_gaps(200, 9), noise=2500, drift_limit=0xC00),
+    Case("stalled_search", 1013, [
+        OccasionPlan(160, 1, [Path(160, 6000), Path(700, 4000)], 0),
+        OccasionPlan(185, 1, [Path(100, 6000), Path(150, 5000), Path(193, 5000)], 0),
+    ], slot_gaps(200, 2), noise=1500),
     Case("saturate", 1006, [
         OccasionPlan(5, 8, [Path(180, 27000), Path(600, 3000)], 700),
     ], slot_gaps(200, 8), noise=300, gain_range=(0.97, 1.0), win_len=128, win_count=10,
@@ -113,6 +118,15 @@ CASES = {case.name: case for case in [
         OccasionPlan(90, 1, [Path(104, 6000), Path(230, 4500), Path(680, 4500), Path(980, 4000)], 0),
         OccasionPlan(600, 1, [Path(110, 6000), Path(420, 4500), Path(750, 4500)], 0),
     ], slot_gaps(200, 3), noise=1500, discarded_occasions=(3,), minimum_reports=3),
+    Case("steady", 1014, [
+        OccasionPlan(345, 3, [Path(741, 9800), Path(151, 6500), Path(383, 6500), Path(889, 6000)], 900,
+                     jump=14000, jump_at=2),
+        OccasionPlan(77, 1, [Path(745, 9000), Path(247, 8000), Path(561, 8000)], 0),
+        OccasionPlan(560, 10, [Path(737, 3500), Path(203, 2500), Path(471, 2500), Path(613, 2500)], 1300,
+                     late={1: {0: 30, 1: 56, 2: 56, 3: 56}, 2: {0: 29, 1: 56, 2: 56, 3: 56},
+                           4: {0: 28, 1: 56, 2: 56, 3: 56}, 8: {0: 27, 1: 56, 2: 56, 3: 56}},
+                     dry={3: {0: 400}, 4: {1: 400}, 5: {2: 400}, 6: {3: 400}}),
+    ], slot_gaps(200, 14), noise=2000, win_len=45, win_count=22, drift_limit=0x300),
     Case("short", 1008, [
         OccasionPlan(129, 2, [Path(260, 6000), Path(700, 4000)], 1800),
     ], slot_gaps(200, 2), noise=2000),
@@ -209,6 +223,8 @@ def build_slots(case, rng):
             bins = repetition_bins(case, plan, gains, repetition_phase(plan, repetition, offset), rng)
             for lane in case.crafted.get(len(slots), []):
                 craft_block(bins[lane], plan.root)
+            for lane, first_bin in plan.dry.get(repetition, {}).items():
+                bins[lane][first_bin:] = [(0, 0)] * (model.BINS - first_bin)
             starts = lane_starts(case, plan, repetition, len(slots), rng)
             last = repetition == plan.repetitions - 1 and not plan.abandoned
             slots.append(model.Slot(next(gaps), repetition == 0, last, plan.root, starts, bins))

@@ -158,11 +158,13 @@ module bluetail_prach_tb;
   bit lane_armed [4];
   bit extra_nibbles = 1'b0;
   bit random_starts = 1'b0;
+  longint lane_gap [4];                      // nibble that a lane skips before it runs dry, or -1
   longint lane_nibble_index = 0;
   logic [31:0] lane_word = 32'h0;
 
   bit monitor_armed = 1'b0;
   bit ready_random = 1'b0;
+  int ready_period = 0;                      // rpt_ready high one cycle in this many, if not 0
   longint ready_release_edge = 0;
   int report_index = 0;
   longint report_edge [MAX_REPORTS];
@@ -534,6 +536,7 @@ module bluetail_prach_tb;
         lane_word_base[lane] = slot_base(slot) + 3 + lane * BIN_COUNT;
         lane_length[lane] = NIBBLE_COUNT + (extra_nibbles ? next_random() % 16 : 0);
         lane_armed[lane] = 1'b1;
+        lane_gap[lane] = -1;
       end
     end
   endtask
@@ -580,6 +583,12 @@ module bluetail_prach_tb;
         end else begin
           lane_armed[lane] = 1'b0;
         end
+
+        // After its gap a dry lane carries noise, which the design must replace by zeros.
+        if (lane_valid[lane] && lane_gap[lane] >= 0 && lane_nibble_index >= lane_gap[lane]) begin
+          lane_valid[lane] = lane_nibble_index != lane_gap[lane];
+          lane_nibble[lane] = next_random() & 4'hF;
+        end
       end
     end
   end
@@ -591,6 +600,8 @@ module bluetail_prach_tb;
       rpt_ready = 1'b0;
     else if (ready_random)
       rpt_ready = next_random() % 4 != 0;
+    else if (ready_period != 0)
+      rpt_ready = (core_cycle + 1) % ready_period == 0;
     else
       rpt_ready = 1'b1;
 
@@ -1019,6 +1030,110 @@ module bluetail_prach_tb;
     check_case_end(32'h0);
   endtask
 
+  // SHORT CORE RESETS
+
+  localparam int RESET_PHASES = 7;
+  localparam int REPORT_PHASE = 6;
+
+  // phase windows in the short case, in core cycles from the marker of the phase's slot
+  localparam string PHASE_NAME [RESET_PHASES] = '{
+    "arrival", "transform", "first accumulation", "correlation and accumulation",
+    "final dump", "search", "report waiting"};
+  localparam int PHASE_SLOT [RESET_PHASES] = '{0, 0, 0, 1, 1, 1, 1};
+  localparam int PHASE_FIRST [RESET_PHASES] = '{100, 6800, 12000, 12000, 13100, 14150, 0};
+  localparam int PHASE_SPAN [RESET_PHASES] = '{6500, 4600, 1000, 1050, 1000, 900, 0};
+
+  // Drop rst_core_n early in a core cycle and hold it over the given number of rising
+  // edges, none for a pulse that ends before the next one. The reset acts at once, so
+  // rpt_valid must be low at the falling edge that follows.
+  task automatic pulse_core_reset(input int edges, input string what);
+    @(posedge clk_core);
+    #(0.5 + (next_random() % 11) / 10.0);
+    rst_core_n = 1'b0;
+    report_waiting = 1'b0;                  // a waiting report is lost
+    if (edges == 0) begin
+      #(2.0);
+      rst_core_n = 1'b1;
+    end
+    @(negedge clk_core);
+    if (rpt_valid !== 1'b0)
+      fail($sformatf("rpt_valid still high half a cycle after a core reset in the %s", what));
+    if (edges > 0) begin
+      repeat (edges)
+        @(posedge clk_core);
+      @(negedge clk_core);
+      rst_core_n = 1'b1;
+    end
+    lane_armed = '{4{1'b0}};
+    #(CORE_READY_NS);
+  endtask
+
+  // hresetn alone, with no transfer in flight
+  task automatic pulse_ahb_alone();
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (2 + next_random() % 3)
+      @(negedge hclk);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic expect_no_report(input int cycles, input string what);
+    repeat (cycles) begin
+      @(negedge clk_core);
+      if (rpt_valid !== 1'b0)
+        fail($sformatf("report 0x%012h after a core reset in the %s", rpt_data, what));
+    end
+  endtask
+
+  // One short core reset in each phase of an occasion, each of random length and place
+  // within its phase, then the case again from the start.
+  task automatic run_short_resets();
+    int slot;
+    int edges;
+    longint offset;
+
+    load_case("short");
+    reset_both();
+    arm_watchdog(RESET_PHASES * (2 * SLOT_LIMIT + 20000) + case_cycles() + 60000);
+
+    for (int phase = 0; phase < RESET_PHASES; phase++) begin
+      slot = PHASE_SLOT[phase];
+      edges = next_random() % 4;
+      report_index = 0;
+      ready_release_edge = phase == REPORT_PHASE ? 64'h7FFF_FFFF_FFFF_FFFF : 0;
+      configure();
+      play_first_slots(slot + 1);
+
+      // A report waits on rpt_ready, and hresetn alone must leave it waiting.
+      if (phase == REPORT_PHASE) begin
+        wait (rpt_valid === 1'b1);
+        wait_cycles(1 + next_random() % 50);
+        pulse_ahb_alone();
+        wait_cycles(20);
+        if (rpt_valid !== 1'b1)
+          fail("a waiting report was lost at hresetn");
+      end else begin
+        offset = PHASE_FIRST[phase] + next_random() % PHASE_SPAN[phase];
+        wait_for_edge(marker_edge[slot] + offset);
+      end
+      $display("core reset over %0d edges in the %s, %0d cycles after marker %0d",
+               edges, PHASE_NAME[phase], core_cycle - marker_edge[slot], slot);
+      pulse_core_reset(edges, PHASE_NAME[phase]);
+      ready_release_edge = 0;
+
+      expect_reset_values({"after a short core reset in the ", PHASE_NAME[phase]}, -1);
+      expect_no_report(SEARCH_LIMIT + 400, PHASE_NAME[phase]);
+      expect_reset_values({"after a short core reset in the ", PHASE_NAME[phase]}, -1);
+    end
+
+    // the case from a fresh occasion
+    report_index = 0;
+    configure();
+    play_slots();
+    wait_until_idle(marker_edge[slot_count - 1] + SLOT_LIMIT);
+    check_case_end(32'h0);
+  endtask
+
   // REGISTERS
 
   task automatic run_registers();
@@ -1199,6 +1314,63 @@ module bluetail_prach_tb;
     expect_register(OCCASIONS_ADDRESS, expect_occasions + 3, "an occasion with a lane run dry");
   endtask
 
+  // OCCASION SETTINGS
+
+  localparam int DRY_FIRST_SLOT = 7;          // slots 7 to 10 each have one lane run dry
+  localparam int DRY_BIN = 400;
+  localparam int SKID_PERIOD = 1200;          // longer than a search takes from one report to the next
+
+  // Occasion 1 is searched while rpt_ready is held low until after occasion 2's dump has
+  // begun, so both halves are busy at once without a discard. Then rpt_ready rises one cycle
+  // in SKID_PERIOD, and every report but the first of a search waits in the skid buffer.
+  // WINDOW, SCALE and DRIFT change once occasion 3 is open, which must not affect it.
+  task automatic run_steady();
+    logic [31:0] data;
+    int slot;
+
+    load_case("steady");
+    if (slot_count != 14)
+      fail("the steady case needs 14 slots");
+    ready_release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    ready_period = SKID_PERIOD;
+    reset_both();
+    configure();
+    arm_watchdog(case_cycles() + 80000);
+    fork
+      play_slots();
+
+      begin
+        wait (markers_sent > 3);
+        ready_release_edge = marker_edge[3] + 14000;
+      end
+
+      begin
+        wait (markers_sent > 4);
+        wait_for_edge(marker_edge[4] + 400);
+        ahb_write(WINDOW_ADDRESS, 32'h0000_0123);
+        ahb_write(SCALE_ADDRESS, 32'h0000_000E);
+        ahb_write(DRIFT_ADDRESS, 32'h0000_0010);
+      end
+
+      // one lane of each slot runs dry after a one-cycle gap, which must set UNDERRUN
+      for (int lane = 0; lane < 4; lane++) begin
+        slot = DRY_FIRST_SLOT + lane;
+        wait (markers_sent > slot);
+        lane_gap[lane] = 8 * DRY_BIN;
+        wait_for_edge(marker_edge[slot] + LANE_WINDOW + NIBBLE_COUNT + 100);
+        ahb_read(STATUS_ADDRESS, data);
+        if ((data & (STATUS_UNDERRUN | STATUS_LANE_SILENT)) != STATUS_UNDERRUN)
+          fail($sformatf("STATUS 0x%08h after lane %0d ran dry in slot %0d", data, lane, slot));
+        ahb_write(STATUS_ADDRESS, STATUS_UNDERRUN);
+      end
+    join
+    wait_until_idle(marker_edge[slot_count - 1] + SLOT_LIMIT);
+    ready_period = 0;
+    wait_cycles(20);
+    check_case_end(32'h0);
+    $display("rpt_valid held against rpt_ready low for %0d cycles", stall_cycles);
+  endtask
+
   // LONG OCCASION
 
   // The first occasion closes a group by unsteady drift in its fourth slot. A core reset in
@@ -1289,6 +1461,39 @@ module bluetail_prach_tb;
     check_case_end(32'h0);
   endtask
 
+  // STALLED SEARCH
+
+  // The second occasion takes power half 1. rpt_ready is held low from after the first
+  // occasion's search until long after the second slot ends, so that the search of half 1
+  // stops with two reports waiting, at the first bin of the window that holds the third path.
+  task automatic run_stalled_search();
+    logic [31:0] data;
+    longint release_edge;
+
+    load_case("stalled_search");
+    reset_both();
+    configure();
+    arm_watchdog(case_cycles() + 80000);
+    fork
+      play_slots();
+      begin
+        wait (markers_sent > 1);
+        wait_for_edge(marker_edge[1] + 4000);
+        if (report_index != 2)
+          fail($sformatf("%0d reports of the first occasion 4000 cycles into the second slot, expected 2", report_index));
+        release_edge = marker_edge[1] + SLOT_LIMIT + SEARCH_LIMIT + 2000;
+        ready_release_edge = release_edge;
+        wait_for_edge(release_edge - 200);
+        ahb_read(STATUS_ADDRESS, data);
+        if ((data & STATUS_SEARCHING) == 0 || rpt_valid !== 1'b1 || report_index != 2)
+          fail($sformatf("search of half 1 not stopped by rpt_ready low: STATUS 0x%08h, rpt_valid %b, %0d reports",
+                         data, rpt_valid, report_index));
+      end
+    join
+    wait_until_idle(release_edge + 100);
+    check_case_end(32'h0);
+  endtask
+
   // BACKPRESSURE
 
   task automatic run_backpressure();
@@ -1324,6 +1529,8 @@ module bluetail_prach_tb;
         run_workload();
       "core_reset":
         run_core_reset();
+      "short_resets":
+        run_short_resets();
       "ahb_reset":
         run_ahb_reset();
       "lanes": begin
@@ -1347,6 +1554,8 @@ module bluetail_prach_tb;
       end
       "registers":
         run_registers();
+      "steady":
+        run_steady();
       "long":
         run_long();
       "abandon": begin
@@ -1358,6 +1567,8 @@ module bluetail_prach_tb;
         run_case("clamp_dump", 32'h0);
         run_case("clamp_transform", 32'h0);
       end
+      "stalled_search":
+        run_stalled_search();
       "test_mode":
         run_test_mode();
       default:
@@ -1377,6 +1588,7 @@ module bluetail_prach_tb;
       lane_start_edge[lane] = 0;
       lane_word_base[lane] = 0;
       lane_length[lane] = 0;
+      lane_gap[lane] = -1;
     end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
