@@ -70,7 +70,7 @@
       "+test=workload",
       "+test=core_reset,short_resets",
       "+test=ahb_reset",
-      "+test=lanes,clamps",
+      "+test=lanes,clamps,clamp_arrival,clamp_butterfly,clamp_dump_parts",
       "+test=backpressure,stalled_search,steady",
       "+test=unsteady",
       "+test=saturate",

@@ -78,7 +78,7 @@
  
  
  def slot_gaps(first, count, later=model.SLOT_CYCLES):
-@@ -150,6 +157,11 @@
+@@ -191,6 +198,11 @@
          OccasionPlan(77, 2, [Path(354, 6000), Path(680, 4500)], -1500),
          OccasionPlan(333, 1, [Path(346, 6000), Path(940, 4500), Path(150, 4000)], 0),
      ], slot_gaps(200, 6), noise=2000),
@@ -90,7 +90,7 @@
  ]}
  
  
-@@ -209,11 +221,20 @@
+@@ -250,11 +262,20 @@
      return starts
  
  
@@ -112,7 +112,7 @@
          gains = antenna_gains(case, plan, rng)
          gains_by_occasion.append(gains)
          offset = rng.uniform(0, 2 * math.pi)
-@@ -406,6 +427,8 @@
+@@ -578,6 +599,8 @@
          status |= model.STATUS_DISCARD
      if case.saturating:
          status |= model.STATUS_SATURATED
@@ -121,7 +121,7 @@
      return status
  
  
-@@ -547,20 +570,33 @@
+@@ -724,20 +747,33 @@
  
  # FILES
  
@@ -163,7 +163,7 @@
      with open(path, "w") as handle:
          handle.write("\n".join(lines) + "\n")
  
-@@ -568,7 +604,7 @@
+@@ -745,7 +781,7 @@
  def write_expect(path, case, result):
      words = model.expect_words(result)
      count = 1 + 2 * len(result.reports)
@@ -171,7 +171,7 @@
 +    lines = [header(case)]
      lines += ["%08x" % word for word in words[:count]]
      lines.append("// STATUS, OCCASIONS, GROUPS and ANGLE at the end of the case")
-     lines.append("// OVERRUN and UNDERRUN never occur in these cases, and BUSY and SEARCHING read 0 once a case has ended.")
+     lines.append("// BUSY and SEARCHING read 0 once a case has ended.")
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -236,11 +236,12 @@

@@ -442,7 +442,7 @@
    // A run may name several tests, separated by commas, which run in turn.
    task automatic run_test(input string name);
      ready_random = 1'b0;
-@@ -1571,6 +1966,8 @@
+@@ -1586,6 +1981,8 @@
          run_stalled_search();
        "test_mode":
          run_test_mode();

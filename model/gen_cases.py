@@ -130,6 +130,47 @@ CASES = {case.name: case for case in [
     Case("short", 1008, [
         OccasionPlan(129, 2, [Path(260, 6000), Path(700, 4000)], 1800),
     ], slot_gaps(200, 2), noise=2000),
+    Case("arrival_edge", 1014, [
+        OccasionPlan(250, 1, [Path(430, 9000), Path(820, 6000)], 0),
+    ], slot_gaps(200, 1), noise=1500, crafted={0: [(lane, "arrival edges") for lane in range(4)]}, clamps=[]),
+    Case("clamp_arrival_real", 1015, [
+        OccasionPlan(250, 1, [Path(150, 9000), Path(700, 6000)], 0),
+    ], slot_gaps(200, 1), noise=1500, crafted={0: [(2, "arrival clamps", 0)]}, saturating=True,
+        clamps=[("arrival", 2, "I high"), ("arrival", 2, "I low")]),
+    Case("clamp_arrival_imag", 1016, [
+        OccasionPlan(250, 1, [Path(520, 9000), Path(90, 6000)], 0),
+    ], slot_gaps(200, 1), noise=1500, crafted={0: [(1, "arrival clamps", 1)]}, saturating=True,
+        clamps=[("arrival", 1, "Q high"), ("arrival", 1, "Q low")]),
+    Case("clamp_sum_imag", 1017, [
+        OccasionPlan(250, 1, [Path(609, 12000), Path(200, 7000)], 0),
+    ], slot_gaps(200, 1), noise=300, crafted={0: [(2, "butterfly", "sum Q", 1)]}, saturating=True,
+        clamps=[("butterfly", 2, "sum Q")]),
+    Case("clamp_difference_real", 1018, [
+        OccasionPlan(250, 1, [Path(333, 12000), Path(900, 7000)], 0),
+    ], slot_gaps(200, 1), noise=300, crafted={0: [(1, "butterfly", "difference I", -1)]}, saturating=True,
+        clamps=[("butterfly", 1, "difference I")]),
+    Case("clamp_difference_imag", 1019, [
+        OccasionPlan(250, 1, [Path(741, 12000), Path(40, 7000)], 0),
+    ], slot_gaps(200, 1), noise=300, crafted={0: [(3, "butterfly", "difference Q", 1)]}, saturating=True,
+        clamps=[("butterfly", 3, "difference Q")]),
+    Case("clamp_butterfly_signs", 1020, [
+        OccasionPlan(250, 1, [Path(481, 12000), Path(229, 7000)], 0),
+    ], slot_gaps(200, 1), noise=300, saturating=True,
+        crafted={0: [(0, "butterfly", "sum I", -1), (0, "butterfly", "sum I", 1, 108),
+                     (1, "butterfly", "sum Q", -1), (2, "butterfly", "difference I", 1),
+                     (3, "butterfly", "difference Q", -1)]},
+        clamps=[("butterfly", 0, "sum I"), ("butterfly", 1, "sum Q"), ("butterfly", 2, "difference I"),
+                ("butterfly", 3, "difference Q")]),
+    Case("clamp_dump_real", 1021, [
+        OccasionPlan(421, 2, [Path(300, 29000)], 0),
+    ], slot_gaps(200, 2), noise=200, dump_shift=0, saturating=True,
+        gains=[[(0.25, 20)], [(0.25, 150)], [(0.25, 260)], [(1.0, 0)]],
+        clamps=[("dump", 3, "I high")]),
+    Case("clamp_dump_low", 1022, [
+        OccasionPlan(421, 2, [Path(560, 29000)], 0),
+    ], slot_gaps(200, 2), noise=200, dump_shift=0, saturating=True,
+        gains=[[(0.25, 20)], [(1.0, 180)], [(1.0, 270)], [(0.25, 100)]],
+        clamps=[("dump", 1, "I low"), ("dump", 2, "Q low")]),
     Case("long", 1009, [
         OccasionPlan(250, 10, [Path(470, 9000), Path(160, 5000), Path(800, 4500)], 900, jump=14000, jump_at=3),
         OccasionPlan(96, 2, [Path(466, 8000), Path(700, 5000)], -600),
@@ -221,8 +262,8 @@ def build_slots(case, rng):
             offset = 0.0
         for repetition in range(plan.repetitions):
             bins = repetition_bins(case, plan, gains, repetition_phase(plan, repetition, offset), rng)
-            for lane in case.crafted.get(len(slots), []):
-                craft_block(bins[lane], plan.root)
+            for entry in case.crafted.get(len(slots), []):
+                craft_lane(bins, entry, plan.root)
             for lane, first_bin in plan.dry.get(repetition, {}).items():
                 bins[lane][first_bin:] = [(0, 0)] * (model.BINS - first_bin)
             starts = lane_starts(case, plan, repetition, len(slots), rng)
@@ -310,6 +351,137 @@ def craft_block(bins, root):
     for offset, direction in enumerate(CRAFT_DIRECTIONS):
         k = model.bitrev10(8 * CRAFT_BLOCK + offset)
         bins[k] = edge_bin(coefficients[k], complex(direction))
+
+
+# SATURATING BUTTERFLY OF ANY KIND
+
+# Butterfly 1 of stage 2 in block 106 (or 108) clamps in any part of the sum or the
+# difference, in either direction. Each bin is pushed along the direction that the
+# first three stages turn onto the chosen output. That word reaches only the delays
+# that share its position mod 8 (1 for the sum, 5 for the difference), so a case's
+# main path lies on such a delay for the clamped value to show in a report.
+BUTTERFLY_KINDS = {"sum I": (False, 0), "sum Q": (False, 1), "difference I": (True, 0), "difference Q": (True, 1)}
+CRAFT_BUTTERFLY = 1
+
+
+def block_gains(difference):
+    """Gain from every word of a block of eight to the output of butterfly 1 in stage 2."""
+    gains = []
+    for word in range(8):
+        data = [0j] * 8
+        data[word] = 1
+        for stage in range(3):
+            half = 1 << stage
+            result = list(data)
+            for i in range(4):
+                j = i % half
+                a = ((i >> stage) << (stage + 1)) + j
+                turned = data[a + half] * cmath.exp(1j * math.pi * j / half)
+                result[a] = (data[a] + turned) / 2
+                result[a + half] = (data[a] - turned) / 2
+            data = result
+        gains.append(data[CRAFT_BUTTERFLY + 4 if difference else CRAFT_BUTTERFLY])
+    return gains
+
+
+def butterfly_clamp(bins, root, kind, sign, block=CRAFT_BLOCK):
+    if root != CRAFT_ROOT:
+        raise ValueError("the saturating block is worked out for root %d" % CRAFT_ROOT)
+    difference, part = BUTTERFLY_KINDS[kind]
+    target = sign * (1j if part else 1)
+    coefficients = model.zc_coefficients(root)
+    for word, gain in enumerate(block_gains(difference)):
+        k = model.bitrev10(8 * block + word)
+        if k < model.BINS:
+            bins[k] = edge_bin(coefficients[k], target * gain.conjugate() / abs(gain))
+
+
+# ARRIVAL AT FULL SCALE
+
+# Sums of the arrival product ahead of its rounding: at an edge the product is
+# one LSB short of a clamp, past an edge it clamps by one LSB.
+HIGH_EDGE = (1 << 30) - (1 << 14) - 1
+LOW_EDGE = -(1 << 30) - (1 << 14)
+ARRIVAL_FIRST_BIN = 20
+
+
+def arrival_sums(x, coefficient):
+    return x[0] * coefficient[0] + x[1] * coefficient[1], x[1] * coefficient[0] - x[0] * coefficient[1]
+
+
+def extended_gcd(a, b):
+    if b == 0:
+        return abs(a), (1 if a >= 0 else -1), 0
+    divisor, x, y = extended_gcd(b, a % b)
+    return divisor, y, x - (a // b) * y
+
+
+def exact_bins(coefficient, part, total):
+    """Bins whose arrival sum in part (0 for I, 1 for Q) is exactly total, the other sum near zero."""
+    ci, cq = coefficient
+    a, b = (ci, cq) if part == 0 else (-cq, ci)
+    divisor, u, v = extended_gcd(a, b)
+    if total % divisor:
+        return []
+    start = (u * total // divisor, v * total // divisor)
+    step = (b // divisor, -a // divisor)
+    other = arrival_sums(start, coefficient)[1 - part]
+    change = arrival_sums((start[0] + step[0], start[1] + step[1]), coefficient)[1 - part] - other
+    middle = -other // change
+    found = []
+    for t in range(middle - 2, middle + 3):
+        x = (start[0] + t * step[0], start[1] + t * step[1])
+        if fits16(x) and fits16([model.rnd(arrival_sums(x, coefficient)[1 - part], 15)]):
+            found.append(x)
+    return found
+
+
+def outward_bit(x, coefficient, part, high):
+    """Bit 3 of the second partial product, as the multiplier adds it, points outward."""
+    term = x[1] * coefficient[1] if part == 0 else ~(x[0] * coefficient[1])
+    return ((term >> 3) & 1) == (0 if high else 1)
+
+
+def place_arrival_bins(bins, root, targets, edge):
+    coefficients = model.zc_coefficients(root)
+    used = set()
+    for part, high, total in targets:
+        for k in range(ARRIVAL_FIRST_BIN, model.BINS):
+            if k in used:
+                continue
+            choices = [x for x in exact_bins(coefficients[k], part, total)
+                       if not edge or outward_bit(x, coefficients[k], part, high)]
+            if choices:
+                bins[k] = choices[0]
+                used.add(k)
+                break
+        else:
+            raise ValueError("no bin reaches %d in part %d" % (total, part))
+
+
+def arrival_edges(bins, root):
+    """Four bins, each one LSB short of an arrival clamp in I or Q, high or low."""
+    targets = [(part, high, HIGH_EDGE if high else LOW_EDGE) for part in (0, 1) for high in (True, False)]
+    place_arrival_bins(bins, root, targets, edge=True)
+
+
+def arrival_clamps(bins, root, part):
+    """Two bins that clamp by one LSB in one part, high and low."""
+    targets = [(part, True, HIGH_EDGE + 1), (part, False, LOW_EDGE - 1)]
+    place_arrival_bins(bins, root, targets, edge=False)
+
+
+# A crafted entry is a lane, which takes the block that clamps in sum I, or
+# (lane, name, arguments) for one of these.
+CRAFTS = {"butterfly": butterfly_clamp, "arrival clamps": arrival_clamps, "arrival edges": arrival_edges}
+
+
+def craft_lane(bins, entry, root):
+    if isinstance(entry, int):
+        craft_block(bins[entry], root)
+    else:
+        lane, name, *arguments = entry
+        CRAFTS[name](bins[lane], root, *arguments)
 
 
 # REGISTER CHOICE
@@ -447,15 +619,18 @@ def margins_hold(case, result, threshold_value):
 # CLAMP SURVEY
 
 def scaled_clamps(coherent_sum, shift):
-    """Clamp kinds of the 16-bit selection of a sum, the imaginary part split by its size."""
+    """Clamp kinds of the 16-bit selection of a sum by part and direction, Q from 2^16 to 3 * 2^15 - 1 apart."""
     kinds = set()
     for real, imag in coherent_sum:
         real_scaled = model.rnd(real, shift)
         imag_scaled = model.rnd(imag, shift)
         if real_scaled != model.sat(real_scaled, 16):
-            kinds.add("I")
+            kinds.add("I high" if real_scaled > 0 else "I low")
         if imag_scaled != model.sat(imag_scaled, 16):
-            kinds.add("Q from 2^16 to 3 * 2^15 - 1" if 65536 <= imag_scaled <= 98303 else "Q")
+            if 65536 <= imag_scaled <= 98303:
+                kinds.add("Q from 2^16 to 3 * 2^15 - 1")
+            else:
+                kinds.add("Q high" if imag_scaled > 0 else "Q low")
     return kinds
 
 
@@ -471,11 +646,13 @@ def clamp_survey(stimulus, discarded_occasions=()):
         return calls[step] % model.PARTITIONS
 
     def arrival(bins, coefficients):
-        partition_of("arrival")
-        words, saturated = original["arrival"](bins, coefficients)
-        if saturated:
-            events.add(("arrival", calls["arrival"] % model.PARTITIONS, "I or Q"))
-        return words, saturated
+        partition = partition_of("arrival")
+        for x, coefficient in zip(bins, coefficients):
+            for part, total in zip("IQ", arrival_sums(x, coefficient)):
+                value = model.rnd(total, 15)
+                if value != model.sat(value, 16):
+                    events.add(("arrival", partition, part + (" high" if value > 0 else " low")))
+        return original["arrival"](bins, coefficients)
 
     def butterfly(a, b, w):
         ti = model.rnd(b[0] * w[0] - b[1] * w[1], 15)
@@ -571,7 +748,7 @@ def write_expect(path, case, result):
     lines = ["// Generated by %s %s, do not edit." % (COMMAND, case.name)]
     lines += ["%08x" % word for word in words[:count]]
     lines.append("// STATUS, OCCASIONS, GROUPS and ANGLE at the end of the case")
-    lines.append("// OVERRUN and UNDERRUN never occur in these cases, and BUSY and SEARCHING read 0 once a case has ended.")
+    lines.append("// BUSY and SEARCHING read 0 once a case has ended.")
     lines += ["%08x" % word for word in words[count:]]
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")

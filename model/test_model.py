@@ -298,12 +298,25 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(len(leads), len(stimulus.slots))
 
     def test_clamp_cases(self):
-        for name in ("clamp_dump", "clamp_transform", "long"):
-            case = gen_cases.CASES[name]
+        for name, case in gen_cases.CASES.items():
+            if case.clamps is None:
+                continue
             events = gen_cases.clamp_survey(self.case_stimulus(name))
             self.assertEqual(events, set(case.clamps), name)
             result = model.simulate(self.case_stimulus(name))
-            self.assertEqual(result.status & model.STATUS_SATURATED, model.STATUS_SATURATED, name)
+            saturated = model.STATUS_SATURATED if case.clamps else 0
+            self.assertEqual(result.status & model.STATUS_SATURATED, saturated, name)
+
+    def test_arrival_edges(self):
+        bins = [(0, 0)] * model.BINS
+        gen_cases.arrival_edges(bins, gen_cases.CRAFT_ROOT)
+        coefficients = model.zc_coefficients(gen_cases.CRAFT_ROOT)
+        sums = [gen_cases.arrival_sums(x, c) for x, c in zip(bins, coefficients) if x != (0, 0)]
+        self.assertEqual(sorted(total[0] for total in sums)[::3], [gen_cases.LOW_EDGE, gen_cases.HIGH_EDGE])
+        self.assertEqual(sorted(total[1] for total in sums)[::3], [gen_cases.LOW_EDGE, gen_cases.HIGH_EDGE])
+        self.assertFalse(model.arrival(bins, coefficients)[1])
+        self.assertEqual(model.rnd(gen_cases.HIGH_EDGE + 1, 15), 32768)
+        self.assertEqual(model.rnd(gen_cases.LOW_EDGE - 1, 15), -32769)
 
     def test_clamp_survey_sees_a_clamp(self):
         stimulus = self.case_stimulus("clamp_transform")

@@ -1567,6 +1567,21 @@ module bluetail_prach_tb;
         run_case("clamp_dump", 32'h0);
         run_case("clamp_transform", 32'h0);
       end
+      "clamp_arrival": begin
+        run_case("arrival_edge", 32'h0);
+        run_case("clamp_arrival_real", 32'h0);
+        run_case("clamp_arrival_imag", 32'h0);
+      end
+      "clamp_butterfly": begin
+        run_case("clamp_sum_imag", 32'h0);
+        run_case("clamp_difference_real", 32'h0);
+        run_case("clamp_difference_imag", 32'h0);
+        run_case("clamp_butterfly_signs", 32'h0);
+      end
+      "clamp_dump_parts": begin
+        run_case("clamp_dump_real", 32'h0);
+        run_case("clamp_dump_low", 32'h0);
+      end
       "stalled_search":
         run_stalled_search();
       "test_mode":
