@@ -14,7 +14,7 @@ bluetail_prach,setup_slack_ns,0.727738
 bluetail_prach,synth_cells,18732
 bluetail_prach,timed_endpoints,27969
 bluetail_prach,wire_length_um,2.15446e+06
-bluetail_prach_122,bench_cycles,161058
+bluetail_prach_122,bench_cycles,161052
 bluetail_prach_122,bench_repetition_cycles,14145
 bluetail_prach_122,cell_area_um2,485004
 bluetail_prach_122,core_area_um2,9.87944e+06
@@ -58,7 +58,7 @@ prach_antenna,setup_slack_ns,0.44566
 prach_antenna,synth_cells,14487
 prach_antenna,timed_endpoints,10607
 prach_antenna,wire_length_um,895940
-prach_antenna_122,bench_cycles,161058
+prach_antenna_122,bench_cycles,161052
 prach_antenna_122,bench_repetition_cycles,14145
 prach_antenna_122,cell_area_um2,252975
 prach_antenna_122,core_area_um2,1.60046e+06
