@@ -736,9 +736,8 @@ Known limits and open items
   top with ``make drc-extra``, outside ``make signoff`` since each took
   over 100 minutes: no marker on release 1.1's changed top (``d02``) nor
   on the grade's top (``d03``), ``runs/grade.rst``.
-- The grade's benches run ``clk_core`` at 8.130 ns, not 8.138 ns, because
-  the testbench's ``NO_OCCASION`` sweep needs the two clocks in phase
-  within 20 us. Its power comes from that workload, 0.1% above the figure
-  at 8.138 ns (``doc/verification.rst``).
+- Up to release 1.2 the grade's benches ran ``clk_core`` at 8.130 ns,
+  and its power came from that workload. Since release 1.3 they run at
+  8.138 ns (``doc/verification.rst``).
 - The grade takes the PHY's views at 115.2 MHz unchanged. Its lane rate
   of 122.88 MHz is for the PHY's owners to confirm.

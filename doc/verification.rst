@@ -65,6 +65,39 @@ it stands, inside the top.
        core reset, gives silent lanes, ``OCCASIONS`` 1 and no report;
        ``test_mode`` lowered in a core reset, a write in the first cycle
        after it, then a case as the model has it
+   * - ``short_resets``
+     - the case ``short`` with a core reset of 0 to 3 edges in each of seven
+       phases (arrival, transform, first accumulation, correlation, final
+       dump, search, a report waiting); ``rpt_valid`` low at the falling
+       edge after ``rst_core_n`` falls, reset values, no report for 1,500
+       cycles, an ``hresetn`` pulse that keeps a waiting report, then the
+       case as the model has it
+   * - ``stalled_search``
+     - the search of power half 1 stopped by ``rpt_ready`` low with two
+       reports waiting, at the first bin of a window, then every report in
+       order
+   * - ``steady``
+     - 14 slots: an odd ``WIN_LEN`` with 22 windows, a group of ten
+       repetitions (``cs`` = 4), powers above 2^27, ``rpt_ready`` high one
+       cycle in 1,200 so that reports wait in the skid buffer, lane skews of
+       26 to 29 cycles, a lane in each of four slots that runs dry after a
+       gap (``UNDERRUN``), and ``WINDOW``, ``SCALE`` and ``DRIFT`` written
+       while an occasion is open
+   * - ``clamp_arrival``
+     - bins one LSB short of an arrival clamp in every direction, then an
+       arrival clamp in I in partition 2 alone and in Q in partition 1 alone
+   * - ``clamp_butterfly``
+     - butterfly clamps of sum Q, difference I and difference Q, each in one
+       partition alone, and every remaining sign, with the path on a delay
+       that the clamped word reaches
+   * - ``clamp_dump_parts``
+     - dump clamps in I upwards in partition 3 alone, and downwards in I and
+       Q in partitions 1 and 2
+
+The runs group the tests so that each level keeps twelve runs at most:
+``core_reset,short_resets``, ``lanes,clamps,clamp_arrival,clamp_butterfly,
+clamp_dump_parts`` and ``backpressure,stalled_search,steady``; release 1.1
+adds ``no_occasion`` as the twelfth.
 
 Three checks were seen to fail on a broken input made for the purpose in a
 build folder. With the release of an abandoned occasion's half removed
@@ -76,15 +109,18 @@ testbench that raises ``test_mode`` after the core reset has ended fails
 with "test_mode changed while rst_core_n was high". The last two are in
 ``build/v01/neg``.
 
-All runs together simulate 1,185,015 ``clk_core`` cycles. They took 8.8 s
-in Verilator at the partition level and 11.4 s at the top, with other jobs
-on the machine. Line and branch coverage is 98.97% (1,345 of 1,359) and
-98.12% (626 of 638) at the top, and 98.94% (374 of 378) and 98.75% (158 of
-160) in the partition. These figures come from the bench and coverage
-groups of sign-off run on 2026-12-22 into ``build/v01/bluetail_prach`` and
-``build/v01/prach_antenna``, where every run passed at both levels. The
-``test_mode`` run also passes in the simulator, four-state, with seeds 1
-to 3 (``build/v01/four_state``).
+In run ``c06`` the 11 runs of the release 1.0 top and the partition
+simulate 1,775,024 ``clk_core`` cycles together, in 10.4 s and 8.8 s of
+Verilator time, and release 1.1's 12 runs simulate 1,849,481 cycles in
+9.8 s. Line and branch coverage is 99.12% (1,347 of 1,359) and 98.28% (627
+of 638) at the release 1.0 top, 99.12% (1,352 of 1,364) and 98.28% (629 of
+640) at release 1.1's top, and 98.94% (374 of 378) and 98.75% (158 of 160)
+in the partition. Before release 1.3 the tops stood at 1,345 and 1,350
+lines and 626 and 628 branches, and the partition at the same figures.
+Sign-off's own mutant draw catches 29 of 30 over all modules and 17 of 20
+in control logic at every level, as before. The ``test_mode`` run also
+passes in the simulator, four-state, with seeds 1 to 3
+(``build/v01/four_state``, release 1.0's bench).
 
 Mutants
 -------
@@ -126,6 +162,233 @@ RTL is left as it is.
      - the extra read comes with each write and passes the written word to
        the output, while the accumulator takes every word it uses from the
        output in the cycle after that word's read
+
+Mutant draws at other seeds
+---------------------------
+
+Sign-off draws one set of mutants a level. ``make mutant-draws`` draws
+seeds 1 to 8 of the same check on ``signoff/prach_antenna.toml`` and on
+``signoff/bluetail_prach_metal_eco.toml`` (the delivered RTL), each into a
+folder of its own, and prints one line a draw. Before release 1.3 (run
+``w01``) eight of the 16 draws caught fewer than 26 of 30 over all modules
+(21 to 25), although every draw caught at least 15 of 20 in control logic.
+We read every survivor and grouped them by what no test reached:
+
+- clamps in one direction, one part or one partition alone: every clamp
+  case clamped at several places at once, so a mutant that removed one
+  clamp, or inverted a saturation constant, was hidden by the others;
+- a core reset that lasts only a few edges, in any phase of an occasion;
+- a power half whose search stops for ``rpt_ready`` in mid-window, and the
+  skid buffer holding reports whose data bits 7 and 39 are set;
+- configuration fields that every case set alike: an odd ``WIN_LEN``, more
+  than 16 windows, a group of more than eight repetitions, a lane that runs
+  dry in mid-slot, lane skews near the window's end, powers above 2^27,
+  and ``WINDOW``, ``SCALE`` and ``DRIFT`` written while an occasion is open.
+
+Each group has its tests (``clamp_arrival``, ``clamp_butterfly``,
+``clamp_dump_parts``, ``short_resets``, ``stalled_search``, ``steady``),
+listed under "Testbench" with the rule that each checks. The new cases
+come from the generator, which surveys every clamp of a case by step,
+partition, part and direction and refuses a case whose clamps differ from
+its plan. Each new test was run on its draw's bench with the mutant that
+it was written for, and failed. For example, the top's seed 1 mutant 96
+(the search read of half 1 left enabled) fails ``stalled_search`` with
+"report 4 of case stalled_search is 0x0cc000189ef3 (window 3, bin 192,
+power 1613555), expected 0x0cc1022fdcfa", and the partition's seed 6
+mutant 14 (the arrival product's upper clamp) fails ``clamp_arrival`` on
+the first report's power. The checks of ``short_resets`` and
+``stalled_search`` that no mutant reached failed on copies of the bench
+broken for the purpose.
+
+After them (run ``w02``) 14 of the 16 draws reach both bars, and the
+draws together catch 434 of 480 mutants over all modules, against 408
+before. The two below the bar over all modules, the partition's seed 4
+(24 of 30) and the top's seed 5 (23 of 30), hold only survivors listed
+below. Every draw catches 16 or more of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seed
+     - run ``w01``, all modules
+     - run ``w01``, control logic
+     - run ``w02``, all modules
+     - run ``w02``, control logic
+   * - ``prach_antenna``
+     - 1
+     - 25
+     - 18
+     - 26
+     - 18
+   * - ``prach_antenna``
+     - 2
+     - 26
+     - 19
+     - 29
+     - 19
+   * - ``prach_antenna``
+     - 3
+     - 27
+     - 19
+     - 29
+     - 19
+   * - ``prach_antenna``
+     - 4
+     - 23
+     - 16
+     - 24
+     - 17
+   * - ``prach_antenna``
+     - 5
+     - 26
+     - 15
+     - 26
+     - 16
+   * - ``prach_antenna``
+     - 6
+     - 28
+     - 17
+     - 30
+     - 17
+   * - ``prach_antenna``
+     - 7
+     - 25
+     - 15
+     - 27
+     - 16
+   * - ``prach_antenna``
+     - 8
+     - 25
+     - 16
+     - 27
+     - 17
+   * - ``bluetail_prach_metal_eco``
+     - 1
+     - 25
+     - 18
+     - 26
+     - 19
+   * - ``bluetail_prach_metal_eco``
+     - 2
+     - 24
+     - 18
+     - 27
+     - 19
+   * - ``bluetail_prach_metal_eco``
+     - 3
+     - 25
+     - 18
+     - 27
+     - 18
+   * - ``bluetail_prach_metal_eco``
+     - 4
+     - 26
+     - 19
+     - 27
+     - 19
+   * - ``bluetail_prach_metal_eco``
+     - 5
+     - 21
+     - 17
+     - 23
+     - 17
+   * - ``bluetail_prach_metal_eco``
+     - 6
+     - 27
+     - 18
+     - 27
+     - 18
+   * - ``bluetail_prach_metal_eco``
+     - 7
+     - 27
+     - 17
+     - 29
+     - 17
+   * - ``bluetail_prach_metal_eco``
+     - 8
+     - 28
+     - 18
+     - 30
+     - 20
+
+The survivors of ``w02`` below change nothing that a port can show, or
+show only after far longer than a bench run. Each reason comes from
+reading the RTL around the mutant, and each of these mutants passes every
+run of the release 1.3 bench in ``w02``. A mutant is named by level, seed
+and number, as in ``build/draws_after/LEVEL/seedN/mutants/mutants.csv``.
+The eight survivors of sign-off's own draw are listed under "Mutants"
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutants (level, seed, number)
+     - why no port shows it
+   * - the 32-bit clamp of the coherent sum (its constants, its conditions, a sign bit, the saturation flag of an add): partition 1/18, partition 1/28, partition 4/2, partition 4/18, partition 4/21
+     - A sum of 16-bit profiles reaches 2^31 only after 46,341 add passes in one occasion, about 667 million core cycles, far beyond a bench run. A sum that large also clamps at 16 bits at the dump, so the clamp value's low bits reach no port.
+   * - bit 3 of the step decoder's correlation shift stuck at 0: partition 4/19
+     - The shift reaches 8 only in a group of 129 or more repetitions, about 1.9 million cycles or 15 s of simulation, over the bench's time limit.
+   * - the AHB slave's settle count, bit 1 of its decrement: top 2/13
+     - The count runs 4, 1, 2, 3, 0 instead of 4, 3, 2, 1, 0, and reaches zero in the same four hclk cycles.
+   * - power_busy, result_busy or the power accumulator's write_valid left out of the sequencer's busy: top 2/27, top 3/25, top 4/27, top 5/4
+     - The slot ends at most three cycles early and every write still lands long before the search reads its address. Only REP_CYCLES is a few cycles shorter, and interface.rst bounds it from above only.
+   * - launch stuck at 1 on the crossing's address register: top 3/98
+     - The register changes only while no request is up, except in an hresetn, where a cut write may go unexecuted as interface.rst allows.
+   * - word_with_command stuck at 1 in the coefficient generator: top 3/106
+     - The rotation word also goes out with the other commands, but the partition reads its coefficient register only in arrival and stage steps, which carry their own words, and in the add pass's load of R, which is unchanged.
+   * - test_mode's term stuck in phy_control's cfg_enable: top 5/25
+     - cfg_lane_enable is still held low by test_mode, and a lane is delivered only when both are high.
+   * - can_issue inverted on the sequencer's request step or argument: top 5/93, top 7/91
+     - In arrival the sequencer waits at least eight cycles, and the mutant sets the stage step only during that wait; in configuration only the argument changes, which the partition ignores.
+   * - bit 4 of lane 3's tap inverted in one compare of the aligner: top 6/8
+     - It changes data only at tap 4, and every lane is read at tap 6 or more, since the arrival command reaches the aligner at least five cycles after the last lane's first nibble.
+   * - lane_rxp at the PHY's pins: top 6/27, top 7/17
+     - The PHY's simulation model takes its nibbles from the bench's stimulus and reads neither lane_rxp nor lane_rxn.
+   * - lane_valid stuck at 1 in the deserializer's nibble select: partition 4/8
+     - The aligner's output register drives lane_data to 0 whenever lane_valid is low.
+   * - bit 7 of the deserializer's nibble count inverted: partition 7/5
+     - The mutated count has the same low three bits and reaches 6,711 in the same cycle, as a check of all 6,712 cycles shows.
+   * - bit 1 of the transform's zero index kept while held: partition 8/105
+     - A held index steps back by two and is written again, so all 185 zero words are still written before the arrival ends.
+   * - a register without reset whose next value comes from reset registers, or that is read only with a valid that the reset clears: result and command stages, the correlator's send flags, group_control's delta_valid, the partition's res_valid, res_kind, sts_busy and command, the rotator's first valid: partition 3/28, partition 4/93, partition 5/21, partition 5/30, partition 7/100, top 1/21, top 4/25, top 5/17, top 5/22, top 5/23, top 5/91, top 7/106
+     - A core reset holds for at least two edges behind the synchronizer, so the register holds its reset value from the first edge inside the reset, while all that reads it is held in reset.
+   * - a RAM enable without reset: the transform's write_enable_1 and read_enable_1, the coherent accumulator's enable_1 and write_enable_0: partition 1/106, partition 6/108, partition 8/92, top 2/30
+     - At the first edge inside a reset a stale enable writes zero into a transform row that the next arrival rewrites before any read, or reads a word that no step uses; write_enable_0 writes nothing while enable_0 is reset.
+   * - the transform's butterfly_valid or arrival_valid without reset: partition 1/24, partition 8/10
+     - The few stale write strobes after the shortest reset write zero products into rows that the next arrival rewrites, and the short busy that they cause finds the sequencer idle.
+   * - the coherent accumulator's scale_valid without reset: partition 5/27, top 5/7
+     - A stale flag for one cycle marks a clamp of a word whose read registers are reset to zero, which never clamps.
+   * - group_control's group_length without reset: top 5/15
+     - Every use follows an occasion opening with frm_first, which clears it, as for occasion_has_half.
+   * - the coefficient generator's root_phase without reset: top 4/111
+     - It is read only while root_active, and the arrival request that sets root_active also clears it.
+   * - the step decoder's window_start without reset: partition 7/6
+     - Each slot's configuration step loads it before that slot's correlation.
+   * - the reset synchronizer's first stage without reset: top 6/6
+     - The core leaves reset one edge early with every register at its reset value, within the 150 ns in which interface.rst allows ERROR.
+   * - test_mode's gates of the transform and coherent RAMs, and a coherent RAM's access stuck at 1: partition 2/7, partition 5/99, partition 7/9, partition 7/91, partition 8/94, top 1/7, top 7/107
+     - While test_mode is high no step that enables a RAM runs: every lane is silent, and the core reset that enters test mode clears the group, so there is no dump. Nothing is written in test mode, and an access stuck at 1 adds only reads.
+   * - extra reads of a coherent RAM: read enables, read_request, pass_read, lag_active, mode_dump and correlation_request stuck, a read through a write: partition 1/22, partition 2/107, partition 4/6, partition 4/99, partition 4/105, partition 5/97, partition 5/107, partition 7/98, partition 8/7, top 1/92, top 3/0, top 5/96
+     - The reads fall in idle cycles, on the other bank, or under a write, which takes the port and the address first. Every word that a step uses is registered on the edge after its own read.
+   * - extra reads of a transform RAM: partition 1/98, partition 6/99, partition 8/15, top 2/108
+     - Butterfly reads keep priority on address and bank, and the extra data is never used.
+   * - write_index or lead_index not cleared when a pass starts: partition 3/108, top 1/13
+     - Each index counts exactly 1,024 a pass and wraps to 0, and a pass ends early only in a core reset, which clears it.
+   * - one partition's sts_busy stuck at 0: top 1/16, top 3/18
+     - Busy depends only on commands, so all four partitions raise the same flags, and STATUS.BUSY comes from the sequencer.
+   * - the correlator's busy without its profile_request term: partition 6/91
+     - The flag dips for one cycle only with a one-bin window, while the sequencer waits for the drift decision, and no word that a step uses is lost.
+   * - mode_start stuck at 1 in the final dump's write-back: top 6/109
+     - The words that the dump writes back are never read: the next occasion's first repetition rewrites every bin.
+   * - mode_start decoded for any command with argument 2: partition 7/105
+     - Apart from the start form, only transform stage 2 carries argument 2, and no pass runs then.
+   * - the coefficient register loaded while coef_valid is low: top 6/106
+     - The generator drives 0 when no word is valid, and every use reads the coefficient in a cycle whose word was valid.
+   * - res_data updated in every cycle: partition 5/24
+     - The top reads res_data only in cycles where res_valid is high, whose values are unchanged.
+   * - the deserializer shifting while inactive: partition 5/102, top 4/19
+     - The 28-bit register takes seven nibbles while active before the first bin is used.
 
 Release 1.1: NO_OCCASION
 ------------------------
@@ -180,15 +443,34 @@ ports only. It checks that:
   ``OCCASIONS``, ``GROUPS`` and ``ANGLE`` are as the model has them.
 
 The crossing gives no control over the core cycle of a transfer, so the
-marker is swept over 28 core edges around a transfer to ``STATUS``. Each
-trial starts where ``clk_core`` and ``hclk`` return to the same phase,
-every 4,340 ns. A read and a write cross as the same request
-(``plan.rst``), so at the same offset both are taken in the same core
-cycle. The reads see the marker up to some offset and miss it
-from the next one on, and that first missed marker sets the bit in the
-write's own cycle. At every offset the write of 1 must clear the bit
-exactly when the read saw the marker. This covers the first item of "Not
-covered" below for ``NO_OCCASION``, at the top.
+marker is swept over 28 core edges around a transfer to ``STATUS``. A read
+and a write cross as the same request (``plan.rst``), and the core takes a
+transfer at a core edge that follows the ``hclk`` edge that launches it.
+At each trial the bench measures the phase of ``hclk`` against
+``clk_core``: for an address phase that starts at a given ``hclk`` falling
+edge, it counts the core rising edges before each of the next four ``hclk``
+rising edges. The first trial picks the falling edge, of the next 64, that
+lies furthest from any core edge, and every later read and write starts at
+the first falling edge with the same counts and at least 20 ps from any
+core edge. So at the same offset a read and a write are taken in the same
+core cycle, at any ratio of the two periods. The reads see the marker up
+to some offset and miss it from the next one on, and that first missed
+marker sets the bit in the write's own cycle. At every offset the write of
+1 must clear the bit exactly when the read saw the marker. This covers the
+first item of "Not covered" below for ``NO_OCCASION``, at the top.
+
+Up to release 1.2 each trial started where the two clocks return to the
+same phase (every 4,340 ns at 8.68 ns and 20 ns), which at the grade's
+8.138 ns happens only every 81.38 us, past the bench's limit of 20 us.
+``make no-occasion-periods`` runs ``no_occasion`` in the simulator at
+8.680, 8.138, 8.000 and 8.900 ns with seeds 1 to 3 (run ``q01``): all 12
+pass, with the first missed marker at offset 5 (8.680 ns), 6 (8.138 and
+8.000 ns) and 5 or 6 by seed (8.900 ns). Two broken copies of the bench
+ran in ``build/neg``. One that sends each write's marker one edge early
+failed at 8.680 and 8.138 ns (seed 1) with "marker at offset 5: a read
+misses it and a write of one clears the bit" (offset 6 at 8.138 ns). One
+that takes any falling edge clear of the core edges, without matching the
+counts, failed 5 of the 12 runs of the matrix.
 
 .. list-table::
    :header-rows: 1
@@ -258,22 +540,17 @@ not change.
 ----------------
 
 The grade's configurations run the same testbench, cases, mutants and
-coverage on release 1.1's copy of the RTL (``build/grade/source``). The
-benches run ``clk_core`` at 8.130 ns, 8 ps faster than the grade's
-8.138 ns. At 8.138 ns the test ``no_occasion`` stopped at its sweep
-(partition sign-off run ``g02a``): each trial of the sweep starts where
-``clk_core`` and ``hclk`` are in phase again, which at 8.138 ns and 20 ns
-happens only every 81.38 us, and the bench refuses more than 20 us. At
-8.130 ns the clocks line up every 16.26 us and the test passes. The
-benches count cycles, so every other result is the same, and the
-workload's activity, from which sign-off computes power, is 0.1% higher
-than at the grade's period. The grade's timing is signed off at 8.138 ns.
+coverage on release 1.1's copy of the RTL (``build/grade/source``), with
+``clk_core`` at the grade's 8.138 ns in every bench since release 1.3.
+Release 1.2 ran the grade's benches at 8.130 ns, because the sweep of
+``no_occasion`` then needed the two clocks in phase within 20 us
+(partition sign-off run ``g02a`` failed at 8.138 ns).
 
-In run ``c05`` the grade's sign-off gave line and branch coverage of
-98.94% and 98.75% in the partition and 98.97% and 98.13% at the top, and
+In run ``c06`` the grade's sign-off gave line and branch coverage of
+98.94% and 98.75% in the partition and 99.12% and 98.28% at the top, and
 caught 29 of 30 mutants overall and 17 of 20 in control logic at each
-level, the figures of release 1.1. The gate-level runs passed on both
-grade netlists.
+level, the figures of release 1.1's configurations in the same run. The
+gate-level runs passed on both grade netlists.
 
 Own checks
 ----------
@@ -310,10 +587,7 @@ Not covered
   and a ``REP_CYCLES`` write in the cycle a slot ends, are checked only by
   the register file's unit bench (``tests/unit``). The release 1.1 run
   ``no_occasion`` reaches the same cycle for ``NO_OCCASION`` at the top,
-  through clock phases that repeat every 4,340 ns (16,260 ns in the
-  grade's benches).
-- The grade's benches run ``clk_core`` at 8.130 ns, not at the grade's
-  8.138 ns, for the reason above. No bench runs at exactly 8.138 ns.
+  at the phase of ``hclk`` that the bench measures at each trial.
 - The partition port budgets are checked by flat timing (``f05``), which
   reads the same cell Liberty as sign-off but takes the partitions'
   netlists where the top's sign-off takes their views.

@@ -467,6 +467,53 @@ The record of each run is in the file named.
      - 0 / 0
      - 1762.56 x 941.22 / 3865.44 x 2577.96 um
      - ``grade.rst``, ``signoff/*_122_release.txt``
+   * - ``w01``
+     - release 1.2's bench, mutant draws at seeds 1 to 8
+     - ``make mutant-draws`` on the partition and release 1.1's top: 8 of 16
+       draws under 26 of 30 over all modules (21 to 25), every draw at 15 or
+       more of 20 in control logic; 408 of 480 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutant_draws.rst``
+   * - ``w02``
+     - release 1.3's bench at ``4377461``, the same draws
+     - 14 of 16 draws at both bars; 434 of 480 caught; the two below (24
+       and 23 of 30) hold only survivors listed with their reason
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutant_draws.rst``
+   * - ``q01``
+     - ``no_occasion`` at four ``clk_core`` periods
+     - ``make no-occasion-periods``: 8.680, 8.138, 8.000 and 8.900 ns, seeds
+       1 to 3, all 12 pass in the simulator
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``mutant_draws.rst``
+   * - ``c06``
+     - release and grade, clean ``make signoff`` at ``4377461``
+     - one uninterrupted ``make signoff``: SIGNOFF PASS for all five
+       configurations (29, 31, 32, 29 and 31 passed), every project check
+       and the views pass; every routed DEF the same file as in ``c05``;
+       66 minutes
+     - as ``c05``
+     - 0
+     - as ``c05``
+     - none
+     - 0 at every level
+     - as ``c05``
+     - ``signoff/*.txt``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,
