@@ -514,6 +514,18 @@ The record of each run is in the file named.
      - 0 at every level
      - as ``c05``
      - ``signoff/*.txt``
+   * - ``r04``
+     - release 1.3, release bars, checkout of ``c06``
+     - ``signoff run --release`` on ``prach_antenna`` and
+       ``bluetail_prach_metal_eco``: SIGNOFF PASS, 29 and 32 passed; 6 and
+       11 minutes
+     - as ``c05``
+     - 0
+     - as ``c05``
+     - none
+     - 0 / 0
+     - as ``c05``
+     - ``signoff/*_release.txt``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

@@ -22,22 +22,54 @@ channels.
 
 ## Status
 
+**Release 1.3 changes only tests.** The RTL, the model's arithmetic, the
+constraints and the layouts of releases 1.0 to 1.2 are unchanged, and every
+routed DEF of `make signoff` is the same file as in run `c05`. Mutants drawn
+at seeds 1 to 8 (`make mutant-draws`) had shown that sign-off's one draw
+overstated the bench: eight of 16 draws caught fewer than 26 of 30 over all
+modules (run `w01`). Six new tests (clamps in one direction and one
+partition at a time, short core resets in every phase of an occasion, a
+stalled search of power half 1, and occasion settings that no case used)
+raise 14 of the 16 draws to both bars (run `w02`). The two below, the
+partition's seed 4 (24 of 30) and the top's seed 5 (23 of 30), hold only
+survivors that no port shows within a bench run, each listed with its
+reason in `doc/verification.rst`.
+The `NO_OCCASION` sweep now measures the phase of `hclk` against
+`clk_core` at each trial, so the grade's benches run at the grade's own
+8.138 ns (`make no-occasion-periods`, run `q01`). No new test failed on
+the unmutated RTL. Runs `w01` and `w02` are recorded in
+`runs/mutant_draws.rst`.
+
+Run `c06` is one uninterrupted `make signoff` in a clean clone of
+`4377461` with an empty `build/` (66 minutes, exit 0). It gave `SIGNOFF
+PASS` for `prach_antenna` (29 checks passed), `bluetail_prach` (31),
+`bluetail_prach_metal_eco` (32), `prach_antenna_122` (29) and
+`bluetail_prach_122` (31), every project check passed, and every routed
+DEF is the same file as in `c05`. In the same checkout `signoff run
+--release` gave `SIGNOFF PASS` for `prach_antenna` (29 passed) and
+`bluetail_prach_metal_eco` (32 passed), run `r04`. **Release 1.3 is commit
+`4377461`.** Commits after it change only records and notes.
+`signoff/pending` holds no row. Still open: the partition's seed 4 and the
+top's seed 5 stay below 26 of 30 with survivors that no bench run can
+show, such as the coherent sum's 32-bit clamp, which needs 46,341 add
+passes in one occasion.
+
 **Release 1.2 adds the 122.88 MHz grade** (`doc/plan.rst`, "122.88 MHz
 grade"): release 1.1's function with `clk_core` at 8.138 ns, in the
 release's footprint, built from a copy of release 1.1's sources
 (`grade/`). It needed no RTL change. Its partition port budgets were
 derived again once from flat timing of its first layouts, with the reset's
 setup and hold budgets set together, so that the partition no longer puts
-delay cells at its reset pin (`runs/grade.rst`). The grade's benches run
-`clk_core` at 8.130 ns, since the testbench's `NO_OCCASION` sweep needs
-`clk_core` and `hclk` in phase within 20 us (`doc/verification.rst`).
+delay cells at its reset pin (`runs/grade.rst`). Up to release 1.2 the
+grade's benches ran `clk_core` at 8.130 ns, since the testbench's
+`NO_OCCASION` sweep then needed `clk_core` and `hclk` in phase within 20 us.
 Release 1.2 also closes three findings on release 1.1: the unit benches
 now run on release 1.1's copy in CI (the register file's bench needed the
 new input tied, `eco/unit.patch`), flat timing prints the `hclk` insertion
 and the mean `clk_core` arrival at the top's registers, and the kit's
 extra DRC rules ran on both delivered tops (`make drc-extra`).
 
-Run `c05` is one uninterrupted `make signoff` in a clean clone of
+For release 1.2, run `c05` was one uninterrupted `make signoff` in a clean clone of
 `2f8cc91` with an empty `build/` (57 minutes, exit 0), the release and the
 grade side by side. It gave `SIGNOFF PASS` for `prach_antenna` (29 checks
 passed), `bluetail_prach` (31), `bluetail_prach_metal_eco` (32, goals
@@ -74,7 +106,7 @@ to a copy.
 | partition utilization | 52% with macros | 52.6% after placement | 52.7% after placement |
 | outline | 3:2, at most 9,965,000 um2 | 3865.44 x 2577.96 um, 9,964,950 um2 | the same |
 | channels between partitions, PHY halo | 40 um max, 25 um cell-free | 39.84 and 37.80 um, halo empty | the same |
-| power, workload | none | 123.8 mW, 17.0 mW a partition (estimate: the PHY's power is its Liberty's) | 131.1 mW, 18.3 mW a partition (the same estimate) |
+| power, workload | none | 123.8 mW, 17.0 mW a partition (estimate: the PHY's power is its Liberty's) | 131.0 mW, 18.3 mW a partition (the same estimate, run `c06`) |
 | static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | 0.035% (VDD), 0.028% (VSS) |
 | static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% |
 | DRC, LVS | no marker | 0 and 0 at both levels; the kit's extra rules on the changed top, 0 (`d02`) | 0 and 0 at both levels; the kit's extra rules on the top, 0 (`d03`) |
@@ -86,8 +118,8 @@ figures. The grade's figures come from `c05` and its flat timing. The
 top's release figures are those of the top as changed by metal for release
 1.1, which is the one delivered (`signoff/bluetail_prach_metal_eco.toml`).
 Power and drop are estimates, since the PHY's power is only what its
-Liberty view states, and the grade's power comes from a workload run at
-8.130 ns. Known limits, each with its figure and run, are listed in
+Liberty view states. The grade's power comes from run `c06`, whose
+workload runs at 8.138 ns (131.1 mW at 8.130 ns in `c05`). Known limits, each with its figure and run, are listed in
 `doc/integration.rst`.
 
 Since runs `k02` and `k03` every step, sign-off included, reads the kit's
