@@ -163,13 +163,15 @@ Other targets:
 | `make eco-sources`, `make eco-synth` | the release 1.1 copy of the RTL, model, testbench and design description in `build/eco/source`, patched from `eco/`, and its synthesis |
 | `make units`, `make units-eco` | the unit benches on the frozen sources and on the release 1.1 copy |
 | `make TARGET GRADE=122` | the 122.88 MHz grade's levels, checks and views with the release's targets, in `build/LEVEL_122` and `build/views_122` (`grade/`, `doc/plan.rst`) |
+| `make mutant-draws` | sign-off's mutant check drawn at seeds 1 to 8 on the partition and on release 1.1's top, a line a draw (`runs/mutant_draws.rst`); about 25 minutes with `make -j4` |
+| `make no-occasion-periods` | the test `no_occasion` in the simulator at four `clk_core` periods, seeds 1 to 3 |
 | `make drc-extra`, `make drc-extra GRADE=122` | the kit's extra DRC rules on the delivered top's GDS, which the top's sign-off leaves out; over an hour |
 | `make signoff` | both levels to GDS, a whole sign-off run of each, the release 1.1 change of the top by metal and its whole sign-off run, the project's own checks and the views; beside it the same for the grade |
-| `signoff run signoff/CONFIG.toml --release` | a release run of one configuration, after `make signoff` (runs `r01` and `r02`, `runs/closure.rst`) |
+| `signoff run signoff/CONFIG.toml --release` | a release run of one configuration, after `make signoff` (runs `r01` to `r04`, `runs/README.rst`) |
 
 The build folder `build/` starts empty and every result is rebuilt from the
-committed files. `make signoff` ran end to end from a clean checkout in 57
-minutes as run `c05` (`runs/README.rst`), with the release and the grade
+committed files. `make signoff` ran end to end from a clean checkout in 66
+minutes as run `c06` (`runs/README.rst`), with the release and the grade
 side by side. Each chain writes its log to `build/signoff_logs/`.
 
 ## Required tools
