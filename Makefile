@@ -11,11 +11,12 @@ LEVEL ?= prach_antenna
 
 # GRADE
 # A make with GRADE=122 builds the 122.88 MHz grade from its own copy of the
-# sources (grade/grade.mk). Every level's build folder, constraint files and
-# sign-off configuration then take the suffix $(G).
+# sources (grade/grade.mk), and one with GRADE=low_power the low-power
+# revision (low_power/low_power.mk). Every level's build folder, constraint
+# files and sign-off configuration then take the suffix $(G).
 GRADE ?=
 G = $(if $(GRADE),_$(GRADE))
-GRADE_SOURCE_DIR = build/grade/source
+GRADE_SOURCE_DIR = build/$(if $(filter low_power,$(GRADE)),low_power,grade)/source
 GRADE_FLOW_ENV = $(if $(GRADE),FLOW_ABSTRACT=build/prach_antenna$(G)/layout)
 
 # KIT VIEWS
@@ -56,6 +57,7 @@ placed_netlist = $(call PLACED_PREFIX,$(1)).v
 -include flow/metal_eco.mk
 -include eco/eco.mk
 -include grade/grade.mk
+-include low_power/low_power.mk
 -include tests/unit/units.mk
 -include tests/mutants/draws.mk
 -include tests/periods/periods.mk

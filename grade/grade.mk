@@ -6,6 +6,7 @@
 # (Makefile, GRADE); the make targets keep their names.
 GRADE_PERIOD = 8.138
 GRADE_PATCHES = $(sort $(wildcard grade/*.patch))
+GRADE_122_SOURCE_DIR = build/grade/source
 
 # The testbench runs clk_core at the grade's period, as timing does. Its
 # STATUS.NO_OCCASION sweep measures the phase of hclk against clk_core at
@@ -14,10 +15,10 @@ GRADE_BENCH_PERIOD = $(GRADE_PERIOD)
 
 .PHONY: grade-sources
 
-grade-sources: $(GRADE_SOURCE_DIR)/design.json
+grade-sources: $(GRADE_122_SOURCE_DIR)/design.json
 
-$(GRADE_SOURCE_DIR)/design.json: $(ECO_DESIGN) designs/prach_antenna.json grade/sources.py grade/grade.mk $(GRADE_PATCHES)
-	python3 grade/sources.py $(ECO_SOURCE_DIR) $(GRADE_SOURCE_DIR) $(GRADE_PERIOD) $(GRADE_BENCH_PERIOD) $(GRADE_PATCHES)
+$(GRADE_122_SOURCE_DIR)/design.json: $(ECO_DESIGN) designs/prach_antenna.json grade/sources.py grade/grade.mk $(GRADE_PATCHES)
+	python3 grade/sources.py $(ECO_SOURCE_DIR) $(GRADE_122_SOURCE_DIR) 122 $(GRADE_PERIOD) $(GRADE_BENCH_PERIOD) - $(GRADE_PATCHES)
 
-$(GRADE_SOURCE_DIR)/designs/prach_antenna.json: $(GRADE_SOURCE_DIR)/design.json
+$(GRADE_122_SOURCE_DIR)/designs/prach_antenna.json: $(GRADE_122_SOURCE_DIR)/design.json
 	@test -f $@

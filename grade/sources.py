@@ -1,13 +1,16 @@
 import filecmp
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
 import tempfile
 
-eco_dir, grade_dir, period, bench_period = sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4])
-patches = sys.argv[5:]
+eco_dir, grade_dir, suffix = sys.argv[1], sys.argv[2], sys.argv[3]
+period, bench_period = float(sys.argv[4]), float(sys.argv[5])
+units_dir = sys.argv[6]
+patches = sys.argv[7:]
 
 # COPY
 # The copy is written to a scratch folder first, and only files whose
@@ -32,6 +35,20 @@ for patch in patches:
                        stdin=text, check=True)
 
 
+# UNITS
+# A revision's own units are whole RTL files that replace the release's
+# file of the same name, or add a module. A new module joins the file list
+# of each level whose files instantiate it.
+units = sorted(name for name in os.listdir(units_dir) if name.endswith(".v")) if os.path.isdir(units_dir) else []
+added = []
+for name in units:
+    target = os.path.join(out_dir, "rtl", name)
+    if not os.path.exists(target):
+        added.append(name)
+    print(f"taking {units_dir}/{name}")
+    shutil.copy(os.path.join(units_dir, name), target)
+
+
 def in_copy(name):
     for prefix in (eco_dir.rstrip("/") + "/", ""):
         if name.startswith(prefix) and os.path.exists(os.path.join(out_dir, name[len(prefix):])):
@@ -39,15 +56,28 @@ def in_copy(name):
     return name
 
 
+def instantiates(files, module):
+    pattern = re.compile(r"^\s*" + module + r"\s+(#\s*\(|\w+\s*\()", re.M)
+    for name in files:
+        with open(os.path.join(out_dir, "rtl", os.path.basename(name))) as text:
+            if pattern.search(text.read()):
+                return True
+    return False
+
+
 def graded(design, level):
-    design["files"] = [in_copy(name) for name in design["files"]]
+    files = list(design["files"])
+    for name in added:
+        if instantiates(files, name[:-2]):
+            files.insert(len(files) - 1, "rtl/" + name)
+    design["files"] = [in_copy(name) for name in files]
     design["bench"]["files"] = [in_copy(name) for name in design["bench"]["files"]]
     design["model"] = in_copy(design["model"])
     for clock in design["clocks"]:
         if clock["port"] == "clk_core":
             clock["period_ns"] = bench_period
             clock["target_ns"] = period
-    design["flow"]["sdc"] = [f"constraints/{level}_122.func.sdc"]
+    design["flow"]["sdc"] = [f"constraints/{level}_{suffix}.func.sdc"]
     return design
 
 

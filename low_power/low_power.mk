@@ -1,0 +1,20 @@
+# LOW-POWER REVISION
+# The revision keeps release 1.1's function at 115.2 MHz and changes only
+# logic, clock gating and their placement. Its sources are a copy of
+# release 1.1's (eco/eco.mk) in which each file of low_power/rtl/ replaces
+# the unit of the same name. Its levels build with GRADE=low_power, which
+# gives every build folder, constraint file and configuration the suffix
+# _low_power (Makefile, GRADE).
+LOW_POWER_PERIOD = 8.680
+LOW_POWER_SOURCE_DIR = build/low_power/source
+LOW_POWER_UNITS = $(sort $(wildcard low_power/rtl/*.v))
+
+.PHONY: low-power-sources
+
+low-power-sources: $(LOW_POWER_SOURCE_DIR)/design.json
+
+$(LOW_POWER_SOURCE_DIR)/design.json: $(ECO_DESIGN) designs/prach_antenna.json grade/sources.py low_power/low_power.mk $(LOW_POWER_UNITS)
+	python3 grade/sources.py $(ECO_SOURCE_DIR) $(LOW_POWER_SOURCE_DIR) low_power $(LOW_POWER_PERIOD) $(LOW_POWER_PERIOD) low_power/rtl
+
+$(LOW_POWER_SOURCE_DIR)/designs/prach_antenna.json: $(LOW_POWER_SOURCE_DIR)/design.json
+	@test -f $@
