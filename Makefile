@@ -127,8 +127,10 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 # checks, the comparison of the flow's slack with sign-off's and the hand-off
 # views follow, on the changed top. The 122.88 MHz grade runs the same steps
 # on its own levels with GRADE=122, beside the release with its own threads,
-# and each chain writes its log to build/signoff_logs. Every step runs, and
-# the make fails at the end if any did.
+# and the low-power revision follows the grade with GRADE=low_power, with its
+# power by unit and over whole slots. Each chain writes its log to
+# build/signoff_logs. Every step runs, and the make fails at the end if any
+# did.
 SIGNOFF_JOBS ?= 4
 
 signoff-%: gds-%
@@ -138,8 +140,9 @@ RELEASE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate signoff-e
     floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views
 GRADE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate \
     floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views
+LOW_POWER_STEPS = $(GRADE_STEPS) power-units power-slots
 
-.PHONY: signoff-release signoff-grade
+.PHONY: signoff-release signoff-grade signoff-low-power
 signoff-release:
 	@failed=""; \
 	for step in $(RELEASE_STEPS); do \
@@ -156,15 +159,25 @@ signoff-grade: grade-sources
 	done; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
 
+signoff-low-power: low-power-sources
+	@failed=""; \
+	for step in $(LOW_POWER_STEPS); do \
+	    echo "=== $$step (low-power revision)"; \
+	    $(MAKE) --no-print-directory $$step GRADE=low_power || failed="$$failed $$step"; \
+	done; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
 signoff:
 	@mkdir -p build/signoff_logs
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-release > build/signoff_logs/release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-grade > build/signoff_logs/grade.log 2>&1 & grade=$$!; \
+	{ $(MAKE) --no-print-directory signoff-grade > build/signoff_logs/grade.log 2>&1; grade_status=$$?; \
+	  $(MAKE) --no-print-directory signoff-low-power > build/signoff_logs/low_power.log 2>&1 || grade_status=1; \
+	  exit $$grade_status; } & grade=$$!; \
 	failed=""; \
 	wait $$release || failed="$$failed release"; \
-	wait $$grade || failed="$$failed grade"; \
-	for chain in release grade; do \
+	wait $$grade || failed="$$failed grade/low_power"; \
+	for chain in release grade low_power; do \
 	    echo "=== $$chain (build/signoff_logs/$$chain.log)"; \
 	    grep -E '^=== |^SIGNOFF |passed, [0-9]+ failed$$|^failed:' build/signoff_logs/$$chain.log; \
 	done; \
@@ -175,7 +188,7 @@ signoff:
 # Every step runs, and the summary line counts the steps that failed.
 CI_STEPS = bench-prach_antenna bench-bluetail_prach bench-eco units-eco \
     place-prach_antenna equivalence-prach_antenna floorplan-check-prach_antenna \
-    early-prach_antenna early-bluetail_prach grade-early \
+    early-prach_antenna early-bluetail_prach grade-early low-power-early \
     xcheck-prach_antenna xcheck-bluetail_prach scan-shift-prach_antenna
 
 # The grade's two configurations are read with their design descriptions,
@@ -185,6 +198,14 @@ grade-early: grade-sources
 	signoff run signoff/prach_antenna_122.toml --only lock,design --out build/ci/prach_antenna_122
 	signoff run signoff/bluetail_prach_122.toml --only lock,design --out build/ci/bluetail_prach_122
 	$(MAKE) --no-print-directory early-prach_antenna early-bluetail_prach GRADE=122
+
+# The low-power revision's RTL differs from the release's, so its top's bench
+# runs with coverage and mutants, and both levels are judged early as the
+# grade's are.
+.PHONY: low-power-early
+low-power-early: low-power-sources
+	signoff run signoff/prach_antenna_low_power.toml --only lock,design --out build/ci/prach_antenna_low_power
+	$(MAKE) --no-print-directory bench-bluetail_prach early-prach_antenna early-bluetail_prach GRADE=low_power
 
 ci:
 	@passed=0; failed=0; failures=""; \
@@ -202,3 +223,4 @@ ci:
 
 clean:
 	rm -rf build/prach_antenna build/bluetail_prach build/prach_antenna_122 build/bluetail_prach_122 build/grade build/signoff
+	rm -rf build/prach_antenna_low_power build/bluetail_prach_low_power build/low_power build/power build/power_low_power

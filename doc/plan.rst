@@ -962,3 +962,180 @@ period (4.476 ns), which the functional run does not time, and half the
 shift period at the top. ``constraints/prach_antenna_122.sdc`` sets the
 budgets, and ``constraints/prach_antenna.sdc`` keeps the release's as its
 default.
+
+Low-power revision
+------------------
+
+The revision recovers power at 115.2 MHz with release 1.1's function
+(``STATUS.NO_OCCASION`` included), its testbench and cases, and the
+release's clocks, modes, uncertainties, OCV, I/O delays, insertion cap,
+skew, IR shares, slot and footprint. Only logic, clock gating and their
+placement change. The goals are at most 13.0 mW a partition and 95.0 mW at
+the top, where each partition counts at its own run's figure and the PHY at
+its Liberty's 26.4 mW, on the ``workload`` run at the typical corner in the
+``func`` mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - constraints
+     - build folder
+   * - partition
+     - ``signoff/prach_antenna_low_power.toml``
+     - ``constraints/prach_antenna_low_power.*.sdc``
+     - ``build/prach_antenna_low_power``
+   * - top
+     - ``signoff/bluetail_prach_low_power.toml``
+     - ``constraints/bluetail_prach_low_power.*.sdc``
+     - ``build/bluetail_prach_low_power``
+
+``make GRADE=low_power`` builds the revision from a copy of release 1.1's
+sources in ``build/low_power/source``, in which each file of
+``low_power/rtl/`` replaces the unit of the same name
+(``low_power/low_power.mk``). A reviewer compares each of those files with
+the release's unit. The constraints are the release's, and the partition
+keeps release 1.1's port budgets.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Run ``p01`` totals sign-off's per-instance power of release 1.3
+(``make power-units``, typical corner, ``workload`` run) by unit and class,
+and sorts the registers by the share of cycles in which their output
+changes (``runs/power.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - total
+     - registers
+     - clock tree
+     - SRAMs
+     - other logic
+   * - partition
+     - 17.04 mW
+     - 7.36 mW, 1,499 flops
+     - 2.88 mW
+     - 2.96 mW
+     - 3.84 mW
+   * - top, without partitions and PHY
+     - 29.2 mW
+     - 19.07 mW, 3,952 flops
+     - 7.82 mW
+     - 0.02 mW
+     - 2.32 mW
+
+A scan flop takes about 4.4 uW on its clock pin at 115.2 MHz whatever its
+data does, so the registers that seldom change cost almost as much as busy
+ones. 541 of the partition's flops (2.25 mW) and 2,017 of the top's
+(8.05 mW) change in fewer than 5% of cycles. Release 1.3 has three clock
+gates: the partition's datapath, the coefficient generator's engine and
+the peak detector.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - rule that keeps the function
+     - p01 power
+     - expected after
+   * - top, ``u_lane_aligner``
+     - four 72-nibble shift lines replaced by one 72-entry buffer of 16-bit
+       words with one write pointer, one gate an entry and a read tap a lane
+     - each lane's tap reads the entry written its lead ago, and a lane
+       that has not started or has run dry writes zeros, as the line
+       shifted them in
+     - 7.68 mW, 1,308 flops
+     - about 1.1 mW
+   * - top, register groups with an enable (register file, sequencer,
+       drift estimator, report port, group control and others)
+     - one gate a register group, on the group's own enable
+     - a gated group loads exactly when its enable is high, as before
+     - 3.04 mW, 673 flops
+     - about 0.3 mW
+   * - top, registers loaded every cycle (power accumulator, result
+       adder, partition stages, band stage)
+     - enable derived from the valid or RAM enable that qualifies the
+       data, then a gate
+     - the register is read only with that qualifier, so only unread
+       values differ from release 1.1
+     - 3.75 mW, 862 flops
+     - about 1 mW
+   * - partition, arrival multiplier
+     - operands held and registers gated outside its cycles
+     - the product is taken only in the cycle that the arrival step
+       consumes it
+     - 2.71 mW, 232 flops
+     - about 0.3 mW
+   * - partition, shared multiplier
+     - operands held outside its steps
+     - no step reads the product outside its own cycles
+     - 2.33 mW
+     - about 0.5 mW less
+   * - partition, step decoder, correlator, coherent accumulator
+     - one gate a register group, on the group's own enable
+     - as for the top's groups
+     - 1.13 mW, 268 flops
+     - about 0.2 mW
+   * - partition, coherent RAM read registers, addresses and valid
+       pipelines
+     - enable derived from the RAM read enable or valid, then a gate
+     - as for the top's derived enables
+     - 0.96 mW, 241 flops
+     - about 0.3 mW
+   * - clock trees
+     - gates near the root of their groups, so that the leaf buffers
+       below a closed gate stop too
+     - the tree keeps the insertion cap and the skew bound
+     - 7.8 mW top, 2.9 mW partition
+     - about 2 mW and 0.5 mW less
+
+The spare flops (32 a partition, 44 at the top) stay as they are. We
+expect about 12 mW a partition and about 15 mW of the top's own logic, so
+about 89 mW at the top. The partition's margin is about 1 mW and the top
+counts it four times, so the derived enables and the tree are part of the
+plan.
+
+Rules
+~~~~~
+
+- Every gate is an instance of the ``clock_gate`` wrapper. Synthesis
+  infers none, and the one synthesis script that builds every level is
+  unchanged, so the releases' netlists stay the same.
+- ``test_mode`` drives every gate's test enable, so shift and capture
+  clock every flop as before.
+- A gate's enable comes from registers or shallow logic. The gate sits
+  near the root of its group and sees the clock early, and its enable is
+  timed against the gate's own clock arrival.
+- The partition's port registers (``coef_``, ``seq_``, ``lane_``, ``res_``
+  and ``sts_``) and the top's stages beside the partition pins stay on the
+  ungated tree or behind one gate at the root of their group, so their
+  clock arrival stays near the mean and release 1.1's budgets stand.
+- No synchronizer stage is gated, and the crossing registers keep their
+  names.
+- New flops are scan flops on the chains, which keep their count and
+  ports.
+- A register with a derived enable differs from release 1.1 only in
+  cycles where nothing reads it. The locked testbench shows the ports
+  unchanged, and a unit that a sequential equivalence run can compare with
+  release 1.1's unit is compared.
+
+Measuring power
+~~~~~~~~~~~~~~~
+
+Sign-off's figure is the whole ``workload`` run: 161,020 cycles, of which
+the ten slots take 144,000 and the rest is reset, configuration and
+drain, where gated logic is nearly free. We also measure each level over
+whole slots with sign-off's own power check in a window, from the first
+slot marker (edge 321) to the end of the last slot (edge 159,921, 14,400
+cycles after the tenth marker), with each partition counted at its own
+windowed figure (``make power-slots``). The window holds the bench's
+15,600-cycle pause between the ninth and tenth slots. The revision keeps
+its goals in both measurements.

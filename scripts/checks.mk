@@ -110,3 +110,43 @@ drc-extra: $(DRC_EXTRA_GDS)
 	    || { tail -20 $(DRC_EXTRA_OUT)/klayout.log; exit 1; }; \
 	echo "extra rules on $< took $$(( ($$(date +%s) - start) / 60 )) minutes"
 	python3 scripts/drc_extra/count_markers.py $(DRC_EXTRA_OUT)/maximal.lyrdb
+
+# POWER BY UNIT AND OVER WHOLE SLOTS
+# Each level's power from its sign-off run by unit, class and register
+# activity, and the power over whole slots of the same workload, from the
+# first slot marker to the end of the last slot, measured by sign-off's own
+# power check with a window. The windowed top counts each partition at the
+# partition's windowed figure. Without GRADE the release's partition and
+# delivered top are read, with GRADE set the grade's or revision's levels.
+POWER_OUT ?= build/power$(G)
+POWER_PARTITION_SIGNOFF ?= build/signoff/prach_antenna$(G)
+POWER_TOP_CONFIG ?= $(if $(GRADE),bluetail_prach$(G),bluetail_prach_metal_eco)
+POWER_TOP_SIGNOFF ?= build/signoff/$(POWER_TOP_CONFIG)
+POWER_SLOTS = $(POWER_OUT)/slots
+# The revision's goal on power_mw is judged in the window too. The release
+# top's goals also bound slack, which a power run does not measure.
+POWER_SLOT_CHECKS ?= $(if $(filter low_power,$(GRADE)),power$(comma)goals,power)
+comma = ,
+
+.PHONY: power-units power-slots
+power-units:
+	@mkdir -p $(POWER_OUT)
+	python3 scripts/power_units.py $(POWER_PARTITION_SIGNOFF) --title "prach_antenna$(G), whole run" \
+	    --registers $(POWER_OUT)/prach_antenna.registers.tsv > $(POWER_OUT)/prach_antenna.units.rst
+	python3 scripts/power_units.py $(POWER_TOP_SIGNOFF) --block prach_antenna=$(POWER_PARTITION_SIGNOFF) \
+	    --title "$(POWER_TOP_CONFIG), whole run" \
+	    --registers $(POWER_OUT)/bluetail_prach.registers.tsv > $(POWER_OUT)/bluetail_prach.units.rst
+	@cat $(POWER_OUT)/prach_antenna.units.rst $(POWER_OUT)/bluetail_prach.units.rst
+
+power-slots:
+	@mkdir -p $(POWER_SLOTS)
+	python3 scripts/power_window.py signoff/prach_antenna$(G).toml $(POWER_PARTITION_SIGNOFF) $(POWER_SLOTS)/prach_antenna$(G).toml
+	signoff run $(POWER_SLOTS)/prach_antenna$(G).toml --only $(POWER_SLOT_CHECKS) --out $(POWER_SLOTS)/prach_antenna
+	python3 scripts/power_window.py signoff/$(POWER_TOP_CONFIG).toml $(POWER_TOP_SIGNOFF) $(POWER_SLOTS)/$(POWER_TOP_CONFIG).toml \
+	    --block prach_antenna=$(POWER_SLOTS)/prach_antenna
+	signoff run $(POWER_SLOTS)/$(POWER_TOP_CONFIG).toml --only $(POWER_SLOT_CHECKS) --out $(POWER_SLOTS)/bluetail_prach
+	python3 scripts/power_units.py $(POWER_SLOTS)/prach_antenna --title "prach_antenna$(G), whole slots" \
+	    > $(POWER_OUT)/prach_antenna.slots.rst
+	python3 scripts/power_units.py $(POWER_SLOTS)/bluetail_prach --block prach_antenna=$(POWER_SLOTS)/prach_antenna \
+	    --title "$(POWER_TOP_CONFIG), whole slots" > $(POWER_OUT)/bluetail_prach.slots.rst
+	@cat $(POWER_OUT)/prach_antenna.slots.rst $(POWER_OUT)/bluetail_prach.slots.rst
