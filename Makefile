@@ -140,7 +140,7 @@ RELEASE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate signoff-e
     floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views
 GRADE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate \
     floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views
-LOW_POWER_STEPS = $(GRADE_STEPS) power-units power-slots
+LOW_POWER_STEPS = $(GRADE_STEPS) equivalence-prach_antenna equivalence-bluetail_prach power-units power-slots
 
 .PHONY: signoff-release signoff-grade signoff-low-power
 signoff-release:
