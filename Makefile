@@ -17,7 +17,7 @@ LEVEL ?= prach_antenna
 GRADE ?=
 G = $(if $(GRADE),_$(GRADE))
 GRADE_SOURCE_DIR = build/$(if $(filter low_power,$(GRADE)),low_power,grade)/source
-GRADE_FLOW_ENV = $(if $(GRADE),FLOW_ABSTRACT=build/prach_antenna$(G)/layout)
+GRADE_FLOW_ENV = $(if $(GRADE),FLOW_ABSTRACT=build/prach_antenna$(G)/layout FLOW_REVISION=$(GRADE))
 
 # KIT VIEWS
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -71,7 +71,10 @@ set clock_cluster_size 8                ;# the kit's fanout limit
 set clock_skew_limit 0.25
 # The top's tree takes no buf_1: a buf_1 leaf with eight sinks gave 173 ps
 # of clock-pin slew at the typical corner, where sign-off allows 150 ps.
-set clock_buffers [expr {$level eq "bluetail_prach" ? {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} : {}}]
+# Nor does the low-power revision's partition, whose ungated tree keeps few
+# sinks far apart: a buf_1 leaf there gave 299 ps at res_data[17].
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : {}}]
+set clock_buffers [expr {$level eq "bluetail_prach" || $revision eq "low_power" ? {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} : {}}]
 set hold_margin 0.1
 set limit_margin 10                     ;# percent of slew and load limits
 

@@ -18,3 +18,19 @@ $(LOW_POWER_SOURCE_DIR)/design.json: $(ECO_DESIGN) designs/prach_antenna.json gr
 
 $(LOW_POWER_SOURCE_DIR)/designs/prach_antenna.json: $(LOW_POWER_SOURCE_DIR)/design.json
 	@test -f $@
+
+# UNIT EQUIVALENCE
+# Changed units against release 1.1's, each a sequential proof that must
+# finish (tests/equivalence/README.rst). They run outside CI.
+.PHONY: low-power-equivalence
+low-power-equivalence: $(ECO_DESIGN) $(LOW_POWER_SOURCE_DIR)/design.json
+	tests/equivalence/run.sh step_decoder prove 20 > build/equivalence_step_decoder.log 2>&1 || { tail -20 build/equivalence_step_decoder.log; exit 1; }
+	tail -3 build/equivalence_step_decoder.log
+	ENGINE="abc pdr" tests/equivalence/run.sh correlator prove 20 > build/equivalence_correlator.log 2>&1 || { tail -20 build/equivalence_correlator.log; exit 1; }
+	tail -3 build/equivalence_correlator.log
+	ABSTRACT='s/\(x_[a-z]*\) \* \(c_[a-z]*\)/{2{\1 ^ \2}}/' ENGINE="abc pdr" \
+	    tests/equivalence/run.sh complex_multiplier prove 20 > build/equivalence_complex_multiplier.log 2>&1 \
+	    || { tail -20 build/equivalence_complex_multiplier.log; exit 1; }
+	tail -3 build/equivalence_complex_multiplier.log
+	tests/equivalence/lane_aligner.sh split > build/equivalence_lane_aligner.log 2>&1 || { tail -20 build/equivalence_lane_aligner.log; exit 1; }
+	tail -1 build/equivalence_lane_aligner.log
