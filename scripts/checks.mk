@@ -114,10 +114,11 @@ drc-extra: $(DRC_EXTRA_GDS)
 # POWER BY UNIT AND OVER WHOLE SLOTS
 # Each level's power from its sign-off run by unit, class and register
 # activity, and the power over whole slots of the same workload, from the
-# first slot marker to the end of the last slot, measured by sign-off's own
-# power check with a window. The windowed top counts each partition at the
-# partition's windowed figure. Without GRADE the release's partition and
-# delivered top are read, with GRADE set the grade's or revision's levels.
+# first slot marker to the end of the last slot and over the first series of
+# back-to-back slots, measured by sign-off's own power check with a window.
+# The windowed top counts each partition at the partition's windowed figure.
+# Without GRADE the release's partition and delivered top are read, with
+# GRADE set the grade's or revision's levels.
 POWER_OUT ?= build/power$(G)
 POWER_PARTITION_SIGNOFF ?= build/signoff/prach_antenna$(G)
 POWER_TOP_CONFIG ?= $(if $(GRADE),bluetail_prach$(G),bluetail_prach_metal_eco)
@@ -140,13 +141,23 @@ power-units:
 
 power-slots:
 	@mkdir -p $(POWER_SLOTS)
-	python3 scripts/power_window.py signoff/prach_antenna$(G).toml $(POWER_PARTITION_SIGNOFF) $(POWER_SLOTS)/prach_antenna$(G).toml
-	signoff run $(POWER_SLOTS)/prach_antenna$(G).toml --only $(POWER_SLOT_CHECKS) --out $(POWER_SLOTS)/prach_antenna
-	python3 scripts/power_window.py signoff/$(POWER_TOP_CONFIG).toml $(POWER_TOP_SIGNOFF) $(POWER_SLOTS)/$(POWER_TOP_CONFIG).toml \
-	    --block prach_antenna=$(POWER_SLOTS)/prach_antenna
-	signoff run $(POWER_SLOTS)/$(POWER_TOP_CONFIG).toml --only $(POWER_SLOT_CHECKS) --out $(POWER_SLOTS)/bluetail_prach
-	python3 scripts/power_units.py $(POWER_SLOTS)/prach_antenna --title "prach_antenna$(G), whole slots" \
-	    > $(POWER_OUT)/prach_antenna.slots.rst
-	python3 scripts/power_units.py $(POWER_SLOTS)/bluetail_prach --block prach_antenna=$(POWER_SLOTS)/prach_antenna \
-	    --title "$(POWER_TOP_CONFIG), whole slots" > $(POWER_OUT)/bluetail_prach.slots.rst
-	@cat $(POWER_OUT)/prach_antenna.slots.rst $(POWER_OUT)/bluetail_prach.slots.rst
+	@for window in slots back_to_back; do \
+	    option=$$([ $$window = back_to_back ] && echo --back-to-back); \
+	    python3 scripts/power_window.py signoff/prach_antenna$(G).toml $(POWER_PARTITION_SIGNOFF) \
+	        $(POWER_SLOTS)/$$window/prach_antenna$(G).toml $$option || exit 1; \
+	    signoff run $(POWER_SLOTS)/$$window/prach_antenna$(G).toml --only $(POWER_SLOT_CHECKS) \
+	        --out $(POWER_SLOTS)/$$window/prach_antenna > $(POWER_SLOTS)/$$window/prach_antenna.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|ERROR|N/A) |^figures|^SIGNOFF' $(POWER_SLOTS)/$$window/prach_antenna.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	    python3 scripts/power_window.py signoff/$(POWER_TOP_CONFIG).toml $(POWER_TOP_SIGNOFF) \
+	        $(POWER_SLOTS)/$$window/$(POWER_TOP_CONFIG).toml --block prach_antenna=$(POWER_SLOTS)/$$window/prach_antenna $$option || exit 1; \
+	    signoff run $(POWER_SLOTS)/$$window/$(POWER_TOP_CONFIG).toml --only $(POWER_SLOT_CHECKS) \
+	        --out $(POWER_SLOTS)/$$window/bluetail_prach > $(POWER_SLOTS)/$$window/bluetail_prach.log 2>&1; status=$$?; \
+	    grep -E '^(PASS|FAIL|ERROR|N/A) |^figures|^SIGNOFF' $(POWER_SLOTS)/$$window/bluetail_prach.log; \
+	    [ $$status -eq 0 ] || exit 1; \
+	    python3 scripts/power_units.py $(POWER_SLOTS)/$$window/prach_antenna --title "prach_antenna$(G), $$window" \
+	        > $(POWER_OUT)/prach_antenna.$$window.rst || exit 1; \
+	    python3 scripts/power_units.py $(POWER_SLOTS)/$$window/bluetail_prach --block prach_antenna=$(POWER_SLOTS)/$$window/prach_antenna \
+	        --title "$(POWER_TOP_CONFIG), $$window" > $(POWER_OUT)/bluetail_prach.$$window.rst || exit 1; \
+	    head -4 $(POWER_OUT)/prach_antenna.$$window.rst $(POWER_OUT)/bluetail_prach.$$window.rst; \
+	done

@@ -1,7 +1,9 @@
 """Write a sign-off configuration that measures power over whole slots.
 
 The window runs from the first slot marker of the workload run to the end
-of its last slot, 14,400 cycles after that slot's marker. The markers and
+of its last slot, 14,400 cycles after that slot's marker. With --back-to-back
+it ends with the last slot of the first series whose markers follow one
+another at 14,400 cycles, so that it holds no pause between slots. The markers and
 the clock period are read from the workload's log in a whole sign-off run
 of the same level. The testbench's clock starts low, so edge N rises at
 (N - 0.5) periods. A hardened block counts at the figure of its own
@@ -25,6 +27,7 @@ parser.add_argument("config", help="the level's sign-off configuration")
 parser.add_argument("run", help="that level's whole sign-off run")
 parser.add_argument("output", help="the configuration to write")
 parser.add_argument("--block", action="append", default=[])
+parser.add_argument("--back-to-back", action="store_true")
 args = parser.parse_args()
 
 log = os.path.join(args.run, "activity", "run.log")
@@ -49,8 +52,13 @@ if period is None:
 if not markers or sorted(markers) != list(range(len(markers))):
     fail(f"{log} gives no complete list of slot markers")
 
+count = len(markers)
+if args.back_to_back:
+    count = 1
+    while count < len(markers) and markers[count] - markers[count - 1] == SLOT_CYCLES:
+        count += 1
 first = markers[0]
-last = markers[len(markers) - 1] + SLOT_CYCLES
+last = markers[count - 1] + SLOT_CYCLES
 from_ns = (first - 0.5) * period
 to_ns = (last - 0.5) * period
 
@@ -68,5 +76,5 @@ for entry in args.block:
 os.makedirs(os.path.dirname(args.output) or ".", exist_ok=True)
 with open(args.output, "w") as output:
     output.write("\n".join(lines) + "\n")
-print(f"slots 0 to {len(markers) - 1}: edges {first} to {last} of the workload, "
+print(f"slots 0 to {count - 1}: edges {first} to {last} of the workload, "
       f"{from_ns:.3f} to {to_ns:.3f} ns at {period:.3f} ns")
