@@ -126,9 +126,9 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 # signed off in build/signoff/bluetail_prach_metal_eco. The project's own
 # checks, the comparison of the flow's slack with sign-off's and the hand-off
 # views follow, on the changed top. The 122.88 MHz grade runs the same steps
-# on its own levels with GRADE=122, beside the release with its own threads,
-# and the low-power revision follows the grade with GRADE=low_power, with its
-# power by unit and over whole slots. Each chain writes its log to
+# on its own levels with GRADE=122, and the low-power revision with
+# GRADE=low_power, with its power by unit and over whole slots. The three
+# chains run side by side, each with its own threads. Each chain writes its log to
 # build/signoff_logs. Every step runs, and the make fails at the end if any
 # did.
 SIGNOFF_JOBS ?= 4
@@ -136,7 +136,7 @@ SIGNOFF_JOBS ?= 4
 signoff-%: gds-%
 	signoff run signoff/$*$(G).toml -j $(SIGNOFF_JOBS)
 
-RELEASE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate signoff-eco scan-shift-eco \
+RELEASE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate signoff-eco scan-shift-eco power-units power-slots \
     floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views
 GRADE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate \
     floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views
@@ -171,12 +171,12 @@ signoff:
 	@mkdir -p build/signoff_logs
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory signoff-release > build/signoff_logs/release.log 2>&1 & release=$$!; \
-	{ $(MAKE) --no-print-directory signoff-grade > build/signoff_logs/grade.log 2>&1; grade_status=$$?; \
-	  $(MAKE) --no-print-directory signoff-low-power > build/signoff_logs/low_power.log 2>&1 || grade_status=1; \
-	  exit $$grade_status; } & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-grade > build/signoff_logs/grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-low-power > build/signoff_logs/low_power.log 2>&1 & low_power=$$!; \
 	failed=""; \
 	wait $$release || failed="$$failed release"; \
-	wait $$grade || failed="$$failed grade/low_power"; \
+	wait $$grade || failed="$$failed grade"; \
+	wait $$low_power || failed="$$failed low_power"; \
 	for chain in release grade low_power; do \
 	    echo "=== $$chain (build/signoff_logs/$$chain.log)"; \
 	    grep -E '^=== |^SIGNOFF |passed, [0-9]+ failed$$|^failed:' build/signoff_logs/$$chain.log; \

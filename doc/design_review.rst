@@ -6,7 +6,12 @@ requirements and working concrete cases through it by hand. A second
 reading of the plan later added cases 11 to 15, and a reading of release
 1.0 against its layout constraints and sign-off added cases 16 to 19. The
 plan of the 122.88 MHz grade was worked against its budgets, with the
-release's sign-off and flat timing reports, and added cases 20 to 22. Each row gives the
+release's sign-off and flat timing reports, and added cases 20 to 22. The
+plan of the low-power revision was worked against its power goals, with
+release 1.3's per-instance power and the workload's activity, and added
+cases 23 to 26. A second reading of that plan alone against the
+requirements, looking for ways in which the changes could break the
+function or the budgets, added cases 27 to 31. Each row gives the
 concrete case, the fix that the specification now carries, and the test or
 run that must show the fix holding. Case 14 did not hold against the
 specification's timing rules and is kept with the reason. Test names are runs of
@@ -241,6 +246,101 @@ the top-level testbench (``+test=NAME``) unless a run record is named.
      - Reworded as hold figures, and the reset budget is set in the one
        derivation.
      - flat timing of the grade (``g01``, ``c05``)
+   * - 23
+     - The top's row of registers under 5% activity assumed that every one
+       of them had an enable. 862 of the 1,535 (3.75 mW) are loaded every
+       cycle, so gates on the existing enables save about 2.7 mW and leave
+       the top near 96.9 mW, above its 95.0 mW goal.
+     - high
+     - The row is split into registers with an enable and registers loaded
+       every cycle. The latter take the valid or RAM read enable that
+       qualifies their data as a derived enable, then a gate. The expected
+       top is about 89 mW.
+     - power by unit before and after (``p01``, ``p02``); the locked
+       testbench on RTL and both netlists; the unit proofs of
+       ``tests/equivalence``
+   * - 24
+     - The partition's row counted its 32 spare flops and ten multiplier
+       flops twice, and 241 of its low-activity flops have no enable. With
+       the existing enables alone a partition comes to about 13.2 mW
+       against its 13.0 mW goal.
+     - medium
+     - The double count is removed. The coherent RAM read registers, the
+       addresses and the valid pipelines get derived enables. The expected
+       partition is about 12 mW.
+     - the partition's power check and power by unit (``p02``)
+   * - 25
+     - Synthesis infers no clock gate, and its one script builds every
+       level, so a gate left to inference would either not appear or change
+       the releases' netlists. A 72-entry aligner buffer written without
+       gates still clocks 1,152 flops every cycle, about 6.5 mW.
+     - high
+     - Every gate is an instance of the ``clock_gate`` wrapper. The aligner
+       writes one 16-bit word a cycle, a nibble of each lane, into 72
+       entries with one write pointer and a gate an entry.
+     - every release DEF the same file in the clean run (``c07``); the
+       aligner's power in the top's power check (``p02``)
+   * - 26
+     - The workload run is 10.6% reset, configuration and drain, where
+       gated logic is nearly free, so the whole-run figure flatters the
+       revision. A partition at 14.0 mW in its slots and 5 mW idle
+       measures 13.05 mW over the run.
+     - medium
+     - Sign-off keeps the whole-run figure, and the power over whole slots
+       of the same run is reported for the release and the revision, which
+       keeps its goals there too.
+     - ``make power-slots`` on both levels (``p01``, ``p02``)
+   * - 27
+     - The window from the first slot marker to the end of the last slot
+       holds the workload's 15,600-cycle pause between the ninth and tenth
+       slots, so it is close to the whole run and does not show the power
+       of slots that follow one another.
+     - high
+     - A second window covers the first series of back-to-back slots
+       (slots 0 to 8), and the revision is measured in both.
+     - ``make power-slots``, windows ``slots`` and ``back_to_back``
+       (``p01``, ``p02``)
+   * - 28
+     - A derived enable must never hold a register that is read without a
+       qualifier. A valid bit, a command, a busy or status flag, or a
+       one-cycle pulse behind a closed gate would freeze at its last
+       value. Cases that would show it: the partition's pass valid, the
+       drift estimator's result valid, the sequencer's command stage, and
+       the saturation status of a start-form slot that has no dump.
+     - high
+     - Valid bits, commands, busy and status flags and pulses stay on the
+       free clock, or their gate's enable includes every condition that
+       changes them. Only data that is read with a qualifier takes a
+       derived enable.
+     - the locked testbench on RTL and both netlists; the unit proofs,
+       which compare every unqualified output in every cycle
+   * - 29
+     - Holding the shared multiplier's operands outside its steps was
+       expected to save 0.5 mW, but most of its 2.33 mW is spent inside
+       its steps, so the saving is at most about 0.36 mW.
+     - medium
+     - The expected saving is kept as a bound. The measured figure decides.
+     - power by unit of the partition (``p02``)
+   * - 30
+     - A gate at the root of the top's inbound result and status stage
+       delays the clock there by the gate's own delay, and its enable
+       comes from the partition's pin, so the gate's setup eats into the
+       1.1 ns that release 1.1's budget leaves for the partition's result
+       outputs.
+     - medium
+     - Only the result word at each partition stage sits behind one gate,
+       on ``res_valid``, at the root of the group. The valid and status
+       registers stay on the free clock. Flat timing judges the group
+       against the partition's budget.
+     - flat timing of the revision at three corners in both modes
+       (``c07``), and sign-off's port budget check of the partition
+   * - 31
+     - A lane that leads by more than the buffer's 72 entries would read an
+       entry written a lap earlier, where the shift lines gave zeros.
+     - low
+     - A tap beyond the 72 entries reads zero, and an assertion in the
+       aligner fails if a lane's lead passes the buffer's depth.
+     - the aligner's proof against release 1.1 (``tests/equivalence``)
 
 The review also worked through, and found sound, the slot arithmetic, the
 transform's parity banking and its two-port use with a drain between

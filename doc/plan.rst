@@ -1078,7 +1078,7 @@ Changes
      - operands held outside its steps
      - no step reads the product outside its own cycles
      - 2.33 mW
-     - about 0.5 mW less
+     - at most about 0.36 mW less, since most of it is spent in steps
    * - partition, step decoder, correlator, coherent accumulator
      - one gate a register group, on the group's own enable
      - as for the top's groups
@@ -1136,6 +1136,8 @@ drain, where gated logic is nearly free. We also measure each level over
 whole slots with sign-off's own power check in a window, from the first
 slot marker (edge 321) to the end of the last slot (edge 159,921, 14,400
 cycles after the tenth marker), with each partition counted at its own
-windowed figure (``make power-slots``). The window holds the bench's
-15,600-cycle pause between the ninth and tenth slots. The revision keeps
-its goals in both measurements.
+windowed figure (``make power-slots``). That window holds the bench's
+15,600-cycle pause between the ninth and tenth slots, so a second window
+covers the first nine slots, which follow one another at 14,400 cycles
+(edges 321 to 129,921). The revision keeps its goals in all three
+measurements.
