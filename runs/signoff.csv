@@ -72,3 +72,17 @@ prach_antenna_122,setup_slack_ns,0.30365
 prach_antenna_122,synth_cells,14659
 prach_antenna_122,timed_endpoints,10607
 prach_antenna_122,wire_length_um,901753
+prach_antenna_low_power,bench_cycles,161021
+prach_antenna_low_power,bench_repetition_cycles,14145
+prach_antenna_low_power,cell_area_um2,260755
+prach_antenna_low_power,core_area_um2,1.60046e+06
+prach_antenna_low_power,die_area_um2,1.65896e+06
+prach_antenna_low_power,excepted_endpoints,0
+prach_antenna_low_power,exceptions,2
+prach_antenna_low_power,hold_slack_ns,0.10924
+prach_antenna_low_power,period_ns,8.68
+prach_antenna_low_power,power_mw,9.53847
+prach_antenna_low_power,setup_slack_ns,0.195043
+prach_antenna_low_power,synth_cells,14711
+prach_antenna_low_power,timed_endpoints,10690
+prach_antenna_low_power,wire_length_um,939817
