@@ -552,6 +552,89 @@ caught 29 of 30 mutants overall and 17 of 20 in control logic at each
 level, the figures of release 1.1's configurations in the same run. The
 gate-level runs passed on both grade netlists.
 
+Low-power revision
+------------------
+
+The revision's configurations run the locked testbench, cases, mutants and
+coverage on the revision's copy of the RTL (``build/low_power/source``),
+with ``clk_core`` at 8.680 ns. In runs ``l01`` every one of the twelve runs
+passed on the RTL and on both netlists at both levels, with
+``bench_cycles`` 161,021 and ``bench_repetition_cycles`` 14,145, the
+figures of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+     - mutants, all
+     - mutants, control
+   * - ``prach_antenna_low_power``
+     - 98.99%
+     - 98.81%
+     - 29 of 30
+     - 17 of 20
+   * - ``bluetail_prach_low_power``
+     - 99.16%
+     - 98.43%
+     - 27 of 30
+     - 18 of 20
+
+Both levels meet both bars, so no item is pending. No survivor lies in a
+gate's enable. The survivors, each reasoned from the RTL and not proved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mutant
+     - change
+     - why no port shows it
+   * - partition, 0
+     - ``read_bank`` in the coherent accumulator never reset
+     - it shifts in the read bank every cycle, so it holds a read's bank
+       three cycles after any read, before its data is used
+   * - partition, 93
+     - ``start_accumulate`` inverted as the load condition of ``rotation``
+     - the coefficient bus holds the rotation word from its command to the
+       next one, and the control gate opens in the cycle after the command,
+       so the word is loaded before the first rotated bin
+   * - partition, 107
+     - ``test_mode`` stuck at 0 in the transform RAM wrapper's access
+     - changes only the scan modes, which the bench does not run in a slot
+   * - partition, 109
+     - ``mode_start`` stuck at 1 in ``profile_request``
+     - the lag pass runs only in the restart, start and dump forms, and a
+       dump pass requests no profile reads that reach a port
+   * - top, 9
+     - bit 3 of the arrival command's argument stuck at 1
+     - the partitions read the argument only for stage and accumulate
+       steps
+   * - top, 17
+     - ``delta_previous_valid`` in the group control never reset
+     - every occasion clears it before its first angle
+   * - top, 21
+     - ``profile_request`` in a partition's correlator never reset
+     - it is loaded in every cycle from the first edge after reset
+   * - top, 90
+     - ``occasion_has_half`` in the power accumulator never reset
+     - every occasion clears it at its start, before it is read
+   * - top, 104
+     - a coherent RAM's read access stuck at 1
+     - the extra reads change only the macro's output register, which is
+       read only in the cycle after a real read
+
+Changed units are also compared with release 1.1's units by sequential
+equivalence (``make low-power-equivalence``, ``tests/equivalence``). The
+step decoder, correlator, multipliers, lane aligner, group control,
+drift estimator, report port, rotator and host interface are proved, some with their arithmetic
+replaced by the same exclusive OR in both copies. Each proof was seen to
+fail on a spoiled copy. The proofs of the slot sequencer, register file
+and power accumulator did not finish in 1,200 s and are not counted. The
+transform engine, the coherent accumulator and the two levels as a whole
+have no unit proof. Each level's netlist is proved equal to its own RTL
+(``make equivalence-LEVEL GRADE=low_power``).
+
 Own checks
 ----------
 

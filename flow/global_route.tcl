@@ -134,6 +134,12 @@ foreach inst [$block getInsts] {
     if {$input eq "NULL" || [llength [$input getBTerms]] > 0 || [llength [$input getITerms]] != 2} {
         continue
     }
+    # The revision's deeper tree is balanced across its gates, and taking
+    # out its repeaters on the long channel branches left those registers
+    # up to 0.5 ns early, so its clock nets keep every buffer.
+    if {$revision eq "low_power" && [$input getSigType] eq "CLOCK"} {
+        continue
+    }
     foreach iterm [$input getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]

@@ -34,3 +34,21 @@ low-power-equivalence: $(ECO_DESIGN) $(LOW_POWER_SOURCE_DIR)/design.json
 	tail -3 build/equivalence_complex_multiplier.log
 	tests/equivalence/lane_aligner.sh split > build/equivalence_lane_aligner.log 2>&1 || { tail -20 build/equivalence_lane_aligner.log; exit 1; }
 	tail -1 build/equivalence_lane_aligner.log
+	ABSTRACT='s/\(theta\|delta\) - \(theta\|delta\)_previous/\1 ^ \2_previous/' ENGINE="abc pdr" \
+	    tests/equivalence/run.sh group_control prove 20 > build/equivalence_group_control.log 2>&1 \
+	    || { tail -20 build/equivalence_group_control.log; exit 1; }
+	tail -3 build/equivalence_group_control.log
+	ABSTRACT='s/\([xyzuv]\(_middle\)\?\) [-+] \([xyuv]_[a-z]*_shift\|arctangent\)/\1 ^ \3/g' ENGINE="abc pdr" \
+	    tests/equivalence/run.sh drift_estimator prove 20 > build/equivalence_drift_estimator.log 2>&1 \
+	    || { tail -20 build/equivalence_drift_estimator.log; exit 1; }
+	tail -3 build/equivalence_drift_estimator.log
+	ENGINE="abc pdr" tests/equivalence/run.sh report_port prove 20 > build/equivalence_report_port.log 2>&1 || { tail -20 build/equivalence_report_port.log; exit 1; }
+	tail -3 build/equivalence_report_port.log
+	ABSTRACT='s/\([xy]_[a-z]*\) [-+] (/\1 ^ (/g' \
+	    tests/equivalence/run.sh cordic_rotator prove 24 > build/equivalence_cordic_rotator.log 2>&1 \
+	    || { tail -20 build/equivalence_cordic_rotator.log; exit 1; }
+	tail -3 build/equivalence_cordic_rotator.log
+	LIBRARY=synchronizer ENGINE="abc pdr" \
+	    tests/equivalence/run.sh ahb_slave prove 20 > build/equivalence_ahb_slave.log 2>&1 \
+	    || { tail -20 build/equivalence_ahb_slave.log; exit 1; }
+	tail -3 build/equivalence_ahb_slave.log

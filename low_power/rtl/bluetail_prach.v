@@ -287,7 +287,6 @@ module bluetail_prach (
   band_stage u_band_stage (
     .clk               (clk_core),
     .rst_n             (rst_n),
-    .test_mode         (test_mode),
     .seq_cmd_in        (generator_cmd),
     .coef_valid_in     (generator_coef_valid),
     .coef_data_in      (generator_coef_data),
@@ -327,7 +326,6 @@ module bluetail_prach (
   partition_stage u_partition_stage_0 (
     .clk               (clk_core),
     .rst_n             (rst_n),
-    .test_mode         (test_mode),
     .seq_cmd_in        (band_cmd),
     .coef_valid_in     (band_coef_valid),
     .coef_data_in      (band_coef_data),
@@ -353,7 +351,6 @@ module bluetail_prach (
   partition_stage u_partition_stage_1 (
     .clk               (clk_core),
     .rst_n             (rst_n),
-    .test_mode         (test_mode),
     .seq_cmd_in        (band_cmd),
     .coef_valid_in     (band_coef_valid),
     .coef_data_in      (band_coef_data),
@@ -379,7 +376,6 @@ module bluetail_prach (
   partition_stage u_partition_stage_2 (
     .clk               (clk_core),
     .rst_n             (rst_n),
-    .test_mode         (test_mode),
     .seq_cmd_in        (band_cmd),
     .coef_valid_in     (band_coef_valid),
     .coef_data_in      (band_coef_data),
@@ -405,7 +401,6 @@ module bluetail_prach (
   partition_stage u_partition_stage_3 (
     .clk               (clk_core),
     .rst_n             (rst_n),
-    .test_mode         (test_mode),
     .seq_cmd_in        (band_cmd),
     .coef_valid_in     (band_coef_valid),
     .coef_data_in      (band_coef_data),
@@ -514,7 +509,6 @@ module bluetail_prach (
   result_adder u_result_adder (
     .clk       (clk_core),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
     .res_valid (band_res_valid),
     .res_kind  (band_res_kind),
     .res_data  (band_res_data),

@@ -1,6 +1,7 @@
 #!/bin/sh
-# Formal comparison of changed partition units with release 1.1's units.
+# Formal comparison of changed units with release 1.1's units.
 # Usage: tests/equivalence/run.sh UNIT [prove|bmc] [DEPTH], with ENGINE to choose sby's engine.
+# LIBRARY names unchanged modules, such as the synchronizer, that both copies instantiate.
 set -e
 unit=$1
 mode=${2:-prove}
@@ -20,6 +21,11 @@ sed -e "s/^module $unit\b/module release_$unit/" -e "${ABSTRACT:-}" "$release/$u
 # MUTATE, a sed expression, spoils the revision's copy to show that the check can fail.
 sed -e "${ABSTRACT:-}" -e "${MUTATE:-}" "$revision/$unit.v" > "$work/$unit.v"
 cp "$here/clock_gate_model.v" "$here/environment.svh" "$here/miter_$unit.sv" "$work/"
+library=
+for module in ${LIBRARY:-}; do
+    cp "$release/$module.v" "$work/"
+    library="$library $module.v"
+done
 
 cat > "$work/$unit.sby" <<SBY
 [options]
@@ -31,16 +37,12 @@ multiclock on
 $engine
 
 [script]
-read -formal clock_gate_model.v release_$unit.v $unit.v
+read -formal clock_gate_model.v$library release_$unit.v $unit.v
 read -formal -sv miter_$unit.sv
 prep -top miter_$unit
 
 [files]
-clock_gate_model.v
-environment.svh
-release_$unit.v
-$unit.v
-miter_$unit.sv
+$(printf '%s\n' clock_gate_model.v $library environment.svh release_$unit.v $unit.v miter_$unit.sv)
 SBY
 
 cd "$work"
