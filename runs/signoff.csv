@@ -31,19 +31,19 @@ bluetail_prach_122,timed_endpoints,27976
 bluetail_prach_122,wire_length_um,2.2928e+06
 bluetail_prach_low_power,bench_cycles,161021
 bluetail_prach_low_power,bench_repetition_cycles,14145
-bluetail_prach_low_power,cell_area_um2,510610
+bluetail_prach_low_power,cell_area_um2,511666
 bluetail_prach_low_power,core_area_um2,9.87944e+06
 bluetail_prach_low_power,die_area_um2,9.96495e+06
 bluetail_prach_low_power,excepted_endpoints,8580
 bluetail_prach_low_power,exceptions,9
-bluetail_prach_low_power,hold_slack_ns,0.113683
+bluetail_prach_low_power,hold_slack_ns,0.123011
 bluetail_prach_low_power,max_delays_ns,68.68
 bluetail_prach_low_power,period_ns,8.68
-bluetail_prach_low_power,power_mw,76.3384
-bluetail_prach_low_power,setup_slack_ns,0.526358
-bluetail_prach_low_power,synth_cells,19388
-bluetail_prach_low_power,timed_endpoints,28226
-bluetail_prach_low_power,wire_length_um,2.32195e+06
+bluetail_prach_low_power,power_mw,80.0337
+bluetail_prach_low_power,setup_slack_ns,0.370698
+bluetail_prach_low_power,synth_cells,19321
+bluetail_prach_low_power,timed_endpoints,28214
+bluetail_prach_low_power,wire_length_um,2.33168e+06
 bluetail_prach_metal_eco,bench_cycles,161021
 bluetail_prach_metal_eco,bench_repetition_cycles,14145
 bluetail_prach_metal_eco,cell_area_um2,483949
