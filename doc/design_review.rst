@@ -328,10 +328,10 @@ the top-level testbench (``+test=NAME``) unless a run record is named.
        1.1 ns that release 1.1's budget leaves for the partition's result
        outputs.
      - medium
-     - Only the result word at each partition stage sits behind one gate,
-       on ``res_valid``, at the root of the group. The valid and status
-       registers stay on the free clock. Flat timing judges the group
-       against the partition's budget.
+     - The partition stages stay on the free clock. A gate on their result
+       word, tried in run ``l01``, put the result group outside both its
+       budgets at the slow corner (1.174 ns against 1.1 ns of setup,
+       -0.324 ns against -0.3 ns of hold).
      - flat timing of the revision at three corners in both modes
        (``c07``), and sign-off's port budget check of the partition
    * - 31

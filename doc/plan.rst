@@ -1060,8 +1060,7 @@ Changes
      - a gated group loads exactly when its enable is high, as before
      - 3.04 mW, 673 flops
      - about 0.3 mW
-   * - top, registers loaded every cycle (power accumulator, result
-       adder, partition stages, band stage)
+   * - top, registers loaded every cycle (power accumulator)
      - enable derived from the valid or RAM enable that qualifies the
        data, then a gate
      - the register is read only with that qualifier, so only unread
@@ -1097,6 +1096,15 @@ Changes
      - 7.8 mW top, 2.9 mW partition
      - about 2 mW and 0.5 mW less
 
+The result adder, the band stage and the four partition stages stay on
+the free clock, although their data registers are read only with a valid.
+Their registers lie along the edge channels, over up to 2 mm, so a gate at
+the root of any of them adds a long gated branch that the whole tree must
+then be balanced against. In run ``l01`` such gates left the top's
+registers 1.0 ns apart, and the gate on the partition stages' result word
+put the result group outside its budgets (``runs/low_power.rst``). They
+took 3.5 mW together in ``p01``, most of which gates would have saved.
+
 The spare flops (32 a partition, 44 at the top) stay as they are. We
 expect about 12 mW a partition and about 15 mW of the top's own logic, so
 about 89 mW at the top. The partition's margin is about 1 mW and the top
@@ -1113,7 +1121,11 @@ Rules
   clock every flop as before.
 - A gate's enable comes from registers or shallow logic. The gate sits
   near the root of its group and sees the clock early, and its enable is
-  timed against the gate's own clock arrival.
+  timed against the gate's own clock arrival. At the top the placer leaves
+  clock nets out, so the detailed placement stage moves each gate to the
+  middle of the cells that it drives before legalization, and the buffer
+  chains that the global route stage removes never include the top's
+  clock buffers.
 - The partition's port registers (``coef_``, ``seq_``, ``lane_``, ``res_``
   and ``sts_``) and the top's stages beside the partition pins stay on the
   ungated tree or behind one gate at the root of their group, so their

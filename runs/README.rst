@@ -4,7 +4,9 @@ Runs
 One row per run that decided something. Slack is at the slow corner
 (1.08 V, 125 C) against 8.680 ns (8.138 ns for the grade's runs ``g``), hold before repair unless the stage
 follows the clock tree. Area is the die, or the cell area for synthesis.
-The record of each run is in the file named.
+The record of each run is in the file named. The power runs of the
+low-power revision are named ``p01`` and ``p02`` as in its plan and are
+listed as power runs, apart from the placement runs ``p01`` to ``p03``.
 
 .. list-table::
    :header-rows: 1
@@ -526,6 +528,57 @@ The record of each run is in the file named.
      - 0 / 0
      - as ``c05``
      - ``signoff/*_release.txt``
+   * - ``l01``
+     - revision, both levels, every planned gate
+     - whole sign-off: SIGNOFF PASS for ``prach_antenna_low_power``
+       (29 passed, 9.54 mW) and ``bluetail_prach_low_power`` (30 passed,
+       76.34 mW); flat timing failed: skew 1.191 ns, result group 1.174 ns
+       of setup and -0.324 ns of hold, status hold -0.381 ns, coefficient
+       setup 1.552 ns
+     - +0.195 / +0.526 (sign-off)
+     - 0
+     - +0.109 / +0.114 (sign-off)
+     - none
+     - 0 / 0
+     - 1762.56 x 941.22 / 3865.44 x 2577.96 um
+     - ``low_power.rst``
+   * - ``l02``
+     - revision top, gates among their registers, the result adder, band
+       and partition stages ungated
+     - layout and flat timing: skew 0.854 ns after routing (0.225 ns at
+       the tree); with the tree's skew bound at 0.30, 0.35 and 0.40 ns,
+       1.214, 0.823 and 0.821 ns
+     - +0.56 (flow)
+     - 0
+     - +0.12 (flow)
+     - none
+     - n/a
+     - 3865.44 x 2577.96 um
+     - ``low_power.rst``
+   * - ``l03``
+     - revision top, clock buffers kept through the buffer-chain removal
+     - layout and flat timing at three corners: skew 0.789 ns (slow), every
+       port budget met
+     - +0.37 (flow)
+     - 0
+     - +0.12 (flow)
+     - none
+     - n/a
+     - 3865.44 x 2577.96 um
+     - ``low_power.rst``
+   * - ``n01``
+     - revision, changed units against release 1.1's
+     - ``make low-power-equivalence``: nine unit proofs pass (step decoder,
+       correlator, multiplier, lane aligner, group control, drift
+       estimator, report port, rotator, host interface); slot sequencer,
+       register file and power accumulator not finished in 1,200 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``tests/equivalence/README.rst``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

@@ -40,16 +40,20 @@ clean run ``c06`` (typical corner, ``func`` mode, ``workload`` run, seed 1).
    * - level
      - whole run (mW)
      - whole slots (mW)
+     - slots 0 to 8, back to back (mW)
    * - ``prach_antenna``
      - 17.038
      - 17.185
+     - 18.887
    * - ``bluetail_prach_metal_eco``
      - 123.790
      - 124.436
+     - 131.982
 
-The window runs from edge 321 to edge 159,921 (2,781.94 to
+The whole-slot window runs from edge 321 to edge 159,921 (2,781.94 to
 1,388,109.94 ns) of the run's 161,020 cycles, and holds the bench's
-15,600-cycle pause between the ninth and tenth slots.
+15,600-cycle pause between the ninth and tenth slots. The back-to-back
+window ends with the ninth slot at edge 129,921 (1,127,709.94 ns).
 
 Partition, whole run, mW:
 

@@ -163,10 +163,13 @@ Other targets:
 | `make eco-sources`, `make eco-synth` | the release 1.1 copy of the RTL, model, testbench and design description in `build/eco/source`, patched from `eco/`, and its synthesis |
 | `make units`, `make units-eco` | the unit benches on the frozen sources and on the release 1.1 copy |
 | `make TARGET GRADE=122` | the 122.88 MHz grade's levels, checks and views with the release's targets, in `build/LEVEL_122` and `build/views_122` (`grade/`, `doc/plan.rst`) |
+| `make TARGET GRADE=low_power` | the low-power revision's levels, checks, views and power in `build/LEVEL_low_power`, `build/views_low_power` and `build/power_low_power` (`low_power/`, `doc/plan.rst`) |
+| `make low-power-equivalence` | the revision's changed units proved equal to release 1.1's units (`tests/equivalence/README.rst`), outside CI |
+| `make power-units`, `make power-slots` | power by unit, class and register activity from a level's sign-off run, and sign-off's power check over whole slots and over the back-to-back slots (`runs/power.rst`); with `GRADE=low_power` for the revision |
 | `make mutant-draws` | sign-off's mutant check drawn at seeds 1 to 8 on the partition and on release 1.1's top, a line a draw (`runs/mutant_draws.rst`); about 25 minutes with `make -j4` |
 | `make no-occasion-periods` | the test `no_occasion` in the simulator at four `clk_core` periods, seeds 1 to 3 |
 | `make drc-extra`, `make drc-extra GRADE=122` | the kit's extra DRC rules on the delivered top's GDS, which the top's sign-off leaves out; over an hour |
-| `make signoff` | both levels to GDS, a whole sign-off run of each, the release 1.1 change of the top by metal and its whole sign-off run, the project's own checks and the views; beside it the same for the grade |
+| `make signoff` | both levels to GDS, a whole sign-off run of each, the release 1.1 change of the top by metal and its whole sign-off run, the project's own checks, the views and the release's power by unit; beside it the same for the grade, and for the low-power revision with its unit proofs against the netlists and its power |
 | `signoff run signoff/CONFIG.toml --release` | a release run of one configuration, after `make signoff` (runs `r01` to `r04`, `runs/README.rst`) |
 
 The build folder `build/` starts empty and every result is rebuilt from the
@@ -184,6 +187,8 @@ side by side. Each chain writes its log to `build/signoff_logs/`.
   each step. Everything that names them is in `tools/`.
 - OpenROAD (pictures), KLayout (GDS merge), Verilator, Python 3 and the IHP
   SG13G2 kit in `$PDK_ROOT`.
+- Yosys and SymbiYosys for the revision's unit proofs
+  (`make low-power-equivalence`).
 
 ## Contents
 
@@ -198,6 +203,7 @@ side by side. Each chain writes its log to `build/signoff_logs/`.
 | `views/` | the PHY's LEF, Liberty and simulation model |
 | `scripts/` | the floorplan check, scan shift simulation and four-state check |
 | `eco/` | the release 1.1 change: patches to a copy of the sources and the metal-only layout patch |
+| `low_power/` | the low-power revision: its changed units, which replace release 1.1's in a copy of the sources |
 | `grade/` | the 122.88 MHz grade's copy of the sources |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review and integration notes |
