@@ -124,10 +124,10 @@ POWER_PARTITION_SIGNOFF ?= build/signoff/prach_antenna$(G)
 POWER_TOP_CONFIG ?= $(if $(GRADE),bluetail_prach$(G),bluetail_prach_metal_eco)
 POWER_TOP_SIGNOFF ?= build/signoff/$(POWER_TOP_CONFIG)
 POWER_SLOTS = $(POWER_OUT)/slots
-# The revision's goal on power_mw is judged in the window too. The release
-# top's goals also bound slack, which a power run does not measure.
-POWER_SLOT_CHECKS ?= $(if $(filter low_power,$(GRADE)),power$(comma)goals,power)
-comma = ,
+# The revision's goal on power_mw is judged in the window too, from the
+# locked limits, since sign-off's goals check also asks for figures that a
+# power run does not measure.
+POWER_SLOT_GOAL = $(if $(filter low_power,$(GRADE)),--goal signoff/$(1)$(G).limits.toml)
 
 .PHONY: power-units power-slots
 power-units:
@@ -145,19 +145,20 @@ power-slots:
 	    option=$$([ $$window = back_to_back ] && echo --back-to-back); \
 	    python3 scripts/power_window.py signoff/prach_antenna$(G).toml $(POWER_PARTITION_SIGNOFF) \
 	        $(POWER_SLOTS)/$$window/prach_antenna$(G).toml $$option || exit 1; \
-	    signoff run $(POWER_SLOTS)/$$window/prach_antenna$(G).toml --only $(POWER_SLOT_CHECKS) \
+	    signoff run $(POWER_SLOTS)/$$window/prach_antenna$(G).toml --only power \
 	        --out $(POWER_SLOTS)/$$window/prach_antenna > $(POWER_SLOTS)/$$window/prach_antenna.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A) |^figures|^SIGNOFF' $(POWER_SLOTS)/$$window/prach_antenna.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	    python3 scripts/power_window.py signoff/$(POWER_TOP_CONFIG).toml $(POWER_TOP_SIGNOFF) \
 	        $(POWER_SLOTS)/$$window/$(POWER_TOP_CONFIG).toml --block prach_antenna=$(POWER_SLOTS)/$$window/prach_antenna $$option || exit 1; \
-	    signoff run $(POWER_SLOTS)/$$window/$(POWER_TOP_CONFIG).toml --only $(POWER_SLOT_CHECKS) \
+	    signoff run $(POWER_SLOTS)/$$window/$(POWER_TOP_CONFIG).toml --only power \
 	        --out $(POWER_SLOTS)/$$window/bluetail_prach > $(POWER_SLOTS)/$$window/bluetail_prach.log 2>&1; status=$$?; \
 	    grep -E '^(PASS|FAIL|ERROR|N/A) |^figures|^SIGNOFF' $(POWER_SLOTS)/$$window/bluetail_prach.log; \
 	    [ $$status -eq 0 ] || exit 1; \
 	    python3 scripts/power_units.py $(POWER_SLOTS)/$$window/prach_antenna --title "prach_antenna$(G), $$window" \
-	        > $(POWER_OUT)/prach_antenna.$$window.rst || exit 1; \
+	        $(call POWER_SLOT_GOAL,prach_antenna) > $(POWER_OUT)/prach_antenna.$$window.rst || exit 1; \
 	    python3 scripts/power_units.py $(POWER_SLOTS)/$$window/bluetail_prach --block prach_antenna=$(POWER_SLOTS)/$$window/prach_antenna \
-	        --title "$(POWER_TOP_CONFIG), $$window" > $(POWER_OUT)/bluetail_prach.$$window.rst || exit 1; \
+	        --title "$(POWER_TOP_CONFIG), $$window" $(call POWER_SLOT_GOAL,bluetail_prach) > $(POWER_OUT)/bluetail_prach.$$window.rst || exit 1; \
 	    head -4 $(POWER_OUT)/prach_antenna.$$window.rst $(POWER_OUT)/bluetail_prach.$$window.rst; \
+	    grep -h '^goal:' $(POWER_OUT)/prach_antenna.$$window.rst $(POWER_OUT)/bluetail_prach.$$window.rst || true; \
 	done

@@ -13,6 +13,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 CLASSES = ["registers", "clock tree", "SRAMs", "other logic", "blocks"]
@@ -21,6 +22,13 @@ LOW_ACTIVITY = 0.05
 
 def fail(message):
     sys.exit(f"power_units: {message}")
+
+
+def read_limits(path):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    with open(path, "rb") as limits:
+        return tomllib.load(limits)
 
 
 def read_instances(path):
@@ -119,6 +127,7 @@ def main():
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--registers", help="file for every register, sorted by activity")
     parser.add_argument("--title", default=None)
+    parser.add_argument("--goal", help="a level's limits file, whose power_mw goal the run must meet")
     args = parser.parse_args()
 
     rows = read_instances(os.path.join(args.run, "power", "instances.tsv"))
@@ -209,6 +218,18 @@ def main():
             output.write("changes_per_cycle\tregister\tcell\tpower_mw\tunit\n")
             for share, name, cell, power, unit in registers:
                 output.write(f"{share:.6f}\t{name}\t{cell}\t{power:.6f}\t{unit}\n")
+
+    # GOAL
+    # A run over a window measures power alone, so the level's goal on
+    # power_mw is judged here.
+    if args.goal:
+        goals = [goal for goal in read_limits(args.goal).get("goal", []) if goal.get("figure") == "power_mw"]
+        if len(goals) != 1 or "max" not in goals[0]:
+            fail(f"{args.goal} gives no single goal on power_mw")
+        limit = goals[0]["max"]
+        print(f"goal: power_mw {power_mw:.3f}, at most {limit}")
+        if power_mw > limit:
+            fail(f"power_mw {power_mw:.3f} misses its goal of at most {limit}")
 
 
 main()
