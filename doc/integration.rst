@@ -710,6 +710,78 @@ A partition used on its own must see its reset pin change no earlier than
 0.4 ns after its mean clock edge. The grade's top delivers 0.699 ns at the
 fast corner.
 
+Low-power revision
+------------------
+
+The low-power revision (``doc/plan.rst``, "Low-power revision") is
+release 1.1's function at 115.2 MHz with clock gates on register groups,
+the lane aligner rebuilt as a buffer, and the multipliers holding their
+operands. It drops into the same chip floorplan as the release: the die,
+the partition outline, pins and their order, macros, the PHY with its halo
+and both grids are the release's, and so are the partition's port budgets.
+Its views come from ``make views GRADE=low_power`` in
+``build/views_low_power``, under the release's file names, with the same
+checks. Every figure below is from run ``c07``.
+
+Every clock gate is the kit's latch-based gate behind the ``clock_gate``
+wrapper, and ``test_mode`` drives each gate's test enable, so every flop
+takes every clock edge in shift and capture. The scan chains keep their
+count, ports and clocks. The partition has 17 gates besides the release's
+datapath gate, and the top 91 besides the release's two, of which 72 gate
+one entry each of the lane aligner's buffer. No synchronizer stage is
+gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - top, ``clk_core`` pin to any sink, flat (ns)
+     - 3.834
+     - 2.475
+     - 1.696
+   * - skew over every sink, flat (ns)
+     - 0.789
+     - 0.500
+     - 0.338
+   * - mean ``clk_core`` arrival at the top's registers, flat (ns)
+     - 3.404
+     - 2.203
+     - 1.519
+   * - top, ``hclk`` pin to its 96 registers, flat (ns)
+     - 0.665 to 0.674
+     - 0.419 to 0.426
+     - 0.277 to 0.288
+
+The top's tree is about 0.7 ns longer than the release's, because the
+tree is balanced across the gates. The chip must reach the ``clk_core``
+pin within 5.1 - 3.834 = 1.266 ns of a common point at slow where the cap
+counts from there, and balance it as a sink with the mean arrival above.
+The skew over every sink leaves 11 ps to its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - power, typical corner, ``workload`` run
+     - partition
+     - top
+   * - whole run (``p02``)
+     - POWER_PART_RUN
+     - POWER_TOP_RUN
+   * - whole slots, edges 321 to 159,921 (``p02``)
+     - POWER_PART_SLOTS
+     - POWER_TOP_SLOTS
+   * - slots 0 to 8, back to back, edges 321 to 129,921 (``p02``)
+     - POWER_PART_B2B
+     - POWER_TOP_B2B
+
+The top counts each partition at its own figure and the PHY at its
+Liberty's 26.4 mW. Gated logic draws little outside slots, so a chip that
+keeps the block idle between subframes gains more than these figures show,
+and one that runs slots back to back should budget the last row.
+
 Known limits and open items
 ---------------------------
 
@@ -741,3 +813,11 @@ Known limits and open items
   8.138 ns (``doc/verification.rst``).
 - The grade takes the PHY's views at 115.2 MHz unchanged. Its lane rate
   of 122.88 MHz is for the PHY's owners to confirm.
+- The low-power revision's skew over every sink is 0.789 ns at the slow
+  corner, 11 ps inside its limit (``c07``), and its top's insertion is
+  0.7 ns longer than the release's.
+- The revision's slot sequencer, register file and power accumulator have
+  no finished proof against release 1.1's units, and its transform
+  engine, coherent accumulator and either level as a whole have none
+  (``tests/equivalence/README.rst``). The locked testbench passes on both
+  levels' RTL and netlists.

@@ -557,7 +557,7 @@ Low-power revision
 
 The revision's configurations run the locked testbench, cases, mutants and
 coverage on the revision's copy of the RTL (``build/low_power/source``),
-with ``clk_core`` at 8.680 ns. In runs ``l01`` every one of the twelve runs
+with ``clk_core`` at 8.680 ns. In run ``c07`` every one of the twelve runs
 passed on the RTL and on both netlists at both levels, with
 ``bench_cycles`` 161,021 and ``bench_repetition_cycles`` 14,145, the
 figures of release 1.1.
@@ -577,7 +577,7 @@ figures of release 1.1.
      - 17 of 20
    * - ``bluetail_prach_low_power``
      - 99.16%
-     - 98.43%
+     - 98.41%
      - 27 of 30
      - 18 of 20
 
@@ -619,7 +619,7 @@ gate's enable. The survivors, each reasoned from the RTL and not proved:
    * - top, 90
      - ``occasion_has_half`` in the power accumulator never reset
      - every occasion clears it at its start, before it is read
-   * - top, 104
+   * - top, 103
      - a coherent RAM's read access stuck at 1
      - the extra reads change only the macro's output register, which is
        read only in the cycle after a real read

@@ -579,6 +579,23 @@ listed as power runs, apart from the placement runs ``p01`` to ``p03``.
      - n/a
      - n/a
      - ``tests/equivalence/README.rst``
+   * - ``c07``
+     - release, grade and revision, clean ``make signoff`` at ``5e40032``
+     - stopped: the revision's chain failed at ``power-slots``, whose top
+       window ran sign-off's goals check on a power-only run, which also
+       asks for the slot and area figures (fixed at ``41376fb``); the
+       release chain was stopped in the delivered top's sign-off to give
+       the machine to ``c08``. By then SIGNOFF PASS for both levels of the
+       release, the grade and the revision, every other step of the
+       revision's chain passed, and every routed DEF was the same file as
+       in ``c06``
+     - as ``c06``; revision +0.195 / +0.371
+     - 0
+     - as ``c06``; revision +0.109 / +0.123
+     - none
+     - 0 at every level
+     - as ``c05``
+     - ``low_power.rst``, ``power.rst``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,
