@@ -768,14 +768,14 @@ The skew over every sink leaves 11 ps to its limit.
      - partition
      - top
    * - whole run (``p02``)
-     - POWER_PART_RUN
-     - POWER_TOP_RUN
+     - 9.538
+     - 80.034
    * - whole slots, edges 321 to 159,921 (``p02``)
-     - POWER_PART_SLOTS
-     - POWER_TOP_SLOTS
+     - 9.629
+     - 80.437
    * - slots 0 to 8, back to back, edges 321 to 129,921 (``p02``)
-     - POWER_PART_B2B
-     - POWER_TOP_B2B
+     - 10.706
+     - 85.349
 
 The top counts each partition at its own figure and the PHY at its
 Liberty's 26.4 mW. Gated logic draws little outside slots, so a chip that

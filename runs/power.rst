@@ -161,8 +161,8 @@ Low-power revision (``p02``)
 ----------------------------
 
 ``make power-units power-slots GRADE=low_power`` on the revision's
-partition and top of the clean run ``c07``, with the same corner, mode,
-run, seed and windows as ``p01``.
+partition and top of the clean run ``c07`` (the windows at ``41376fb``),
+with the same corner, mode, run, seed and windows as ``p01``.
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +175,13 @@ run, seed and windows as ``p01``.
    * - ``prach_antenna_low_power``
      - 13.0
      - 9.538
-     - P_SLOTS
-     - P_B2B
+     - 9.629
+     - 10.706
    * - ``bluetail_prach_low_power``
      - 95.0
      - 80.034
-     - T_SLOTS
-     - T_B2B
+     - 80.437
+     - 85.349
 
 Both levels meet their goals in every window. Against release 1.3 the
 partition draws 7.50 mW less over the whole run and the top 43.76 mW less,

@@ -22,6 +22,30 @@ channels.
 
 ## Status
 
+**Release 1.4 adds the low-power revision** (`doc/plan.rst`, "Low-power
+revision"): release 1.1's function at 115.2 MHz in the release's
+footprint, built from a copy of release 1.1's sources with the changed
+units of `low_power/`. The lane aligner's four shift lines became one
+72-entry buffer with a gate an entry, register groups at both levels sit
+behind clock gates on their enables, and the multipliers hold their
+operands outside their steps. The result adder, the band stage and the
+partition stages stay on the free clock, since gates on those
+channel-wide groups spread the top's tree beyond its skew bound
+(`runs/low_power.rst`). On the workload the partition draws 9.54 mW
+against its 13.0 mW goal and the top 80.03 mW against 95.0 mW (run
+`p02`), where release 1.3 drew 17.04 and 123.79 mW (`p01`). The locked
+testbench passes on RTL and both netlists at both levels, nine changed
+units are proved equal to release 1.1's units, and each netlist is proved
+equal to its RTL.
+
+Run `c07`, a clean `make signoff` at `5e40032`, gave `SIGNOFF PASS` for
+both levels of the release, the grade and the revision with every routed
+DEF the same file as in `c06`, but the revision's chain failed at its last
+step, the power over whole slots, through a fault of that make target
+(fixed at `41376fb`, `runs/README.rst`). The clean run at the fixed commit
+is `c08`. Until it and the release runs of the revision's configurations
+are recorded here, release 1.3 stays the current release.
+
 **Release 1.3 changes only tests.** The RTL, the model's arithmetic, the
 constraints and the layouts of releases 1.0 to 1.2 are unchanged, and every
 routed DEF of `make signoff` is the same file as in run `c05`. Mutants drawn
@@ -91,26 +115,26 @@ passed), run `r03` (`runs/grade.rst`). **Release 1.2 is commit
 `8492364`; release 1.1's RTL change is `eco/rtl.patch`, applied by `make`
 to a copy.
 
-| target | specification | release 1.1 at 115.2 MHz, runs `c04` and `f05` (the same in `c05`) | 122.88 MHz grade, run `c05` and its flat timing |
-|---|---|---|---|
-| `clk_core`, slow corner, setup | 8.680 ns; 8.138 ns for the grade | +0.446 ns (partition), +0.726 ns (top), +0.562 ns flat | +0.304 ns (partition), +0.391 ns (top), +0.303 ns flat |
-| hold, fast corner | 0.05 ns uncertainty | +0.116 ns (partition), +0.081 ns (top), +0.081 ns flat | +0.118 ns (partition), +0.071 ns (top), +0.071 ns flat |
-| partition reset, recovery (slow) and removal (fast) | met | +0.446 ns and met, two delay cells at the pin | +0.973 ns and +0.523 ns, no delay cell at the pin |
-| `hclk` | 20 ns, 0.6 ns uncertainty | met in both modes | met in both modes |
-| shift mode, 40 ns | met at every corner | +11.555 ns setup (slow), +0.116 ns hold (fast), flat | +12.513 ns setup (slow), +0.071 ns hold (fast), flat |
-| slot interval | 14,400 cycles | 14,145 cycles (`FIGURE repetition_cycles`) | 14,145 cycles, 115.1 us of the 117.2 us slot |
-| insertion to any sink | 5.1 ns | 3.131 ns (slow) | 3.564 ns (slow) |
-| skew over every sink | 0.8 ns | 0.564 ns (slow) | 0.661 ns (slow) |
-| partition port budgets | derived budgets (`doc/integration.rst`) | every group within its setup budget and hold window; reset 4.162 of 4.3 ns | every group within the grade's budgets; reset 3.986 of 4.3 ns, hold 0.699 ns against +0.4 ns |
-| cells | about 78,000 | 76,731 after synthesis by sign-off's count (4 x 14,487 + 18,783), and 1,032 spare cells (4 x 192 + 264), of which the release 1.1 change uses 9 | 77,195 (4 x 14,659 + 18,559), and the same spare cells |
-| partition utilization | 52% with macros | 52.6% after placement | 52.7% after placement |
-| outline | 3:2, at most 9,965,000 um2 | 3865.44 x 2577.96 um, 9,964,950 um2 | the same |
-| channels between partitions, PHY halo | 40 um max, 25 um cell-free | 39.84 and 37.80 um, halo empty | the same |
-| power, workload | none | 123.8 mW, 17.0 mW a partition (estimate: the PHY's power is its Liberty's) | 131.0 mW, 18.3 mW a partition (the same estimate, run `c06`) |
-| static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | 0.035% (VDD), 0.028% (VSS) |
-| static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% |
-| DRC, LVS | no marker | 0 and 0 at both levels; the kit's extra rules on the changed top, 0 (`d02`) | 0 and 0 at both levels; the kit's extra rules on the top, 0 (`d03`) |
-| release 1.1 change, metal only (`STATUS.NO_OCCASION`) | spare cells and metal only; setup and hold at most 20 ps and power at most 1% worse than the release top | 9 spare cells, 21 nets rerouted, no cell added, removed, moved or resized; setup +0.7264 against +0.7277 ns, hold +0.0807 against +0.0807 ns, 123.790 against 123.789 mW | built into the grade's RTL and laid out afresh |
+| target | specification | release 1.1 at 115.2 MHz, runs `c04` and `f05` (the same in `c05`) | 122.88 MHz grade, run `c05` and its flat timing | low-power revision, runs `c07` and `p02` |
+|---|---|---|---|---|
+| `clk_core`, slow corner, setup | 8.680 ns; 8.138 ns for the grade | +0.446 ns (partition), +0.726 ns (top), +0.562 ns flat | +0.304 ns (partition), +0.391 ns (top), +0.303 ns flat | +0.195 ns (partition), +0.371 ns (top), +0.311 ns flat |
+| hold, fast corner | 0.05 ns uncertainty | +0.116 ns (partition), +0.081 ns (top), +0.081 ns flat | +0.118 ns (partition), +0.071 ns (top), +0.071 ns flat | +0.109 ns (partition), +0.123 ns (top), +0.113 ns flat |
+| partition reset, recovery (slow) and removal (fast) | met | +0.446 ns and met, two delay cells at the pin | +0.973 ns and +0.523 ns, no delay cell at the pin | met at both levels; reset 3.772 of 4.3 ns flat |
+| `hclk` | 20 ns, 0.6 ns uncertainty | met in both modes | met in both modes | met in both modes |
+| shift mode, 40 ns | met at every corner | +11.555 ns setup (slow), +0.116 ns hold (fast), flat | +12.513 ns setup (slow), +0.071 ns hold (fast), flat | +11.880 ns setup (slow), +0.123 ns hold (fast), flat |
+| slot interval | 14,400 cycles | 14,145 cycles (`FIGURE repetition_cycles`) | 14,145 cycles, 115.1 us of the 117.2 us slot | 14,145 cycles |
+| insertion to any sink | 5.1 ns | 3.131 ns (slow) | 3.564 ns (slow) | 3.834 ns (slow) |
+| skew over every sink | 0.8 ns | 0.564 ns (slow) | 0.661 ns (slow) | 0.789 ns (slow) |
+| partition port budgets | derived budgets (`doc/integration.rst`) | every group within its setup budget and hold window; reset 4.162 of 4.3 ns | every group within the grade's budgets; reset 3.986 of 4.3 ns, hold 0.699 ns against +0.4 ns | release 1.1's budgets, every group within them |
+| cells | about 78,000 | 76,731 after synthesis by sign-off's count (4 x 14,487 + 18,783), and 1,032 spare cells (4 x 192 + 264), of which the release 1.1 change uses 9 | 77,195 (4 x 14,659 + 18,559), and the same spare cells | 78,165 (4 x 14,711 + 19,321), and the release's spare cells |
+| partition utilization | 52% with macros | 52.6% after placement | 52.7% after placement | the release's outline and macros |
+| outline | 3:2, at most 9,965,000 um2 | 3865.44 x 2577.96 um, 9,964,950 um2 | the same | the same |
+| channels between partitions, PHY halo | 40 um max, 25 um cell-free | 39.84 and 37.80 um, halo empty | the same | the same |
+| power, workload | none | 123.8 mW, 17.0 mW a partition (estimate: the PHY's power is its Liberty's) | 131.0 mW, 18.3 mW a partition (the same estimate, run `c06`) | 80.03 mW whole run, 80.44 mW over whole slots, 85.35 mW over slots 0 to 8; 9.54, 9.63 and 10.71 mW a partition (goals 95.0 and 13.0 mW, run `p02`) |
+| static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | 0.035% (VDD), 0.028% (VSS) | 0.031% (VDD), 0.016% (VSS) |
+| static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% |
+| DRC, LVS | no marker | 0 and 0 at both levels; the kit's extra rules on the changed top, 0 (`d02`) | 0 and 0 at both levels; the kit's extra rules on the top, 0 (`d03`) | 0 and 0 at both levels |
+| release 1.1 change, metal only (`STATUS.NO_OCCASION`) | spare cells and metal only; setup and hold at most 20 ps and power at most 1% worse than the release top | 9 spare cells, 21 nets rerouted, no cell added, removed, moved or resized; setup +0.7264 against +0.7277 ns, hold +0.0807 against +0.0807 ns, 123.790 against 123.789 mW | built into the grade's RTL and laid out afresh | in the revision's RTL, from release 1.1's sources |
 
 The release 1.1 figures come from the clean run `c04` at commit `496ec74`
 and its flat timing (`f05`), and run `c05` gave the same layouts and
