@@ -579,6 +579,30 @@ listed as power runs, apart from the placement runs ``p01`` to ``p03``.
      - n/a
      - n/a
      - ``tests/equivalence/README.rst``
+   * - ``p01`` (power)
+     - release 1.3's partition and delivered top, runs of ``c06``
+     - ``make power-units power-slots``: whole run 17.038 and 123.790 mW,
+       whole slots 17.185 and 124.436 mW, slots 0 to 8 back to back
+       18.887 and 131.982 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``power.rst``
+   * - ``p02`` (power)
+     - the revision's partition and top, runs of ``c07``
+     - ``make power-units power-slots GRADE=low_power``: whole run 9.538
+       and 80.034 mW, whole slots 9.629 and 80.437 mW, slots 0 to 8
+       10.706 and 85.349 mW; goals of 13.0 and 95.0 mW met in each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``power.rst``
    * - ``c07``
      - release, grade and revision, clean ``make signoff`` at ``5e40032``
      - stopped: the revision's chain failed at ``power-slots``, whose top
