@@ -721,7 +721,8 @@ the partition outline, pins and their order, macros, the PHY with its halo
 and both grids are the release's, and so are the partition's port budgets.
 Its views come from ``make views GRADE=low_power`` in
 ``build/views_low_power``, under the release's file names, with the same
-checks. Every figure below is from run ``c07``.
+checks. Every figure below is from run ``c07``, and ``c08`` gave the same
+layouts and figures.
 
 Every clock gate is the kit's latch-based gate behind the ``clock_gate``
 wrapper, and ``test_mode`` drives each gate's test enable, so every flop

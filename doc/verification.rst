@@ -557,7 +557,7 @@ Low-power revision
 
 The revision's configurations run the locked testbench, cases, mutants and
 coverage on the revision's copy of the RTL (``build/low_power/source``),
-with ``clk_core`` at 8.680 ns. In run ``c07`` every one of the twelve runs
+with ``clk_core`` at 8.680 ns. In runs ``c07`` and ``c08`` every one of the twelve runs
 passed on the RTL and on both netlists at both levels, with
 ``bench_cycles`` 161,021 and ``bench_repetition_cycles`` 14,145, the
 figures of release 1.1.

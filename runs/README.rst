@@ -620,6 +620,45 @@ listed as power runs, apart from the placement runs ``p01`` to ``p03``.
      - 0 at every level
      - as ``c05``
      - ``low_power.rst``, ``power.rst``
+   * - ``c08``
+     - release, grade and revision, clean ``make signoff`` at ``41376fb``
+     - one uninterrupted ``make signoff``, three chains side by side:
+       SIGNOFF PASS for all seven configurations (29, 31, 32, 29, 31, 30
+       and 31 passed), every project check and the views pass in every
+       chain, the revision's power goals met in both windows; every
+       routed DEF of releases 1.0 to 1.3 the same file as in ``c06``, and
+       the revision's DEFs those of ``c07``; 100 minutes
+     - as ``c06``; revision +0.195 / +0.371, +0.311 flat
+     - 0
+     - as ``c06``; revision +0.109 / +0.123, +0.113 flat
+     - none
+     - 0 at every level
+     - as ``c05``
+     - ``signoff/*.txt``, ``power.rst``
+   * - ``r05``
+     - revision, release bars, checkout of ``c08``
+     - ``signoff run --release`` on ``prach_antenna_low_power`` and
+       ``bluetail_prach_low_power``: SIGNOFF PASS, 30 and 31 passed; 7 and
+       13 minutes
+     - as ``c08``
+     - 0
+     - as ``c08``
+     - none
+     - 0 / 0
+     - as ``c05``
+     - ``signoff/*_low_power_release.txt``
+   * - ``i01``
+     - ``.ci/run`` in a clean clone of ``ae22db6``, empty ``HOME``
+     - ``make ci``: 14 passed, 0 failed, with the revision's early checks
+       and its top's bench, coverage and mutants; 22 minutes beside a
+       sign-off run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

@@ -38,13 +38,24 @@ testbench passes on RTL and both netlists at both levels, nine changed
 units are proved equal to release 1.1's units, and each netlist is proved
 equal to its RTL.
 
-Run `c07`, a clean `make signoff` at `5e40032`, gave `SIGNOFF PASS` for
-both levels of the release, the grade and the revision with every routed
-DEF the same file as in `c06`, but the revision's chain failed at its last
-step, the power over whole slots, through a fault of that make target
-(fixed at `41376fb`, `runs/README.rst`). The clean run at the fixed commit
-is `c08`. Until it and the release runs of the revision's configurations
-are recorded here, release 1.3 stays the current release.
+Run `c08` is one uninterrupted `make signoff` in a clean clone of
+`41376fb` with an empty `build/` (100 minutes, exit 0), the release, the
+grade and the revision side by side. It gave `SIGNOFF PASS` for
+`prach_antenna` (29 checks passed), `bluetail_prach` (31),
+`bluetail_prach_metal_eco` (32), `prach_antenna_122` (29),
+`bluetail_prach_122` (31), `prach_antenna_low_power` (30) and
+`bluetail_prach_low_power` (31), every project check passed in all three
+chains, and every routed DEF of releases 1.0 to 1.3 is the same file as in
+`c06`. In the same checkout `signoff run --release` gave `SIGNOFF PASS` for
+`prach_antenna_low_power` (30 passed) and `bluetail_prach_low_power` (31
+passed), run `r05`. **Release 1.4 is commit `41376fb`.** Commits after it
+change only records and notes. `signoff/pending` holds no row. Still open:
+the revision's skew over every sink leaves 11 ps to its 0.8 ns limit, and
+three changed units (slot sequencer, register file, power accumulator)
+have no finished proof against release 1.1's units
+(`doc/integration.rst`, "Known limits and open items"). The earlier clean
+run `c07` at `5e40032` failed only in its last step, the revision's power
+over whole slots, through a fault of that make target.
 
 **Release 1.3 changes only tests.** The RTL, the model's arithmetic, the
 constraints and the layouts of releases 1.0 to 1.2 are unchanged, and every
@@ -115,7 +126,7 @@ passed), run `r03` (`runs/grade.rst`). **Release 1.2 is commit
 `8492364`; release 1.1's RTL change is `eco/rtl.patch`, applied by `make`
 to a copy.
 
-| target | specification | release 1.1 at 115.2 MHz, runs `c04` and `f05` (the same in `c05`) | 122.88 MHz grade, run `c05` and its flat timing | low-power revision, runs `c07` and `p02` |
+| target | specification | release 1.1 at 115.2 MHz, runs `c04` and `f05` (the same in `c05`) | 122.88 MHz grade, run `c05` and its flat timing | low-power revision, runs `c08` and `p02` |
 |---|---|---|---|---|
 | `clk_core`, slow corner, setup | 8.680 ns; 8.138 ns for the grade | +0.446 ns (partition), +0.726 ns (top), +0.562 ns flat | +0.304 ns (partition), +0.391 ns (top), +0.303 ns flat | +0.195 ns (partition), +0.371 ns (top), +0.311 ns flat |
 | hold, fast corner | 0.05 ns uncertainty | +0.116 ns (partition), +0.081 ns (top), +0.081 ns flat | +0.118 ns (partition), +0.071 ns (top), +0.071 ns flat | +0.109 ns (partition), +0.123 ns (top), +0.113 ns flat |
@@ -194,12 +205,13 @@ Other targets:
 | `make no-occasion-periods` | the test `no_occasion` in the simulator at four `clk_core` periods, seeds 1 to 3 |
 | `make drc-extra`, `make drc-extra GRADE=122` | the kit's extra DRC rules on the delivered top's GDS, which the top's sign-off leaves out; over an hour |
 | `make signoff` | both levels to GDS, a whole sign-off run of each, the release 1.1 change of the top by metal and its whole sign-off run, the project's own checks, the views and the release's power by unit; beside it the same for the grade, and for the low-power revision with its unit proofs against the netlists and its power |
-| `signoff run signoff/CONFIG.toml --release` | a release run of one configuration, after `make signoff` (runs `r01` to `r04`, `runs/README.rst`) |
+| `signoff run signoff/CONFIG.toml --release` | a release run of one configuration, after `make signoff` (runs `r01` to `r05`, `runs/README.rst`) |
 
 The build folder `build/` starts empty and every result is rebuilt from the
-committed files. `make signoff` ran end to end from a clean checkout in 66
-minutes as run `c06` (`runs/README.rst`), with the release and the grade
-side by side. Each chain writes its log to `build/signoff_logs/`.
+committed files. `make signoff` ran end to end from a clean checkout in 100
+minutes as run `c08` (`runs/README.rst`), with the release, the grade and
+the low-power revision side by side. Each chain writes its log to
+`build/signoff_logs/`.
 
 ## Required tools
 
