@@ -663,4 +663,7 @@ listed as power runs, apart from the placement runs ``p01`` to ``p03``.
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,
 ``make build/LEVEL/layout/routed.png`` and ``make congestion-bluetail_prach``,
-and reduced with ``magick FILE -resize 720x -colors 64``.
+and reduced with ``magick FILE -resize 720x -colors 64``. The revision's
+routed top, ``bluetail_prach_low_power_routed.png``, is made by
+``make build/bluetail_prach_low_power/layout/routed.png GRADE=low_power``
+on the layout of ``l03``, which ``c08`` rebuilt to the same DEF.

@@ -109,5 +109,6 @@ listed in ``doc/integration.rst``.
      - 1.130
 
 The figures of ``l03`` come from flat timing on the flow's own extraction
-of the routed top. The whole sign-off runs and the project's checks on
-that layout are those of ``c07`` (``runs/README.rst``).
+of the routed top, and the project's flat timing on sign-off's extraction
+gave the same in ``c07`` and ``c08``. The whole sign-off runs and the
+project's checks on that layout are those of ``c08`` (``runs/README.rst``).
