@@ -659,6 +659,17 @@ listed as power runs, apart from the placement runs ``p01`` to ``p03``.
      - n/a
      - n/a
      - none
+   * - ``i02``
+     - ``.ci/run`` in a clean clone of ``52bdac6``, after release 1.4,
+       empty ``HOME``
+     - ``make ci``: 14 passed, 0 failed; 17 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

@@ -48,7 +48,8 @@ grade and the revision side by side. It gave `SIGNOFF PASS` for
 chains, and every routed DEF of releases 1.0 to 1.3 is the same file as in
 `c06`. In the same checkout `signoff run --release` gave `SIGNOFF PASS` for
 `prach_antenna_low_power` (30 passed) and `bluetail_prach_low_power` (31
-passed), run `r05`. **Release 1.4 is commit `41376fb`.** Commits after it
+passed), run `r05`, and `make ci` passed 14 of 14 steps in 17 minutes
+(run `i02`). **Release 1.4 is commit `41376fb`.** Commits after it
 change only records and notes. `signoff/pending` holds no row. Still open:
 the revision's skew over every sink leaves 11 ps to its 0.8 ns limit, and
 three changed units (slot sequencer, register file, power accumulator)
