@@ -11,12 +11,17 @@ LEVEL ?= prach_antenna
 
 # GRADE
 # A make with GRADE=122 builds the 122.88 MHz grade from its own copy of the
-# sources (grade/grade.mk), and one with GRADE=low_power the low-power
-# revision (low_power/low_power.mk). Every level's build folder, constraint
-# files and sign-off configuration then take the suffix $(G).
+# sources (grade/grade.mk), one with GRADE=low_power the low-power revision
+# (low_power/low_power.mk), and one with GRADE=compact the compact
+# derivative of that revision (compact/compact.mk). Every level's build
+# folder, constraint files and sign-off configuration then take the suffix
+# $(G).
 GRADE ?=
 G = $(if $(GRADE),_$(GRADE))
-GRADE_SOURCE_DIR = build/$(if $(filter low_power,$(GRADE)),low_power,grade)/source
+GRADE_SOURCE_FOLDER_122 = grade
+GRADE_SOURCE_FOLDER_low_power = low_power
+GRADE_SOURCE_FOLDER_compact = compact
+GRADE_SOURCE_DIR = build/$(GRADE_SOURCE_FOLDER_$(GRADE))/source
 GRADE_FLOW_ENV = $(if $(GRADE),FLOW_ABSTRACT=build/prach_antenna$(G)/layout FLOW_REVISION=$(GRADE))
 
 # KIT VIEWS
@@ -58,6 +63,7 @@ placed_netlist = $(call PLACED_PREFIX,$(1)).v
 -include eco/eco.mk
 -include grade/grade.mk
 -include low_power/low_power.mk
+-include compact/compact.mk
 -include tests/unit/units.mk
 -include tests/mutants/draws.mk
 -include tests/periods/periods.mk
@@ -126,9 +132,10 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 # signed off in build/signoff/bluetail_prach_metal_eco. The project's own
 # checks, the comparison of the flow's slack with sign-off's and the hand-off
 # views follow, on the changed top. The 122.88 MHz grade runs the same steps
-# on its own levels with GRADE=122, and the low-power revision with
-# GRADE=low_power, with its power by unit and over whole slots. The three
-# chains run side by side, each with its own threads. Each chain writes its log to
+# on its own levels with GRADE=122, the low-power revision with
+# GRADE=low_power, with its power by unit and over whole slots, and the
+# compact derivative with GRADE=compact, as the revision. The four chains
+# run side by side, each with its own threads, and each writes its log to
 # build/signoff_logs. Every step runs, and the make fails at the end if any
 # did.
 SIGNOFF_JOBS ?= 4
@@ -141,8 +148,20 @@ RELEASE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate signoff-e
 GRADE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate \
     floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views
 LOW_POWER_STEPS = $(GRADE_STEPS) equivalence-prach_antenna equivalence-bluetail_prach power-units power-slots
+COMPACT_STEPS = $(LOW_POWER_STEPS)
 
-.PHONY: signoff-release signoff-grade signoff-low-power
+# SOURCE COPIES
+# The release copy in build/eco/source feeds the other three, and a rule
+# that renews a copy first deletes it. The copies are therefore made once,
+# before the chains start, and the chains run with SOURCES_FROZEN=1, under
+# which a copy's rule only checks that it is there (eco/eco.mk,
+# grade/grade.mk, low_power/low_power.mk, compact/compact.mk).
+.PHONY: sources
+sources:
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory grade-sources low-power-sources compact-sources
+
+.PHONY: signoff-release signoff-grade signoff-low-power signoff-compact
 signoff-release:
 	@failed=""; \
 	for step in $(RELEASE_STEPS); do \
@@ -167,19 +186,32 @@ signoff-low-power: low-power-sources
 	done; \
 	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
 
+signoff-compact: compact-sources
+	@failed=""; \
+	for step in $(COMPACT_STEPS); do \
+	    echo "=== $$step (compact derivative)"; \
+	    $(MAKE) --no-print-directory $$step GRADE=compact || failed="$$failed $$step"; \
+	done; \
+	[ -z "$$failed" ] || { echo "failed:$$failed"; exit 1; }
+
+SIGNOFF_CHAINS = release grade low-power compact
+
 signoff:
 	@mkdir -p build/signoff_logs
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory signoff-release > build/signoff_logs/release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory signoff-grade > build/signoff_logs/grade.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory signoff-low-power > build/signoff_logs/low_power.log 2>&1 & low_power=$$!; \
+	$(MAKE) --no-print-directory sources > build/signoff_logs/sources.log 2>&1 \
+	    || { tail -20 build/signoff_logs/sources.log; exit 1; }; \
+	pids=""; \
+	for chain in $(SIGNOFF_CHAINS); do \
+	    $(MAKE) --no-print-directory signoff-$$chain SOURCES_FROZEN=1 > build/signoff_logs/$$chain.log 2>&1 & pids="$$pids $$chain:$$!"; \
+	done; \
 	failed=""; \
-	wait $$release || failed="$$failed release"; \
-	wait $$grade || failed="$$failed grade"; \
-	wait $$low_power || failed="$$failed low_power"; \
-	for chain in release grade low_power; do \
+	for entry in $$pids; do \
+	    wait $${entry#*:} || failed="$$failed $${entry%%:*}"; \
+	done; \
+	for chain in $(SIGNOFF_CHAINS); do \
 	    echo "=== $$chain (build/signoff_logs/$$chain.log)"; \
-	    grep -E '^=== |^SIGNOFF |passed, [0-9]+ failed$$|^failed:' build/signoff_logs/$$chain.log; \
+	    grep -E '^=== |^SIGNOFF |passed, [0-9]+ failed$$|^failed:|is missing while the chains run' build/signoff_logs/$$chain.log; \
 	done; \
 	echo "make signoff took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	[ -z "$$failed" ] || { echo "failed chains:$$failed"; exit 1; }
@@ -224,3 +256,4 @@ ci:
 clean:
 	rm -rf build/prach_antenna build/bluetail_prach build/prach_antenna_122 build/bluetail_prach_122 build/grade build/signoff
 	rm -rf build/prach_antenna_low_power build/bluetail_prach_low_power build/low_power build/power build/power_low_power
+	rm -rf build/prach_antenna_compact build/bluetail_prach_compact build/compact build/power_compact

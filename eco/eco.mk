@@ -13,6 +13,10 @@ ECO_NETLIST = $(ECO_DIR)/synth/bluetail_prach.v
 
 eco-sources: $(ECO_DESIGN)
 
+ifeq ($(SOURCES_FROZEN),1)
+$(ECO_DESIGN):
+	@echo "$@ is missing while the chains run"; exit 1
+else
 $(ECO_DESIGN): design.json eco/design.py $(ECO_PATCHES) $(wildcard rtl/*.v tb/*.sv model/*.py tests/unit/*)
 	rm -rf $(ECO_SOURCE_DIR)
 	mkdir -p $(ECO_SOURCE_DIR)/tests
@@ -23,6 +27,7 @@ $(ECO_DESIGN): design.json eco/design.py $(ECO_PATCHES) $(wildcard rtl/*.v tb/*.
 	    patch -p1 --forward --no-backup-if-mismatch -r - -d $(ECO_SOURCE_DIR) < $$patch || exit 1; \
 	done
 	python3 eco/design.py $(ECO_SOURCE_DIR)
+endif
 
 # SYNTHESIS OF THE CHANGED RTL
 eco-synth: $(ECO_NETLIST)

@@ -17,8 +17,13 @@ GRADE_BENCH_PERIOD = $(GRADE_PERIOD)
 
 grade-sources: $(GRADE_122_SOURCE_DIR)/design.json
 
+ifeq ($(SOURCES_FROZEN),1)
+$(GRADE_122_SOURCE_DIR)/design.json:
+	@echo "$@ is missing while the chains run"; exit 1
+else
 $(GRADE_122_SOURCE_DIR)/design.json: $(ECO_DESIGN) designs/prach_antenna.json grade/sources.py grade/grade.mk $(GRADE_PATCHES)
 	python3 grade/sources.py $(ECO_SOURCE_DIR) $(GRADE_122_SOURCE_DIR) 122 $(GRADE_PERIOD) $(GRADE_BENCH_PERIOD) - $(GRADE_PATCHES)
+endif
 
 $(GRADE_122_SOURCE_DIR)/designs/prach_antenna.json: $(GRADE_122_SOURCE_DIR)/design.json
 	@test -f $@

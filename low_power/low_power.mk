@@ -13,8 +13,13 @@ LOW_POWER_UNITS = $(sort $(wildcard low_power/rtl/*.v))
 
 low-power-sources: $(LOW_POWER_SOURCE_DIR)/design.json
 
+ifeq ($(SOURCES_FROZEN),1)
+$(LOW_POWER_SOURCE_DIR)/design.json:
+	@echo "$@ is missing while the chains run"; exit 1
+else
 $(LOW_POWER_SOURCE_DIR)/design.json: $(ECO_DESIGN) designs/prach_antenna.json grade/sources.py low_power/low_power.mk $(LOW_POWER_UNITS)
 	python3 grade/sources.py $(ECO_SOURCE_DIR) $(LOW_POWER_SOURCE_DIR) low_power $(LOW_POWER_PERIOD) $(LOW_POWER_PERIOD) low_power/rtl
+endif
 
 $(LOW_POWER_SOURCE_DIR)/designs/prach_antenna.json: $(LOW_POWER_SOURCE_DIR)/design.json
 	@test -f $@
