@@ -37,6 +37,11 @@ proc overlaps {a b} {
     return [expr {[$a xMax] > [$b xMin] && [$a xMin] < [$b xMax] && [$a yMax] > [$b yMin] && [$a yMin] < [$b yMax]}]
 }
 
+proc covers {area box} {
+    lassign $area left bottom right top
+    return [expr {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top}]
+}
+
 # INSTANCES
 set macros {}
 set cells {}
@@ -70,12 +75,18 @@ set unplaced [llength [lmap inst [concat $macros $cells] {expr {[$inst isPlaced]
 report [expr {$unplaced == 0}] placed "$unplaced of [llength [concat $macros $cells]] instances unplaced"
 
 # MACRO ORIENTATIONS
+# Stacked coherent RAMs face each other, the lower one flipped.
 set expected {}
-foreach inst $macros {
+set coherent_index 0
+set by_name [lsort -dictionary -index 0 [lmap inst $macros {list [$inst getName] $inst}]]
+foreach inst [lmap pair $by_name {lindex $pair 1}] {
     set master [[$inst getMaster] getName]
     switch -glob -- "$level $master [$inst getName]" {
         "prach_antenna RM_IHPSG13_2P_*" { set want R0 }
-        "prach_antenna RM_IHPSG13_1P_*" { set want MX }
+        "prach_antenna RM_IHPSG13_1P_*" {
+            set want [expr {$coherent_stack && $coherent_index == 1 ? "R0" : "MX"}]
+            incr coherent_index
+        }
         "bluetail_prach prach_antenna u_antenna_1" -
         "bluetail_prach prach_antenna u_antenna_3" { set want MY }
         default { set want R0 }
@@ -83,6 +94,24 @@ foreach inst $macros {
     set orient [$inst getOrient]
     report [expr {$orient eq $want && $orient in {R0 MX MY R180}}] orientation \
         "[$inst getName] ($master) is $orient, planned $want"
+}
+
+# COHERENT STACK
+if {$level eq "prach_antenna" && $coherent_stack} {
+    set stack [lmap inst $macros {expr {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]] ? [$inst getBBox] : [continue]}}]
+    set lower [lindex [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $stack] 0]
+    set upper [lindex [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $stack] 1]
+    set gap [expr {[$upper yMin] - [$lower yMax]}]
+    report [expr {[llength $stack] == 2 && [$lower xMin] == [$core xMin] && [$upper xMin] == [$core xMin]
+                  && [$lower yMin] == [$core yMin] && abs($gap - $coherent_pin_channel * $dbu) < 1}] coherent_stack \
+        "coherent RAMs at x [um [$lower xMin]] and [um [$upper xMin]] um, [um $gap] um pin channel, planned $coherent_pin_channel in the south-west corner"
+}
+
+# DIE AREA
+if {$die_area_limit ne {}} {
+    set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+    report [expr {$die_area <= $die_area_limit}] die_area [format "%.0f um2 (%s x %s um), at most %.0f" \
+        $die_area [um [$die dx]] [um [$die dy]] $die_area_limit]
 }
 
 # KEEP-OUTS
@@ -131,14 +160,44 @@ if {$level eq "bluetail_prach"} {
     set east [tcl::mathfunc::max {*}[lmap box $partitions {$box xMax}]]
     set south [tcl::mathfunc::min {*}[lmap box $partitions {$box yMin}]]
     set north [tcl::mathfunc::max {*}[lmap box $partitions {$box yMax}]]
-    report [expr {abs(($west - [$die xMin]) - $edge_channel * $dbu) <= $site_width * $dbu
-                  && abs(([$die xMax] - $east) - $edge_channel * $dbu) <= $site_width * $dbu}] edge_channel \
-        "west [um [expr {$west - [$die xMin]}]] um, east [um [expr {[$die xMax] - $east}]] um, south [um [expr {$south - [$die yMin]}]] um, planned $edge_channel"
+    # Side channels of at least the planned width, equal on both sides,
+    # and a south channel of the planned width.
+    set west_channel [expr {$west - [$die xMin]}]
+    set east_channel [expr {[$die xMax] - $east}]
+    set south_gap [expr {$south - [$die yMin]}]
+    report [expr {$west_channel >= round($edge_channel * $dbu) - $site_width * $dbu
+                  && abs($west_channel - $east_channel) <= $site_width * $dbu}] edge_channel \
+        "west [um $west_channel] um, east [um $east_channel] um, at least $edge_channel planned"
+    report [expr {abs($south_gap - $south_channel * $dbu) <= $row_height * $dbu}] south_channel \
+        "south [um $south_gap] um, planned $south_channel"
     set band [expr {[$die yMax] - $north}]
     set phy [[$block findInst u_phy] getBBox]
     set free [expr {[$phy yMin] - round($phy_halo * $dbu) - $north}]
     report [expr {$free >= round($phy_free_below * $dbu)}] band \
         "[um $band] um high (about $band_height planned), [um $free] um free below the PHY halo, at least $phy_free_below"
+    # The core grid keeps off the PHY and its halo. Only the PHY's own VDD
+    # and VSS leads, at most 85 um long, cross the halo to the grid.
+    set phy_area [list [$phy xMin] [$phy yMin] [$phy xMax] [$phy yMax]]
+    set reach [expr {round($phy_halo * $dbu)}]
+    set halo_area [list [expr {[$phy xMin] - $reach}] [expr {[$phy yMin] - $reach}] [expr {[$phy xMax] + $reach}] [expr {[$phy yMax] + $reach}]]
+    set over_phy 0
+    set over_halo 0
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia]} {
+                    continue
+                }
+                if {[covers $phy_area $wire]} {
+                    incr over_phy
+                } elseif {[covers $halo_area $wire] && max([$wire getDX], [$wire getDY]) > round(($phy_halo + 60.0) * $dbu)} {
+                    incr over_halo
+                }
+            }
+        }
+    }
+    report [expr {$over_phy == 0 && $over_halo == 0}] phy_straps \
+        "$over_phy core straps over the PHY, $over_halo across its $phy_halo um halo beyond the PHY's own leads"
     set ratio [expr {double([$die dx]) / [$die dy]}]
     report [expr {abs($ratio - 1.5) < 0.01}] aspect [format "die %s x %s um, %.3f to 1" [um [$die dx]] [um [$die dy]] $ratio]
 }

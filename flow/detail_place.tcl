@@ -16,9 +16,9 @@ repair_design
 # The placer leaves clock nets out, so a gate lands beside the source of its
 # enable, which at the top can lie millimetres from the registers that it
 # drives. The tree then reaches that gate early and holds every other
-# register back to balance it. In the revision's top each gate is moved to
-# the middle of the cells that it drives before legalization.
-if {$revision eq "low_power" && $level eq "bluetail_prach"} {
+# register back to balance it. Where the settings ask for it, each gate is
+# moved to the middle of the cells that it drives before legalization.
+if {$gates_at_loads} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set gate_names {}

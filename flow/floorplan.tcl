@@ -101,10 +101,10 @@ if {$level eq "prach_antenna"} {
     lassign [master_size sample_link_phy] phy_width phy_height
     set die_width [expr {2 * $partition_width + $partition_channel + 2 * $edge_channel}]
     set least_band [expr {$phy_height + $phy_halo + $phy_free_below}]
-    set die_height [expr {max($die_width * 2.0 / 3.0, $edge_channel + 2 * $partition_height + $partition_channel + $least_band)}]
+    set die_height [expr {max($die_width * 2.0 / 3.0, $south_channel + 2 * $partition_height + $partition_channel + $least_band)}]
     set die_width [snap [expr {max($die_width, $die_height * 1.5)}] $site_width]
     set die_height [snap [expr {$die_width * 2.0 / 3.0}] $row_height]
-    set band [expr {$die_height - $edge_channel - 2 * $partition_height - $partition_channel}]
+    set band [expr {$die_height - $south_channel - 2 * $partition_height - $partition_channel}]
     puts [format "floorplan: die %.2f x %.2f um, band %.2f um" $die_width $die_height $band]
     set margin_x [snap $top_margin $site_width]
     set margin_y [snap $top_margin $row_height]
@@ -137,11 +137,19 @@ if {$level eq "prach_antenna"} {
     }
 
     # COHERENT RAMS
-    # South corners, flipped so that the pins face north.
-    set places [list $core_left [expr {$core_right - $coherent_width}]]
-    foreach inst [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist] x $places {
-        place_macro -macro_name [$inst getName] -orientation MX -exact \
-            -location [list $x $core_bottom]
+    # South corners, flipped so that the pins face north. Stacked, the
+    # lower RAM is flipped and the upper one not, so that their pins face
+    # each other across the pin channel.
+    if {$coherent_stack} {
+        set places [list [list $core_left $core_bottom MX] \
+            [list $core_left [expr {$core_bottom + $coherent_height + $coherent_pin_channel}] R0]]
+    } else {
+        set places [list [list $core_left $core_bottom MX] [list [expr {$core_right - $coherent_width}] $core_bottom MX]]
+    }
+    foreach inst [macros_of RM_IHPSG13_1P_512x64_c2_bm_bist] place $places {
+        lassign $place x y orientation
+        place_macro -macro_name [$inst getName] -orientation $orientation -exact \
+            -location [list $x $y]
     }
 
 } else {
@@ -153,7 +161,7 @@ if {$level eq "prach_antenna"} {
     # for the band shares the extra width between both edge channels.
     set west [snap [expr {($die_width - 2 * $partition_width - $partition_channel) / 2.0}] $site_width]
     set east [expr {$west + $partition_width + floor($partition_channel / $site_width) * $site_width}]
-    set south [snap $edge_channel $row_height]
+    set south [snap $south_channel $row_height]
     set north [expr {$south + $partition_height + floor($partition_channel / $row_height) * $row_height}]
     set places [list $west $north R0 $east $north MY $west $south R0 $east $south MY]
     foreach inst [macros_of prach_antenna] {x y orientation} $places {

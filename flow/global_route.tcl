@@ -134,10 +134,10 @@ foreach inst [$block getInsts] {
     if {$input eq "NULL" || [llength [$input getBTerms]] > 0 || [llength [$input getITerms]] != 2} {
         continue
     }
-    # The revision's top tree is deeper and balanced across its gates, and
+    # A gated top's tree is deeper and balanced across its gates, and
     # taking out its repeaters on the long channel branches left those
     # registers up to 0.5 ns early, so its clock nets keep every buffer.
-    if {$revision eq "low_power" && $level eq "bluetail_prach" && [$input getSigType] eq "CLOCK"} {
+    if {$keep_clock_repeaters && [$input getSigType] eq "CLOCK"} {
         continue
     }
     foreach iterm [$input getITerms] {

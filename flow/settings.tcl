@@ -52,11 +52,15 @@ set macro_halo 10.0
 set macro_gap 20.0
 set port_span 300.0                     ;# partition pins from the north end
 set partition_channel 40.0
-set edge_channel 150.0
+set edge_channel 150.0                  ;# each side channel, at least
+set south_channel 150.0
+set die_area_limit {}                   ;# um2, where a goal sets one
 set band_height 520.0
 set phy_halo 25.0
 set phy_free_below 110.0
 set top_margin 5.0                    ;# core straps reach the PHY pins near the north edge
+set coherent_stack 0                    ;# coherent RAMs side by side on the south edge
+set coherent_pin_channel 0.0
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -64,6 +68,10 @@ set site_width 0.48
 # PLACEMENT
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : {}}]
+# The revision's top moves each clock gate to the middle of its loads
+# before legalization (flow/detail_place.tcl).
+set gates_at_loads [expr {$revision eq "low_power" && $level eq "bluetail_prach"}]
 
 # CLOCK TREE
 set port_buffer sg13g2_buf_4
@@ -73,7 +81,6 @@ set clock_skew_limit 0.25
 # of clock-pin slew at the typical corner, where sign-off allows 150 ps.
 # Nor does the low-power revision's partition, whose ungated tree keeps few
 # sinks far apart: a buf_1 leaf there gave 299 ps at res_data[17].
-set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) : {}}]
 set clock_buffers [expr {$level eq "bluetail_prach" || $revision eq "low_power" ? {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} : {}}]
 set hold_margin 0.1
 set limit_margin 10                     ;# percent of slew and load limits
@@ -89,6 +96,9 @@ set setup_margin [expr {$level eq "bluetail_prach" ? 0.45 : 0.05}]
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# The revision's top keeps every repeater on its clock nets when chained
+# buffers are removed (flow/global_route.tcl).
+set keep_clock_repeaters [expr {$revision eq "low_power" && $level eq "bluetail_prach"}]
 set diode_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -117,3 +127,9 @@ set scan_chain_count [expr {$level eq "prach_antenna" ? 4 : 5}]
 set scan_chain_first [expr {$level eq "prach_antenna" ? 0 : 16}]
 set scan_enable_fanout 8
 set scan_buffer sg13g2_buf_4
+
+# DERIVATIVE
+# The compact derivative changes only these settings, by stage.
+if {$revision eq "compact"} {
+    source flow/compact.tcl
+}
