@@ -102,9 +102,10 @@ if {$level eq "prach_antenna" && $coherent_stack} {
     set lower [lindex [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $stack] 0]
     set upper [lindex [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $stack] 1]
     set gap [expr {[$upper yMin] - [$lower yMax]}]
-    report [expr {[llength $stack] == 2 && [$lower xMin] == [$core xMin] && [$upper xMin] == [$core xMin]
+    set stack_left [expr {[$core xMin] + round($coherent_west_gap * $dbu)}]
+    report [expr {[llength $stack] == 2 && [$lower xMin] == $stack_left && [$upper xMin] == $stack_left
                   && [$lower yMin] == [$core yMin] && abs($gap - $coherent_pin_channel * $dbu) < 1}] coherent_stack \
-        "coherent RAMs at x [um [$lower xMin]] and [um [$upper xMin]] um, [um $gap] um pin channel, planned $coherent_pin_channel in the south-west corner"
+        "coherent RAMs at x [um [$lower xMin]] and [um [$upper xMin]] um, [um $gap] um pin channel, planned $coherent_pin_channel, [um [expr {$stack_left - [$core xMin]}]] um off the core's west edge"
 }
 
 # DIE AREA

@@ -8,17 +8,32 @@ set target_utilization 0.70
 set utilization_tolerance 0.02
 set frozen_core {1531.20 805.14}
 set coherent_stack 1
-set coherent_pin_channel 60.0
+# The trial route of the first floorplan (60 um channel, stack against the
+# west edge) overflowed by about 2 tracks an edge at the channel's east
+# mouth and along the west end of the stack. The channel gains two rows
+# from the band above the stack, and the stack stands one halo off the
+# west edge.
+set coherent_pin_channel 67.56
+set coherent_west_gap 10.08
 set edge_channel 100.0
 set south_channel 60.0
 set band_height 495.0
 set die_area_limit [expr {$level eq "prach_antenna" ? 1300000 : 8100000}]
 
 # PLACEMENT
-set gates_at_loads [expr {$level eq "bluetail_prach"}]
+# Both levels move each clock gate to the middle of its loads. Left beside
+# its enable logic, a partition's gate stood 200 to 980 um from its
+# registers, and those groups came 0.49 ns after the RAM clocks.
+set gates_at_loads 1
 
 # CLOCK TREE
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # ROUTING
+# The narrower partition's port paths end 0.18 ns worse at the slow corner
+# with maximum RC than in the repair at nominal RC, so its closing repair
+# keeps that much more margin.
 set keep_clock_repeaters [expr {$level eq "bluetail_prach"}]
+if {$level eq "prach_antenna"} {
+    set setup_margin 0.25
+}

@@ -30,7 +30,9 @@ global_route -allow_congestion -verbose
 # PICTURES
 # The heat map fills only in a GUI session, and only when rebuilt after the
 # route. The top is drawn at its two north corners, each 800 um square,
-# where the PHY and the east pins meet the edge channels.
+# where the PHY and the east pins meet the edge channels, and at each
+# partition stage box. The partition is drawn whole and, with stacked
+# coherent RAMs, at their shared pin channel.
 gui::set_heatmap Routing rebuild
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,11 +40,32 @@ set die [$block getDieArea]
 set die_right [expr {double([$die xMax]) / $dbu}]
 set die_top [expr {double([$die yMax]) / $dbu}]
 set corner_size 800.0
-set corners [list \
-    northwest [list 0 [expr {$die_top - $corner_size}] $corner_size $die_top] \
-    northeast [list [expr {$die_right - $corner_size}] [expr {$die_top - $corner_size}] $die_right $die_top]]
-foreach {name area} $corners {
-    save_image -area $area -resolution [expr {$corner_size / 1000.0}] \
+if {$level eq "bluetail_prach"} {
+    set views [list \
+        northwest [list 0 [expr {$die_top - $corner_size}] $corner_size $die_top] \
+        northeast [list [expr {$die_right - $corner_size}] [expr {$die_top - $corner_size}] $die_right $die_top]]
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            set margin 100.0
+            lappend views [$region getName] [list \
+                [expr {max(0.0, [$box xMin] / double($dbu) - $margin)}] [expr {max(0.0, [$box yMin] / double($dbu) - $margin)}] \
+                [expr {min($die_right, [$box xMax] / double($dbu) + $margin)}] [expr {min($die_top, [$box yMax] / double($dbu) + $margin)}]]
+        }
+    }
+} else {
+    set views [list partition [list 0 0 $die_right $die_top]]
+    if {$coherent_stack} {
+        set boxes [lmap inst [$block getInsts] {
+            expr {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]] ? [$inst getBBox] : [continue]}
+        }]
+        set right [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / double($dbu)}]
+        set middle [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMax}]] + [tcl::mathfunc::max {*}[lmap box $boxes {$box yMin}]]) / 2.0 / $dbu}]
+        lappend views pin_channel [list [expr {$right - 500.0}] [expr {$middle - 150.0}] [expr {$right + 100.0}] [expr {$middle + 150.0}]]
+    }
+}
+foreach {name area} $views {
+    lassign $area left bottom right top
+    save_image -area $area -resolution [expr {max($right - $left, $top - $bottom) / 1000.0}] \
         -display_option {Nets/Power false} \
         -display_option {Nets/Ground false} \
         -display_option [list "Heat Maps/Routing Congestion" true] \

@@ -141,8 +141,9 @@ if {$level eq "prach_antenna"} {
     # lower RAM is flipped and the upper one not, so that their pins face
     # each other across the pin channel.
     if {$coherent_stack} {
-        set places [list [list $core_left $core_bottom MX] \
-            [list $core_left [expr {$core_bottom + $coherent_height + $coherent_pin_channel}] R0]]
+        set stack_left [expr {$core_left + $coherent_west_gap}]
+        set places [list [list $stack_left $core_bottom MX] \
+            [list $stack_left [expr {$core_bottom + $coherent_height + $coherent_pin_channel}] R0]]
     } else {
         set places [list [list $core_left $core_bottom MX] [list [expr {$core_right - $coherent_width}] $core_bottom MX]]
     }

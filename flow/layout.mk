@@ -5,7 +5,7 @@
 # constraint file takes the grade's suffix $(G) (grade/grade.mk).
 LAYOUT_LEVELS = prach_antenna bluetail_prach
 LAYOUT_THREADS ?= 4
-LAYOUT_SCRIPTS = flow/settings.tcl
+LAYOUT_SCRIPTS = flow/settings.tcl $(if $(filter compact,$(GRADE)),flow/compact.tcl)
 PARTITION_VIEWS = build/prach_antenna$(G)/layout/prach_antenna.lef \
 	build/prach_antenna$(G)/layout/prach_antenna_slow.lib \
 	build/prach_antenna$(G)/layout/prach_antenna_typ.lib \

@@ -61,6 +61,7 @@ set phy_free_below 110.0
 set top_margin 5.0                    ;# core straps reach the PHY pins near the north edge
 set coherent_stack 0                    ;# coherent RAMs side by side on the south edge
 set coherent_pin_channel 0.0
+set coherent_west_gap 0.0               ;# stack off the core's west edge
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
