@@ -26,8 +26,20 @@ set die_area_limit [expr {$level eq "prach_antenna" ? 1300000 : 8100000}]
 # registers, and those groups came 0.49 ns after the RAM clocks.
 set gates_at_loads 1
 
+# The setup repair after the tree replaced the partitions' reset driver
+# with a chain of about 30 small buffers across the band and the east
+# channel, and the reset then took 5.0 ns of its 4.5 ns budget outside the
+# partition. The driver is kept where it was placed.
+set keep_reset_driver 1
+
 # CLOCK TREE
+# The partition's tree is held to a tighter skew, because its spread from
+# the RAM clocks to the gated read registers in the pin channel adds
+# directly to the skew over every sink at the top.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+if {$level eq "prach_antenna"} {
+    set clock_skew_limit 0.15
+}
 
 # ROUTING
 # The narrower partition's port paths end 0.18 ns worse at the slow corner

@@ -121,6 +121,9 @@ if {$level eq "bluetail_prach"} {
     }
     set reset_driver [partition_reset_driver $block [lmap place $reset_pins {lindex $place 0}] \
         [expr {round($reset_x)}] [expr {round($reset_y)}]]
+    if {$keep_reset_driver} {
+        $reset_driver setDoNotTouch 1
+    }
     puts "global_place: partitions' reset driven by [$reset_driver getName] from\
         [[[$reset_driver findITerm A] getNet] getName]"
     puts "global_place: $moved partition stage registers placed beside their pins"

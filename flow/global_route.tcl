@@ -134,6 +134,16 @@ foreach inst [$block getInsts] {
     if {$input eq "NULL" || [llength [$input getBTerms]] > 0 || [llength [$input getITerms]] != 2} {
         continue
     }
+    # A buffer that drives a cell kept by dont_touch cannot be removed.
+    set kept_load 0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+            set kept_load 1
+        }
+    }
+    if {$kept_load} {
+        continue
+    }
     # A gated top's tree is deeper and balanced across its gates, and
     # taking out its repeaters on the long channel branches left those
     # registers up to 0.5 ns early, so its clock nets keep every buffer.

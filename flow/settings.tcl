@@ -73,6 +73,7 @@ set revision [expr {[info exists ::env(FLOW_REVISION)] ? $::env(FLOW_REVISION) :
 # The revision's top moves each clock gate to the middle of its loads
 # before legalization (flow/detail_place.tcl).
 set gates_at_loads [expr {$revision eq "low_power" && $level eq "bluetail_prach"}]
+set keep_reset_driver 0                 ;# repairs may replace the partitions' reset driver
 
 # CLOCK TREE
 set port_buffer sg13g2_buf_4

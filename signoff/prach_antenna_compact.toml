@@ -14,23 +14,27 @@ sdc = ["constraints/prach_antenna_compact.func.sdc"]
 name = "shift"
 sdc = ["constraints/prach_antenna_compact.shift.sdc"]
 
-# The low-power revision keeps release 1.1's port budgets, since its port
-# registers stay on the ungated tree or behind a gate at the root of their
-# group (doc/plan.rst, Low-power revision).
+# The compact derivative. Port budgets, derived again from flat timing of
+# the derivative's first routed pair (doc/plan.rst, Compact derivative): the
+# time used outside the partition plus 0.5 ns for setup, and a hold window
+# of 0.3 ns on each side of the mean clock edge. The reset's hold budget is
+# what the top's reset tree delivers at the fast corner less the margin, so
+# the default entry takes the reset's hold budget and every other input
+# names its own. Scan and test ports keep 55% of the period (4.774 ns).
 [[timing.port]]
 name = ["*"]
-input_ns = [-0.3, 1.0]
+input_ns = [0.7, 1.0]
 output_ns = [-0.3, 1.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = ["lane_data*", "lane_valid"]
-input_ns = [-0.3, 1.9]
+input_ns = [-0.3, 1.6]
 
 [[timing.port]]
 name = ["coef_data*", "coef_valid"]
-input_ns = [-0.3, 1.3]
+input_ns = [-0.3, 1.4]
 
 [[timing.port]]
 name = ["seq_cmd*"]
@@ -38,11 +42,15 @@ input_ns = [-0.3, 1.4]
 
 [[timing.port]]
 name = ["res_data*", "res_valid", "res_kind"]
-output_ns = [-0.3, 1.1]
+output_ns = [-0.3, 2.4]
+
+[[timing.port]]
+name = ["sts_busy", "sts_saturated"]
+output_ns = [-0.3, 1.3]
 
 [[timing.port]]
 name = ["rst_core_n"]
-input_ns = [-0.3, 4.3]
+input_ns = [0.7, 5.1]
 
 [[timing.port]]
 name = ["scan_en", "test_mode", "scan_in*"]
