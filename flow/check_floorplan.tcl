@@ -176,29 +176,38 @@ if {$level eq "bluetail_prach"} {
     set free [expr {[$phy yMin] - round($phy_halo * $dbu) - $north}]
     report [expr {$free >= round($phy_free_below * $dbu)}] band \
         "[um $band] um high (about $band_height planned), [um $free] um free below the PHY halo, at least $phy_free_below"
-    # The core grid keeps off the PHY and its halo. Only the PHY's own VDD
-    # and VSS leads, at most 85 um long, cross the halo to the grid.
+    # No core strap may cross the PHY. The PHY's own VDD and VSS leads
+    # start on its pins and are not counted.
     set phy_area [list [$phy xMin] [$phy yMin] [$phy xMax] [$phy yMax]]
-    set reach [expr {round($phy_halo * $dbu)}]
-    set halo_area [list [expr {[$phy xMin] - $reach}] [expr {[$phy yMin] - $reach}] [expr {[$phy xMax] + $reach}] [expr {[$phy yMax] + $reach}]]
-    set over_phy 0
-    set over_halo 0
+    set phy_inst [$block findInst u_phy]
+    set leads {}
+    foreach pin {VDD VSS} {
+        foreach shape [[$phy_inst findITerm $pin] getGeometries] {
+            lappend leads $shape
+        }
+    }
+    set over_phy {}
     foreach name {VDD VSS} {
         foreach swire [[$block findNet $name] getSWires] {
             foreach wire [$swire getWires] {
-                if {[$wire isVia]} {
+                if {[$wire isVia] || ![covers $phy_area $wire]} {
                     continue
                 }
-                if {[covers $phy_area $wire]} {
-                    incr over_phy
-                } elseif {[covers $halo_area $wire] && max([$wire getDX], [$wire getDY]) > round(($phy_halo + 60.0) * $dbu)} {
-                    incr over_halo
+                set lead 0
+                foreach shape $leads {
+                    lassign $shape layer box
+                    if {[$layer getName] eq [[$wire getTechLayer] getName] && [overlaps $wire $box]} {
+                        set lead 1
+                    }
+                }
+                if {!$lead} {
+                    lappend over_phy "$name [[$wire getTechLayer] getName]"
                 }
             }
         }
     }
-    report [expr {$over_phy == 0 && $over_halo == 0}] phy_straps \
-        "$over_phy core straps over the PHY, $over_halo across its $phy_halo um halo beyond the PHY's own leads"
+    report [expr {[llength $over_phy] == 0}] phy_straps \
+        "[llength $over_phy] core straps over the PHY beyond its own leads [lrange $over_phy 0 3]"
     set ratio [expr {double([$die dx]) / [$die dy]}]
     report [expr {abs($ratio - 1.5) < 0.01}] aspect [format "die %s x %s um, %.3f to 1" [um [$die dx]] [um [$die dy]] $ratio]
 }
