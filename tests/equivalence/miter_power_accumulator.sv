@@ -68,7 +68,10 @@ module miter_power_accumulator (
 
     // DUMPS
     // A dump is 1,024 powers on consecutive cycles, and occasions open and
-    // close between dumps.
+    // close between dumps. Dumps come a repetition apart, so a dump starts
+    // only while the accumulator is idle. Without that, a dump that starts
+    // one cycle after the last one loses its first pair read to the last
+    // pair's write, in both copies alike.
     wire       power_valid = sum_valid & sum_kind;
     reg  [9:0] dump_position;
 
@@ -81,6 +84,8 @@ module miter_power_accumulator (
     always @(posedge clk) begin
         if (dump_position != 10'd0)
             assume (power_valid);
+        if (dump_position == 10'd0 && power_valid)
+            assume (!release_busy);
         if (occasion_open || occasion_close)
             assume (!power_valid && !release_busy);
     end
@@ -167,5 +172,90 @@ module miter_power_accumulator (
     always @(posedge clk)
         if (settled && read_landed[1])
             assert (release_search_data == revision_search_data);
+
+    // REGISTER CORRESPONDENCE
+    // Driven from the copies' registers by the run script. Control, the bin
+    // count and the registers loaded only with a valid agree in every cycle.
+    // The gated stage registers agree while their stage is valid, and the
+    // read registers once a read has landed.
+    wire [1:0]  release_half_state_0, revision_half_state_0;
+    wire [1:0]  release_half_state_1, revision_half_state_1;
+    wire        release_next_half, revision_next_half;
+    wire        release_last_closed_half, revision_last_closed_half;
+    wire        release_searched_half, revision_searched_half;
+    wire        release_occasion_has_half, revision_occasion_has_half;
+    wire        release_occasion_half, revision_occasion_half;
+    wire        release_occasion_discarded, revision_occasion_discarded;
+    wire        release_set_discard, revision_set_discard;
+    wire [9:0]  release_bin, revision_bin;
+    wire        release_word_valid, revision_word_valid;
+    wire [9:0]  release_word_bin, revision_word_bin;
+    wire [33:0] release_word, revision_word;
+    wire [1:0]  release_mode, revision_mode;
+    wire [33:0] release_even_power, revision_even_power;
+    wire [33:0] release_odd_power, revision_odd_power;
+    wire        release_combine_valid, revision_combine_valid;
+    wire        release_combine_add, revision_combine_add;
+    wire [8:0]  release_combine_address, revision_combine_address;
+    wire [63:0] release_read_register_0, revision_read_register_0;
+    wire [63:0] release_read_register_1, revision_read_register_1;
+    wire        release_write_valid, revision_write_valid;
+    wire [8:0]  release_write_address, revision_write_address;
+
+    always @(posedge clk)
+        if (settled) begin
+            assert (release_half_state_0 == revision_half_state_0 && release_half_state_1 == revision_half_state_1
+                    && release_next_half == revision_next_half && release_last_closed_half == revision_last_closed_half
+                    && release_searched_half == revision_searched_half);
+            assert (release_occasion_has_half == revision_occasion_has_half
+                    && release_occasion_half == revision_occasion_half
+                    && release_occasion_discarded == revision_occasion_discarded
+                    && release_set_discard == revision_set_discard);
+            assert (release_bin == revision_bin && release_word_valid == revision_word_valid
+                    && release_word_bin == revision_word_bin && release_mode == revision_mode);
+            assert (release_even_power == revision_even_power && release_odd_power == revision_odd_power
+                    && release_combine_valid == revision_combine_valid && release_combine_add == revision_combine_add
+                    && release_write_valid == revision_write_valid);
+            if (release_word_valid)
+                assert (release_word == revision_word);
+            if (release_combine_valid)
+                assert (release_combine_address == revision_combine_address);
+            if (release_write_valid)
+                assert (release_write_address == revision_write_address && release_write_data == revision_write_data);
+            if (read_landed[1])
+                assert (release_read_register_0 == revision_read_register_0
+                        && release_read_register_1 == revision_read_register_1);
+        end
+
+    // HALVES
+    // Both copies check that a dump is 1,024 consecutive powers and that the
+    // half being filled is never the half under search. The bin count follows
+    // the dump, an occasion's half stays filling while the occasion holds it,
+    // a dump in the pipeline belongs to an occasion with a half unless it is
+    // dropped, and the half under search stays searching until its done.
+    wire [1:0] occasion_half_state = release_occasion_half ? release_half_state_1 : release_half_state_0;
+    wire [1:0] searched_half_state = release_searched_half ? release_half_state_1 : release_half_state_0;
+
+    always @(posedge clk)
+        if (settled) begin
+            assert (release_bin == dump_position);
+            if (release_occasion_has_half)
+                assert (occasion_half_state == 2'd1);
+            if ((release_word_valid && release_mode != 2'd0) || release_combine_valid || release_write_valid)
+                assert (release_occasion_has_half);
+            if (searching)
+                assert (searched_half_state == 2'd3);
+        end
+
+    // PAIR READS
+    // An added pair sums the old pair that its even bin read, so the read
+    // has landed in the read registers by the time the pair is combined.
+    always @(posedge clk)
+        if (settled) begin
+            if (release_word_valid && release_word_bin[0] && release_mode == 2'd2)
+                assert (read_landed[0]);
+            if (release_combine_valid && release_combine_add)
+                assert (read_landed[1]);
+        end
 
 endmodule

@@ -106,4 +106,58 @@ module miter_register_file (
         if (settled && release_acknowledge && answer_is_read)
             assert (release_read_data == revision_read_data);
 
+    // REGISTER CORRESPONDENCE
+    // Driven from the copies' registers by the run script. The gate opens for
+    // every access and status event, so each gated register agrees with
+    // release 1.1's in every cycle. The response agrees from the first read
+    // on, since neither copy resets it.
+    wire [1:0]  release_settle, revision_settle;
+    wire        release_ready, revision_ready;
+    wire        release_acknowledge_register, revision_acknowledge_register;
+    wire        release_enable, revision_enable;
+    wire        release_phy_enable, revision_phy_enable;
+    wire [3:0]  release_lane_enable, revision_lane_enable;
+    wire [9:0]  release_start, revision_start;
+    wire [6:0]  release_length_m1, revision_length_m1;
+    wire [3:0]  release_shift, revision_shift;
+    wire [15:0] release_limit, revision_limit;
+    wire [31:0] release_threshold_register, revision_threshold_register;
+    wire [9:0]  release_window_length, revision_window_length;
+    wire [5:0]  release_window_count, revision_window_count;
+    wire [7:0]  release_sticky, revision_sticky;
+    wire        release_no_occasion, revision_no_occasion;
+    wire [15:0] release_rep_cycles, revision_rep_cycles;
+    wire [15:0] release_occasions, revision_occasions;
+    wire [15:0] release_groups, revision_groups;
+    wire [15:0] release_angle, revision_angle;
+    wire [31:0] release_response, revision_response;
+    wire        release_read_strobe, revision_read_strobe;
+
+    reg response_loaded;
+
+    always @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            response_loaded <= 1'b0;
+        else if (release_read_strobe)
+            response_loaded <= 1'b1;
+
+    always @(posedge clk)
+        if (settled) begin
+            assert (release_settle == revision_settle && release_ready == revision_ready
+                    && release_acknowledge_register == revision_acknowledge_register);
+            assert (release_enable == revision_enable && release_phy_enable == revision_phy_enable
+                    && release_lane_enable == revision_lane_enable);
+            assert (release_start == revision_start && release_length_m1 == revision_length_m1
+                    && release_shift == revision_shift && release_limit == revision_limit
+                    && release_threshold_register == revision_threshold_register
+                    && release_window_length == revision_window_length
+                    && release_window_count == revision_window_count);
+            assert (release_sticky == revision_sticky && release_no_occasion == revision_no_occasion);
+            assert (release_rep_cycles == revision_rep_cycles && release_occasions == revision_occasions
+                    && release_groups == revision_groups && release_angle == revision_angle);
+            assert (release_read_strobe == revision_read_strobe);
+            if (response_loaded)
+                assert (release_response == revision_response);
+        end
+
 endmodule

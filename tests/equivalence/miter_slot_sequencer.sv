@@ -111,4 +111,60 @@ module miter_slot_sequencer (
         if (settled)
             assert (release_outputs == revision_outputs);
 
+    // REGISTER CORRESPONDENCE
+    // Driven from the copies' registers by the run script. The occasion gate
+    // opens on every marker, at the configuration command and at the end of
+    // a slot, which are the only cycles in which release 1.1 loads those
+    // registers, so every register agrees in every cycle.
+    wire        release_frame_slot, revision_frame_slot;
+    wire        release_frame_first, revision_frame_first;
+    wire        release_frame_last, revision_frame_last;
+    wire [9:0]  release_frame_root, revision_frame_root;
+    wire [3:0]  release_busy_seen, revision_busy_seen;
+    wire [3:0]  release_saturated_seen, revision_saturated_seen;
+    wire        release_pending, revision_pending;
+    wire [2:0]  release_since_command, revision_since_command;
+    wire [3:0]  release_state, revision_state;
+    wire        release_occasion_is_open, revision_occasion_is_open;
+    wire [9:0]  release_occasion_window_start, revision_occasion_window_start;
+    wire [6:0]  release_occasion_window_length_m1, revision_occasion_window_length_m1;
+    wire [3:0]  release_occasion_dump_shift, revision_occasion_dump_shift;
+    wire        release_slot_first, revision_slot_first;
+    wire        release_slot_last, revision_slot_last;
+    wire [3:0]  release_correlation_shift, revision_correlation_shift;
+    wire        release_drop_seen, revision_drop_seen;
+    wire        release_decision_seen, revision_decision_seen;
+    wire [3:0]  release_stage, revision_stage;
+    wire [9:0]  release_stage_timer, revision_stage_timer;
+    wire [15:0] release_rep_count, revision_rep_count;
+
+    always @(posedge clk)
+        if (settled) begin
+            assert (release_frame_slot == revision_frame_slot && release_frame_first == revision_frame_first
+                    && release_frame_last == revision_frame_last && release_frame_root == revision_frame_root);
+            assert (release_busy_seen == revision_busy_seen && release_saturated_seen == revision_saturated_seen
+                    && release_pending == revision_pending && release_since_command == revision_since_command);
+            assert (release_state == revision_state && release_stage == revision_stage
+                    && release_stage_timer == revision_stage_timer && release_rep_count == revision_rep_count
+                    && release_drop_seen == revision_drop_seen && release_decision_seen == revision_decision_seen);
+            assert (release_occasion_is_open == revision_occasion_is_open
+                    && release_occasion_window_start == revision_occasion_window_start
+                    && release_occasion_window_length_m1 == revision_occasion_window_length_m1
+                    && release_occasion_dump_shift == revision_occasion_dump_shift);
+            assert (release_slot_first == revision_slot_first && release_slot_last == revision_slot_last
+                    && release_correlation_shift == revision_correlation_shift);
+        end
+
+    // COMMAND PENDING IN A TRANSFORM
+    // Both copies check that a stage request never finds a command pending.
+    // A command is pending exactly while the generator owes it, and within a
+    // transform the stage timer has then run one cycle longer than the wait.
+    always @(posedge clk)
+        if (settled) begin
+            assert (release_pending == command_outstanding);
+            assert (command_wait <= 4'd11);
+            if (release_state == 4'd4 && release_pending)
+                assert (release_stage_timer == {6'd0, command_wait} + 10'd1);
+        end
+
 endmodule
