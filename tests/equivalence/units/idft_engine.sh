@@ -1,0 +1,16 @@
+engine="smtbmc yices"
+depth=12
+probes="butterfly_active butterfly_index stage primary_bank butterfly_valid arrival_valid write_index zero_active
+        zero_index read_register_0 read_register_1 twiddle_1 lower_1 lower_2 lower_3"
+
+# METHOD
+# k-induction over the register correspondence in the miter.
+
+# MITER ASSUMPTIONS
+# test_mode held at 0
+# The release's datapath clock gate is open whenever the engine starts or
+# is busy, and from a profile request until its word is taken three cycles
+# later.
+# Both copies share one memory model whose read data leaves each macro on the
+# edge that samples its read and holds until its next read, with free
+# contents.
