@@ -817,8 +817,11 @@ Known limits and open items
 - The low-power revision's skew over every sink is 0.789 ns at the slow
   corner, 11 ps inside its limit (``c07``), and its top's insertion is
   0.7 ns longer than the release's.
-- The revision's slot sequencer, register file and power accumulator have
-  no finished proof against release 1.1's units, and its transform
-  engine, coherent accumulator and either level as a whole have none
-  (``tests/equivalence/README.rst``). The locked testbench passes on both
-  levels' RTL and netlists.
+- Every changed unit of the revision is proved equal to release 1.1's
+  unit, but either level as a whole has no such proof
+  (``tests/equivalence/README.rst``). The power accumulator's proof
+  assumes that a dump starts only while the accumulator is idle, and the
+  coherent accumulator's that commands and correlation reads come only
+  while no pass runs. Dumps come a repetition apart, and the sequencer
+  spaces its commands by the partitions' busy flags, so both hold in the
+  design. The locked testbench passes on both levels' RTL and netlists.

@@ -625,14 +625,20 @@ gate's enable. The survivors, each reasoned from the RTL and not proved:
        read only in the cycle after a real read
 
 Changed units are also compared with release 1.1's units by sequential
-equivalence (``make low-power-equivalence``, ``tests/equivalence``). The
-step decoder, correlator, multipliers, lane aligner, group control,
-drift estimator, report port, rotator and host interface are proved, some with their arithmetic
-replaced by the same exclusive OR in both copies. Each proof was seen to
-fail on a spoiled copy. The proofs of the slot sequencer, register file
-and power accumulator did not finish in 1,200 s and are not counted. The
-transform engine, the coherent accumulator and the two levels as a whole
-have no unit proof. Each level's netlist is proved equal to its own RTL
+equivalence (``make low-power-equivalence``, ``tests/equivalence``). Every
+changed unit of the revision is proved: the step decoder, correlator,
+multipliers, lane aligner, group control, drift estimator, report port,
+rotator, host interface, slot sequencer, register file, power
+accumulator, transform engine and coherent accumulator. Each unit's
+engine, depth, abstraction and assumptions are in its own file
+(``tests/equivalence/units``). Some proofs replace unchanged arithmetic by
+the same exclusive OR in both copies. The last five close by k-induction
+over a correspondence between the copies' registers that the miter asserts
+beside the outputs. The transform engine and the coherent accumulator are
+compared over one memory model shared by both copies, with their memory
+ports compared as outputs. Each new proof was seen to fail on a spoiled
+copy. Either level as a whole has no RTL proof against release 1.1, and
+each level's netlist is proved equal to its own RTL
 (``make equivalence-LEVEL GRADE=low_power``).
 
 Own checks

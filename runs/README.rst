@@ -579,6 +579,19 @@ listed as power runs, apart from the placement runs ``p01`` to ``p03``.
      - n/a
      - n/a
      - ``tests/equivalence/README.rst``
+   * - ``n02``
+     - revision, changed units against release 1.1's, settings per unit
+     - ``make low-power-equivalence``: fourteen unit proofs pass, the slot
+       sequencer, register file, power accumulator, transform engine and
+       coherent accumulator by k-induction over a register correspondence
+       in 1 to 4 s each, all fourteen in 28 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``tests/equivalence/README.rst``
    * - ``p01`` (power)
      - release 1.3's partition and delivered top, runs of ``c06``
      - ``make power-units power-slots``: whole run 17.038 and 123.790 mW,

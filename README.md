@@ -50,11 +50,12 @@ chains, and every routed DEF of releases 1.0 to 1.3 is the same file as in
 `prach_antenna_low_power` (30 passed) and `bluetail_prach_low_power` (31
 passed), run `r05`, and `make ci` passed 14 of 14 steps in 17 minutes
 (run `i02`). **Release 1.4 is commit `41376fb`.** Commits after it
-change only records and notes. `signoff/pending` holds no row. Still open:
-the revision's skew over every sink leaves 11 ps to its 0.8 ns limit, and
-three changed units (slot sequencer, register file, power accumulator)
-have no finished proof against release 1.1's units
-(`doc/integration.rst`, "Known limits and open items"). The earlier clean
+change only records, notes and the unit proofs. `signoff/pending` holds no
+row. Still open: the revision's skew over every sink leaves 11 ps to its
+0.8 ns limit (`doc/integration.rst`, "Known limits and open items"). Every
+changed unit of the revision is proved equal to release 1.1's unit (run
+`n02`, `tests/equivalence/README.rst`), and either level as a whole has no
+such proof. The earlier clean
 run `c07` at `5e40032` failed only in its last step, the revision's power
 over whole slots, through a fault of that make target.
 
