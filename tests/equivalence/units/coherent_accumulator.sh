@@ -4,7 +4,11 @@ probes="lead_active lead_index lag_index write_index pass_valid read_bank scale_
         read_register_1 read_request"
 
 # METHOD
-# k-induction over the register correspondence in the miter.
+# k-induction over the register correspondence in the miter, with the pass
+# indices and valids given by the cycles since the pass started, so that no
+# pass read meets a write of its bank.
+# Every relation is an assertion of the proof, proved by the same induction
+# as the outputs, so none of them narrows what is compared.
 
 # MITER ASSUMPTIONS
 # test_mode held at 0

@@ -9,6 +9,8 @@ probes="settle ready acknowledge_register enable phy_enable lane_enable start le
 # k-induction over the register correspondence in the miter: each register
 # of the revision equals release 1.1's in every cycle, and the response does
 # from the first read on.
+# Every relation is an assertion of the proof, proved by the same induction
+# as the outputs, so none of them narrows what is compared.
 
 # MITER ASSUMPTIONS
 # test_mode held at 0

@@ -8,6 +8,8 @@ probes="frame_slot frame_first frame_last frame_root busy_seen saturated_seen pe
 # k-induction over the register correspondence in the miter, with the
 # relation between a pending command, the generator's wait and the stage
 # timer that both copies' stage-spacing checks need.
+# Every relation is an assertion of the proof, proved by the same induction
+# as the outputs, so none of them narrows what is compared.
 
 # MITER ASSUMPTIONS
 # test_mode held at 0
