@@ -7,6 +7,7 @@ follows the clock tree. Area is the die, or the cell area for synthesis.
 The record of each run is in the file named. The power runs of the
 low-power revision are named ``p01`` and ``p02`` as in its plan and are
 listed as power runs, apart from the placement runs ``p01`` to ``p03``.
+The power trace ``t01`` is listed with them.
 
 .. list-table::
    :header-rows: 1
@@ -670,6 +671,21 @@ listed as power runs, apart from the placement runs ``p01`` to ``p03``.
      - n/a
      - n/a
      - none
+   * - ``t01`` (power)
+     - the revision's partition and top and release 1.3's partition and
+       delivered top, rebuilt
+     - ``--only power`` on each level (9.538, 80.034, 17.038 and 123.790
+       mW, as in ``p02`` and ``p01``), split by instance: 1.093 of the lane
+       aligner's 1.825 mW is on its entries' D pins, since the write word
+       reaches all 72 entries. The top's glue rises 0.280 mW, 0.165 mW of
+       it in repeaters on the lane aligner's nets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``power.rst``
 
 The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
 ``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,

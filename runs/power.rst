@@ -257,4 +257,159 @@ The lane aligner's buffer draws 1.83 mW where the shift lines drew
 registers, 0.13 mW in its 74 gates and 0.11 mW in other logic. The result
 adder, the band stage and the partition stages are release 1.1's units and
 draw what they did (``runs/low_power.rst``). The top level's glue logic
-draws 0.28 mW more, which was not traced further.
+draws 0.28 mW more. Both are traced in ``t01`` below.
+
+Lane aligner and top-level glue (``t01``)
+-----------------------------------------
+
+We rebuilt the revision's partition and top and release 1.3's partition
+and delivered top in a new build folder, and ran sign-off's power check
+alone on each level (``--only power``, typical corner, ``func`` mode,
+``workload`` run, seed 1). A top run with the power check alone counts
+its partitions at zero, so that ``power_units.py`` stops on it
+(``instances add up to 80.034 mW, the run reports 41.880 mW``). Each top
+was therefore run from a copy of its configuration that sets
+``power.macro_mw.prach_antenna`` to its own partition's figure, as
+``make power-slots`` does. The four runs gave 9.5385, 80.034, 17.038 and
+123.79 mW, and ``make power-units`` with and without ``GRADE=low_power``
+gave the tables of ``p02`` and ``p01`` again to the last digit. We did not
+compare the rebuilt DEFs with those of ``c08``.
+
+Every figure below is from these runs' ``power/instances.tsv`` and
+``activity/activity.tcl``, with the cells grouped by tracing the routed
+netlists (``layout/final.v`` of the revision's top and
+``metal_eco/final.v`` of the delivered top). The entry flops' power was
+split by pin in the same timer session as sign-off's power check, computed
+again with the activity of the D pins, then the scan data pins, then the
+clock pins of all 1,152 entries set to zero.
+
+The lane aligner
+~~~~~~~~~~~~~~~~
+
+The entries' own gates work as planned. Each entry's clock pulses in
+0.58% of cycles, once every 72 of the 41.8% of cycles in which the control
+gate is open, and the 1,152 entries' clock pins take 0.027 mW. Their D pins
+take 1.093 mW. The write word goes to the D pins of all 72 entries, and its
+16 bits change in 20.5% of cycles. A closed gate holds its entry's clock
+low, and the scan flop's Liberty charges every D change made with the
+clock low (``!CLK * RESET_B * !SCE``). So 71 of the 72 entries pay for
+every word that they do not store. Only the 26 capture and status flops
+and the 74 gates take the clock in every cycle.
+
+The timer charges about 40 fJ for each D change, twice the Liberty table's
+20 fJ. The D pin has a state-dependent group and a default group with the
+same table, and the timer adds the two. Entry 5, bit 0, in the same
+session with the timer's power debug messages on:
+
+.. code-block:: text
+
+   power:  D (!CLK*RESET_B)*!SCE  0.02  1.00  2.01e-14  4.80e-07 no pg_pin
+   power:  D   0.02  1.00  2.01e-14  4.81e-07 no pg_pin
+
+Sign-off judges the goals with this count, so we keep its figure. With one
+group, the D pins would take 0.547 mW.
+
+``u_lane_aligner``, whole run (revision's top, ``t01``):
+
+=========================================================  =====  =====
+part                                                       cells  mW
+=========================================================  =====  =====
+entry flops, D pins (the write word)                       1152   1.093
+entry flops, clock pins                                           0.027
+entry flops, scan data pins                                       0.013
+entry flops, scan enable, reset, outputs and leakage              0.008
+control group flops (control gate, open 41.8% of cycles)   102    0.256
+capture and status flops (free clock)                      26     0.182
+tap group flops (tap gate, open 0.1% of cycles)            35     0.001
+entry gates (free clock in every cycle)                    72     0.129
+control and tap gates                                      2      0.005
+read tap decode (``read_index`` against each entry)        803    0.054
+read mux                                                   890    0.021
+write word logic                                           82     0.014
+write select decode                                        123    0.009
+other control logic                                        426    0.013
+total                                                             1.825
+=========================================================  =====  =====
+
+The unit's nets and clocks cost a further 0.59 mW that power-units counts
+elsewhere, and that the plan's figure leaves out:
+
+=====================================================  =====  ==========  =====
+part                                                   cells  counted in  mW
+=====================================================  =====  ==========  =====
+repeaters on the write word (16 bits to 1,152 D pins)  297    top level   0.152
+repeaters on the select, tap and mux nets              281    top level   0.046
+leaf buffers that feed only the 72 entry gates         12     clock tree  0.209
+gated branch below the control gate                    30     clock tree  0.163
+gated branches below the entry gates                   220    clock tree  0.020
+=====================================================  =====  ==========  =====
+
+The write word's 298 nets carry 3.04 pF of wire and 3.85 pF of pins, of
+which 3.19 pF are the entries' D pins.
+
+The plan counts a flop's cost at its clock pin ("Where the power goes" in
+the plan's low-power section), and for gated entries that cost is near
+zero, as the layout shows. It has no part for the D pins of flops whose
+clock is stopped, and these take more than the whole difference. Without
+them the unit would draw 0.73 mW against the plan's 1.1 mW. The broadcast also needs
+0.15 mW of repeaters, and the entry gates draw 0.13 mW with 0.21 mW of
+leaf buffers, on the free clock in every cycle.
+
+A fix has to keep the write word off the entries that are not written, for
+example by banking the entries behind a bank-selected copy of the word.
+The RTL is unchanged in this run.
+
+The top level's glue
+~~~~~~~~~~~~~~~~~~~~
+
+The top level's glue holds no clock gates, clock buffers or enable logic
+of its own. Every gate is in a unit, and the tree builder's buffers count
+as the clock tree. Synthesis leaves 465 glue cells at release 1.3's top
+(``make synth-bluetail_prach``) and 492 at the revision's, 18 and 28 of
+them buffers, and the glue's logic cells in the layout, spare gates
+included, draw 0.002 mW. The glue's power is in the layout's repeaters
+and the spare flops.
+
+Top level's glue, whole run, mW (``t01``):
+
+=====================================================  =========  ======  =========  ======  ======
+kind                                                   p01 cells  p01 mW  t01 cells  t01 mW  change
+=====================================================  =========  ======  =========  ======  ======
+repeaters and hold buffers on the lane aligner's nets  842        0.100   2070       0.265   +0.165
+repeaters and hold buffers on the coefficient bus      711        0.776   787        0.843   +0.067
+repeaters and hold buffers on other nets               5085       0.102   6028       0.122   +0.021
+spare flops                                            44         0.218   48         0.238   +0.020
+repeaters and hold buffers, coefficient generator      615        0.129   832        0.138   +0.008
+logic cells, spare gates included                      841        0.002   830        0.002   +0.000
+port buffers                                           179        0.001   178        0.000   -0.000
+scan enable tree                                       407        0.000   314        0.000   +0.000
+tie cells                                              46         0.000   50         0.000   +0.000
+total                                                  8770       1.327   11137      1.608   +0.280
+=====================================================  =========  ======  =========  ======  ======
+
+The ``p01`` columns are from the delivered top rebuilt for this run. A
+repeater counts with a unit when that unit drives the net that it carries
+or takes one of its loads, the lane aligner first. Fill, tap and decap
+cells draw under 0.0001 mW and are left out.
+
+- The lane aligner's write word accounts for 0.152 mW of the rise. Release
+  1.3's shift lines joined neighbouring flops and had no such tree.
+- The coefficient bus from the band stage to the four partition stages
+  changes as often as before (0.147 against 0.146 times a cycle), but it
+  now runs over 68.5 pF of wire with 934 repeaters, where it had 63.1 pF
+  and 848.
+- The spare set is 1% of the cells placed at the top, which are 24,180
+  in the revision and 21,824 in release 1.3, so it holds 24 groups
+  instead of 22. The four extra spare flops sit on the free clock.
+
+Not traced
+~~~~~~~~~~
+
+- Why the coefficient bus is longer. We did not compare the placements.
+- The coefficient generator, the clock tree outside the lane aligner's
+  branches, and the partition.
+- The slot windows of ``make power-slots``. Only the whole run was split.
+- Whether the kit means the D pin's default group to add to its
+  state-dependent group. No other power tool was run.
+- The grouping is our own netlist tracing and is not kept in the
+  repository.
