@@ -322,7 +322,7 @@ control group flops (control gate, open 41.8% of cycles)   102    0.256
 capture and status flops (free clock)                      26     0.182
 tap group flops (tap gate, open 0.1% of cycles)            35     0.001
 entry gates (free clock in every cycle)                    72     0.129
-control and tap gates                                      2      0.005
+control and tap gates                                      2      0.006
 read tap decode (``read_index`` against each entry)        803    0.054
 read mux                                                   890    0.021
 write word logic                                           82     0.014
@@ -331,8 +331,9 @@ other control logic                                        426    0.013
 total                                                             1.825
 =========================================================  =====  =====
 
-The unit's nets and clocks cost a further 0.59 mW that power-units counts
-elsewhere, and that the plan's figure leaves out:
+The parts are rounded on their own. The unit's nets and clocks cost a
+further 0.59 mW that power-units counts elsewhere, and that the plan's
+figure leaves out:
 
 =====================================================  =====  ==========  =====
 part                                                   cells  counted in  mW
@@ -351,9 +352,9 @@ The plan counts a flop's cost at its clock pin ("Where the power goes" in
 the plan's low-power section), and for gated entries that cost is near
 zero, as the layout shows. It has no part for the D pins of flops whose
 clock is stopped, and these take more than the whole difference. Without
-them the unit would draw 0.73 mW against the plan's 1.1 mW. The broadcast also needs
-0.15 mW of repeaters, and the entry gates draw 0.13 mW with 0.21 mW of
-leaf buffers, on the free clock in every cycle.
+them the unit would draw 0.73 mW against the plan's 1.1 mW. The broadcast
+also needs 0.15 mW of repeaters, and the entry gates draw 0.13 mW with
+0.21 mW of leaf buffers, on the free clock in every cycle.
 
 A fix has to keep the write word off the entries that are not written, for
 example by banking the entries behind a bank-selected copy of the word.
