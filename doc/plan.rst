@@ -1153,3 +1153,209 @@ windowed figure (``make power-slots``). That window holds the bench's
 covers the first nine slots, which follow one another at 14,400 cycles
 (edges 321 to 129,921). The revision keeps its goals in all three
 measurements.
+
+Compact derivative
+------------------
+
+The derivative is the low-power revision laid out again in a smaller die,
+for an integration slot of the same 3:2 shape. Its RTL, function,
+testbench, cases, clocks, modes, uncertainties, OCV, I/O delays, insertion
+cap and skew, IR shares, layers, pin edges, PHY with its halo, 18 SRAMs,
+scan chains and power goals are the revision's. The outline, the macro
+places, the pins, the grids, the tree and the partition's port budgets
+follow from the new floorplan. Two goals are added on the die area: at
+most 1,300,000 um2 for the partition and 8,100,000 um2 for the top, 18.7%
+under the release's 9,964,950 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - configuration
+     - constraints
+     - build folder
+   * - partition
+     - ``signoff/prach_antenna_compact.toml``
+     - ``constraints/prach_antenna_compact.*.sdc``
+     - ``build/prach_antenna_compact``
+   * - top
+     - ``signoff/bluetail_prach_compact.toml``
+     - ``constraints/bluetail_prach_compact.*.sdc``
+     - ``build/bluetail_prach_compact``
+
+``make GRADE=compact`` builds it from ``build/compact/source``, made as the
+revision's copy is, from release 1.1's sources with ``low_power/rtl/``
+over them (``compact/compact.mk``). Every setting in which the derivative
+differs stands in ``flow/compact.tcl``, by stage. The stages read those
+settings and hold no condition on the derivative's name.
+
+Where the area goes
+~~~~~~~~~~~~~~~~~~~
+
+The release's die width is two partitions, the 40 um channel and two
+150 um edge channels, and 3:2 then sets the height, so the band takes what
+is left. The die area therefore follows the partitions' width. A release
+partition is 1,762.56 um wide because the two coherent RAMs lie side by
+side along its south edge. Its cells and macros fill 0.86 mm2 of its
+1.60 mm2 core (52%), and 0.60 mm2 of that is the four RAMs.
+
+Partition
+~~~~~~~~~
+
+At 70% with macros the core is about 1.23 mm2. We keep the transform RAMs
+along the north edge and stack the coherent RAMs in the south-west corner.
+
+- Transform RAMs, R0, pins facing south, side by side with a 20 um gap
+  (1,391 um), pushed against the north-east corner of the core. That
+  leaves a port column of 140 um at the north-west corner, beside the 94
+  signal pins on the west edge within 300 um of the north end.
+- Coherent RAMs, stacked 10.08 um (one halo) off the core's west edge.
+  The lower one (``u_coherent_ram_0``) is MX and the upper one
+  (``u_coherent_ram_1``) R0, so their pins face each other across a shared
+  pin channel of 67.56 um that holds their read registers.
+- Datapath, the 737 um east of the stack at full height below the
+  transform RAMs, and the band of 115 um between the stack and the
+  transform RAMs (halos taken off).
+
+The core is 1,531.20 x 805.14 um, 1,551.36 x 827.82 um with the 10 um
+margins (1,284,247 um2). After placement, cells of 0.243 mm2 and macros of
+0.602 mm2 fill 68.5% of the core.
+
+Each RAM has 206 functional pins along its 784 um pin edge, and every one
+of them reaches the datapath through the east end of the pin channel or
+over the RAMs on Metal5, which the RAMs leave free. The plan's first
+channel of 60 um with the stack against the west edge overflowed by about
+two tracks an edge at the channel's east end and along the stack's west
+end in the trial route (run ``k01``, 630 tracks on 301 edges). The
+channel gained two rows from the band above the stack and the stack moved
+one halo east, which left 10 tracks on 9 edges, all within free tracks
+(``k04``). A placement limit over the channel instead emptied it of its
+read registers and overflowed 15,608 tracks (``k02``), so we gave it up.
+
+Top
+~~~
+
+The die's height is now bound by the band: the south channel, two
+partitions, the 40 um channel and a band of at least 495 um for the PHY
+(360 um), its 25 um halo and the 110 um below it. 3:2 then sets the width,
+and the side channels take what is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release
+     - derivative
+   * - partition
+     - 1,762.56 x 941.22 um
+     - 1,551.36 x 827.82 um
+   * - side channels (west, east)
+     - 150 um
+     - 117.12, 116.64 um
+   * - south channel
+     - 150 um
+     - 60.48 um
+   * - channels between partitions
+     - 40 um
+     - 39.84 um across, 37.80 um up
+   * - band
+     - 505.5 um
+     - 498.96 um, 113.96 um free below the PHY halo
+   * - die
+     - 3,865.44 x 2,577.96 um (9.96 mm2)
+     - 3,376.32 x 2,252.88 um (7.61 mm2)
+
+The partitions keep their orientations (``u_antenna_0`` and ``u_antenna_2``
+R0, ``u_antenna_1`` and ``u_antenna_3`` MY), the PHY its place in the
+north-west corner, and the power RAMs theirs along the north edge west of
+the 250 um report column.
+
+- Side channels. Each carries both partitions' 94 signal pins, their scan
+  pins, the coefficient bus branch and the clock branches, and holds the
+  partition stages. At 117 um a side channel has 244 vertical tracks on
+  Metal2 and 244 on Metal4, about 400 after the top's layer adjustments,
+  against at most 188 port nets.
+- South channel. No partition port lies on it. The trial route ran the
+  result adder's and band stage's registers and nets there (730 nets
+  reach below 60.48 um in ``k07``), with no overflow, so it keeps the
+  first floorplan's 60 um.
+- The trial global route of the top on the partition's abstract had no
+  overflow (``k01``, 7 tracks on 7 edges in its first pass, none in the
+  congestion map's route). Its congestion maps at the band's north
+  corners and the four stage boxes are in ``runs/``.
+
+Clock tree
+~~~~~~~~~~
+
+The revision's skew over every sink was 0.789 ns against the 0.8 ns limit,
+0.51 ns of it inside a partition, from its earliest RAM clock to its
+latest gated register. In the derivative's first layout the partition's
+clock gates stood 200 to 980 um from the registers that they drive,
+because the placer leaves clock nets out and puts each gate beside its
+enable logic. Each gate is now moved to the middle of its loads before
+legalization at both levels, as the revision's top already did, and the
+partition's tree is built to a 0.15 ns skew limit. The latest clock
+arrival at the slow corner then spans 0.29 ns inside the partition
+(0.34 ns before the tighter limit), and the skew over every sink is
+0.455 ns in flat timing of ``k07``.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets were derived once, by the release's rule, from flat timing of
+the first routed pair with the stage placement and the reset driver's
+placement in (``k06``). In the pair before it (``k05``) the setup repair
+after the tree had replaced the partitions' reset driver with a chain of
+about 30 small buffers, so the flow now keeps that driver.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup used outside (ns)
+     - revision budget (ns)
+     - derivative budget (ns)
+     - least hold figure (ns)
+     - derivative hold budget (ns)
+   * - lane
+     - 1.003
+     - 1.9
+     - 1.6
+     - -0.007
+     - -0.3
+   * - coefficient
+     - 0.884
+     - 1.3
+     - 1.4
+     - -0.005
+     - -0.3
+   * - command
+     - 0.881
+     - 1.4
+     - 1.4
+     - -0.001
+     - -0.3
+   * - reset
+     - 4.557
+     - 4.3
+     - 5.1
+     - 1.038
+     - +0.7
+   * - result
+     - 1.841
+     - 1.1
+     - 2.4
+     - 0.013
+     - -0.3
+   * - status
+     - 0.775
+     - 1.0
+     - 1.3
+     - 0.161
+     - -0.3
+
+The result's 1.841 ns comes from repeaters that the repair put on the
+nets between a partition pin and its stage register. The placer keeps
+every cell but the stage's own out of a stage box, so those repeaters
+landed above and below it. Every later top layout is timed flat at three
+corners and held to these budgets.
