@@ -220,7 +220,7 @@ signoff:
 # Every step runs, and the summary line counts the steps that failed.
 CI_STEPS = bench-prach_antenna bench-bluetail_prach bench-eco units-eco \
     place-prach_antenna equivalence-prach_antenna floorplan-check-prach_antenna \
-    early-prach_antenna early-bluetail_prach grade-early low-power-early \
+    early-prach_antenna early-bluetail_prach grade-early low-power-early compact-early \
     xcheck-prach_antenna xcheck-bluetail_prach scan-shift-prach_antenna
 
 # The grade's two configurations are read with their design descriptions,
@@ -238,6 +238,15 @@ grade-early: grade-sources
 low-power-early: low-power-sources
 	signoff run signoff/prach_antenna_low_power.toml --only lock,design --out build/ci/prach_antenna_low_power
 	$(MAKE) --no-print-directory bench-bluetail_prach early-prach_antenna early-bluetail_prach GRADE=low_power
+
+# The compact derivative's RTL is the revision's, whose bench runs above, so
+# its two configurations are read with their design descriptions and its
+# levels judged early on its own floorplan.
+.PHONY: compact-early
+compact-early: compact-sources
+	signoff run signoff/prach_antenna_compact.toml --only lock,design --out build/ci/prach_antenna_compact
+	signoff run signoff/bluetail_prach_compact.toml --only lock,design --out build/ci/bluetail_prach_compact
+	$(MAKE) --no-print-directory early-prach_antenna early-bluetail_prach GRADE=compact
 
 ci:
 	@passed=0; failed=0; failures=""; \

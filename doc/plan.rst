@@ -1226,11 +1226,11 @@ of them reaches the datapath through the east end of the pin channel or
 over the RAMs on Metal5, which the RAMs leave free. The plan's first
 channel of 60 um with the stack against the west edge overflowed by about
 two tracks an edge at the channel's east end and along the stack's west
-end in the trial route (run ``k01``, 630 tracks on 301 edges). The
+end in the trial route (run ``a01``, 630 tracks on 301 edges). The
 channel gained two rows from the band above the stack and the stack moved
 one halo east, which left 10 tracks on 9 edges, all within free tracks
-(``k04``). A placement limit over the channel instead emptied it of its
-read registers and overflowed 15,608 tracks (``k02``), so we gave it up.
+(``a04``). A placement limit over the channel instead emptied it of its
+read registers and overflowed 15,608 tracks (``a02``), so we gave it up.
 
 Top
 ~~~
@@ -1277,10 +1277,10 @@ the 250 um report column.
   against at most 188 port nets.
 - South channel. No partition port lies on it. The trial route ran the
   result adder's and band stage's registers and nets there (730 nets
-  reach below 60.48 um in ``k07``), with no overflow, so it keeps the
+  reach below 60.48 um in ``a07``), with no overflow, so it keeps the
   first floorplan's 60 um.
 - The trial global route of the top on the partition's abstract had no
-  overflow (``k01``, 7 tracks on 7 edges in its first pass, none in the
+  overflow (``a01``, 7 tracks on 7 edges in its first pass, none in the
   congestion map's route). Its congestion maps at the band's north
   corners and the four stage boxes are in ``runs/``.
 
@@ -1297,14 +1297,14 @@ legalization at both levels, as the revision's top already did, and the
 partition's tree is built to a 0.15 ns skew limit. The latest clock
 arrival at the slow corner then spans 0.29 ns inside the partition
 (0.34 ns before the tighter limit), and the skew over every sink is
-0.455 ns in flat timing of ``k07``.
+0.455 ns in flat timing of ``a07``.
 
 Port budgets
 ~~~~~~~~~~~~
 
 The budgets were derived once, by the release's rule, from flat timing of
 the first routed pair with the stage placement and the reset driver's
-placement in (``k06``). In the pair before it (``k05``) the setup repair
+placement in (``a06``). In the pair before it (``a05``) the setup repair
 after the tree had replaced the partitions' reset driver with a chain of
 about 30 small buffers, so the flow now keeps that driver.
 

@@ -7,7 +7,7 @@ follows the clock tree. Area is the die, or the cell area for synthesis.
 The record of each run is in the file named. The power runs of the
 low-power revision are named ``p01`` and ``p02`` as in its plan and are
 listed as power runs, apart from the placement runs ``p01`` to ``p03``.
-The power trace ``t01`` is listed with them.
+The power trace ``h01`` is listed with them.
 
 .. list-table::
    :header-rows: 1
@@ -684,7 +684,7 @@ The power trace ``t01`` is listed with them.
      - n/a
      - n/a
      - none
-   * - ``t01`` (power)
+   * - ``h01`` (power)
      - the revision's partition and top and release 1.3's partition and
        delivered top, rebuilt
      - ``--only power`` on each level (9.538, 80.034, 17.038 and 123.790

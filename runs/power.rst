@@ -257,9 +257,9 @@ The lane aligner's buffer draws 1.83 mW where the shift lines drew
 registers, 0.13 mW in its 74 gates and 0.11 mW in other logic. The result
 adder, the band stage and the partition stages are release 1.1's units and
 draw what they did (``runs/low_power.rst``). The top level's glue logic
-draws 0.28 mW more. Both are traced in ``t01`` below.
+draws 0.28 mW more. Both are traced in ``h01`` below.
 
-Lane aligner and top-level glue (``t01``)
+Lane aligner and top-level glue (``h01``)
 -----------------------------------------
 
 We rebuilt the revision's partition and top and release 1.3's partition
@@ -309,7 +309,7 @@ session with the timer's power debug messages on:
 Sign-off judges the goals with this count, so we keep its figure. With one
 group, the D pins would take 0.547 mW.
 
-``u_lane_aligner``, whole run (revision's top, ``t01``):
+``u_lane_aligner``, whole run (revision's top, ``h01``):
 
 =========================================================  =====  =====
 part                                                       cells  mW
@@ -371,10 +371,10 @@ them buffers, and the glue's logic cells in the layout, spare gates
 included, draw 0.002 mW. The glue's power is in the layout's repeaters
 and the spare flops.
 
-Top level's glue, whole run, mW (``t01``):
+Top level's glue, whole run, mW (``h01``):
 
 =====================================================  =========  ======  =========  ======  ======
-kind                                                   p01 cells  p01 mW  t01 cells  t01 mW  change
+kind                                                   p01 cells  p01 mW  h01 cells  h01 mW  change
 =====================================================  =========  ======  =========  ======  ======
 repeaters and hold buffers on the lane aligner's nets  842        0.100   2070       0.265   +0.165
 repeaters and hold buffers on the coefficient bus      711        0.776   787        0.843   +0.067
