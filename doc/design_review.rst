@@ -11,7 +11,10 @@ plan of the low-power revision was worked against its power goals, with
 release 1.3's per-instance power and the workload's activity, and added
 cases 23 to 26. A second reading of that plan alone against the
 requirements, looking for ways in which the changes could break the
-function or the budgets, added cases 27 to 31. Each row gives the
+function or the budgets, added cases 27 to 31. The compact derivative's
+outline, channels, budgets and clock were worked against its area goals
+with the release's floorplan scripts, run records and sign-off excerpts
+and the kit's SRAM views, and added cases 32 to 35. Each row gives the
 concrete case, the fix that the specification now carries, and the test or
 run that must show the fix holding. Case 14 did not hold against the
 specification's timing rules and is kept with the reason. Test names are runs of
@@ -341,6 +344,63 @@ the top-level testbench (``+test=NAME``) unless a run record is named.
      - A tap beyond the 72 entries reads zero, and an assertion in the
        aligner fails if a lane's lead passes the buffer's depth.
      - the aligner's proof against release 1.1 (``tests/equivalence``)
+   * - 32
+     - With the coherent RAMs side by side (1,629 um partitions), 8.1 mm2
+       leaves at most 93 um for each side channel. At 85 um a side channel
+       has about 245 vertical tracks on Metal2 and Metal4 after the straps
+       and the top's layer adjustments, against 146 to 188 nets a side,
+       60 to 77%. The release's 150 um channels (about 412 tracks) still
+       overflowed one Metal2 edge at the east stage box in their first
+       global route.
+     - high
+     - The coherent RAMs are stacked in the south-west corner across a
+       shared pin channel, which narrows the partition to about 1,551 um
+       and leaves side channels of about 117 um. The outline is judged by
+       a trial global route of the top on the partition's abstract before
+       it is frozen, and the side-by-side partition is used only after
+       its own trial route shows no overflow.
+     - trial global route of the top (``a01``, ``runs/compact.rst``) and
+       its congestion maps at the stage boxes and the north corners, the
+       floorplan check's channel widths
+   * - 33
+     - A plan with 1,550 x 830 um partitions set the die from its width,
+       but the die is bound by its height: 90 + 2 x 830 + 40 + 495 =
+       2,285 um, so 3,427.5 um across and 7.84 mm2. A partition taller than
+       849 um fails 8.1 mm2, and the partition's own 1.3 mm2 goal caps it
+       at 838.7 um.
+     - medium
+     - The floorplan is height-bound, with the south channel as the free
+       term, derived from what runs in it (60 um). The partition is
+       827.82 um tall and the die 7.61 mm2.
+     - the floorplan check's die area, aspect and channel widths, and
+       sign-off's die-area goals at both levels
+   * - 34
+     - Port budgets taken once from the first routed pair can be taken
+       from a top that is about to move. In the revision's work the reset
+       used 4.801 ns of a 4.3 ns budget in one layout and the result
+       1.981 ns of 1.1 ns, before the stage and reset-driver placements
+       settled them.
+     - medium
+     - The budgets come from the first routed pair of the kept floorplan
+       with the stage placement and the reset driver's placement in, and
+       every later top layout is timed flat and held to them. The first
+       pair of the derivative (``a05``) had lost its reset driver to the
+       setup repair, so its budgets were withdrawn and the flow keeps the
+       driver (``a06``).
+     - flat timing of every routed top layout at three corners with the
+       budget check (``a07`` and the clean run)
+   * - 35
+     - The release's top DRC once showed 8,192 ``metal1_pin_Offgrid``
+       markers, when the GDS merge renamed the kit's 1P SRAM master that
+       the coherent and power RAMs share, and again when the revision's top
+       was built on a partition that had not passed its own sign-off. The
+       new outline itself lies on the 5 nm grid in both orientations.
+     - low
+     - The partition's whole sign-off, DRC and LVS included, passes before
+       the top's run on the same GDS, and the merge stops on any renamed
+       kit master.
+     - the partition's and the top's sign-off DRC and LVS in one clean
+       ``make signoff``
 
 The review also worked through, and found sound, the slot arithmetic, the
 transform's parity banking and its two-port use with a drain between

@@ -1306,7 +1306,8 @@ The budgets were derived once, by the release's rule, from flat timing of
 the first routed pair with the stage placement and the reset driver's
 placement in (``a06``). In the pair before it (``a05``) the setup repair
 after the tree had replaced the partitions' reset driver with a chain of
-about 30 small buffers, so the flow now keeps that driver.
+about 30 small buffers, so the flow now keeps that driver, and the budgets
+first taken from ``a05`` were withdrawn.
 
 .. list-table::
    :header-rows: 1
