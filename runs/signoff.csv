@@ -87,6 +87,20 @@ prach_antenna_122,setup_slack_ns,0.30365
 prach_antenna_122,synth_cells,14659
 prach_antenna_122,timed_endpoints,10607
 prach_antenna_122,wire_length_um,901753
+prach_antenna_compact,bench_cycles,161021
+prach_antenna_compact,bench_repetition_cycles,14145
+prach_antenna_compact,cell_area_um2,257048
+prach_antenna_compact,core_area_um2,1.23283e+06
+prach_antenna_compact,die_area_um2,1.28425e+06
+prach_antenna_compact,excepted_endpoints,0
+prach_antenna_compact,exceptions,2
+prach_antenna_compact,hold_slack_ns,0.114432
+prach_antenna_compact,period_ns,8.68
+prach_antenna_compact,power_mw,9.65459
+prach_antenna_compact,setup_slack_ns,0.680966
+prach_antenna_compact,synth_cells,14711
+prach_antenna_compact,timed_endpoints,10690
+prach_antenna_compact,wire_length_um,908685
 prach_antenna_low_power,bench_cycles,161021
 prach_antenna_low_power,bench_repetition_cycles,14145
 prach_antenna_low_power,cell_area_um2,260755
