@@ -14,7 +14,9 @@ requirements, looking for ways in which the changes could break the
 function or the budgets, added cases 27 to 31. The compact derivative's
 outline, channels, budgets and clock were worked against its area goals
 with the release's floorplan scripts, run records and sign-off excerpts
-and the kit's SRAM views, and added cases 32 to 35. Each row gives the
+and the kit's SRAM views, and added cases 32 to 35. A reading of the
+derivative's floorplan alone against the requirements, trying to break it,
+added cases 36 to 45. Each row gives the
 concrete case, the fix that the specification now carries, and the test or
 run that must show the fix holding. Case 14 did not hold against the
 specification's timing rules and is kept with the reason. Test names are runs of
@@ -401,6 +403,101 @@ the top-level testbench (``+test=NAME``) unless a run record is named.
        kit master.
      - the partition's and the top's sign-off DRC and LVS in one clean
        ``make signoff``
+   * - 36
+     - The RAMs block Metal1 to Metal4 over their whole area and Metal5
+       runs east and west, so a net leaves the stacked RAMs' pin channel
+       only at its east end or up the gap at the stack's west end: about
+       320 tracks at the east end on Metal3 and Metal5 and 84 in the west
+       gap, against about 408 nets and two clock nets before derating.
+     - high
+     - The channel was widened to 67.56 um and the stack moved one halo
+       off the west edge after the trial routes. Tying the byte masks
+       would not help, since the wrappers already tie them and the test
+       inputs to constants.
+     - partition global routes ``a01`` to ``a04`` (630 to 10 tracks over,
+       all within free tracks), detailed route of ``a07`` with no
+       violation, sign-off's routing and DRC checks of the partition
+   * - 37
+     - The requirements set the outline from 52% partition utilization,
+       and the derivative is placed at 68.5%.
+     - high
+     - The derivative's plan sets its outline from 70%. The release, the
+       grade and the revision keep 52%, and CI's floorplan check of the
+       release partition still holds 52%. The derivative's own check
+       holds 70% within 2 points. The change of target is the plan's and
+       is listed as a departure from the requirements' rule.
+     - ``make floorplan-check-prach_antenna`` with and without
+       ``GRADE=compact``
+   * - 38
+     - The reset now uses up to 4.557 ns outside the partition on a
+       narrower die, more than the revision's 4.3 ns budget, and a single
+       kept driver for all four partitions puts a long net behind it.
+     - medium
+     - The budget is 5.1 ns by the rule, which leaves the partition
+       3.32 ns. The driver's output net is still buffered by the repairs.
+     - partition sign-off (``a07``, recovery met), the top's sign-off
+       electrical checks, flat timing of every top layout
+   * - 39
+     - The result budget went from 1.1 to 2.4 ns to absorb repeaters that
+       the placer put outside the stage box, a fault that should be mended
+       rather than budgeted.
+     - medium
+     - Kept, and listed as open: the budget follows the rule on the pair
+       it was taken from, and ``a07`` uses 1.287 ns of it. Letting the
+       repair place repeaters inside a stage box is a later change.
+     - flat timing of every top layout
+   * - 40
+     - The hold column of the budget table reads like slacks, and negative
+       figures for the lane, coefficient and command groups look like
+       misses.
+     - medium
+     - The plan's table gives the earliest change outside the partition
+       against the mean clock edge. The data groups keep the release's
+       -0.3 ns window, and the reset's hold budget is the least figure at
+       the fast corner less 0.3 ns, rounded down.
+     - flat timing's hold budget check at three corners
+   * - 41
+     - Insertion against the 5.1 ns cap is not given, and the partition's
+       0.29 ns spread is measured otherwise than the revision's 0.51 ns
+       and misses the tree's own 0.15 ns target.
+     - medium
+     - Insertion is 3.059 ns at the slow corner in flat timing of
+       ``a07``. Both spreads are the latest clock arrival at the slow
+       corner over the partition's sinks. The tree's own figure is
+       0.121 ns, and routing and repairs add the rest.
+     - flat timing's insertion and skew checks at three corners
+   * - 42
+     - Moving a clock gate up to 980 um to the middle of its loads
+       stretches its enable path and can drop the gate into a RAM halo or
+       the pin channel.
+     - medium
+     - The gate is legalized with every cell, and its enable is timed
+       against its own clock arrival.
+     - sign-off slack and clock checks of both levels, the floorplan
+       check's keep-outs
+   * - 43
+     - No static IR figure is given for either level, and the partition's
+       current density rises by about 30%.
+     - medium
+     - The IR shares are sign-off's. The top's first run found the PHY's
+       VSS lead joined through a grid via of two cuts where its VDD lead
+       had six, 1.362% against 1.0%, so each lead now takes the net's
+       largest crossing via.
+     - sign-off's IR check of both levels
+   * - 44
+     - The die is 1.4987 to 1, not exactly 3:2, and a smaller south
+       channel or an exact 2,298.24 x 3,447.36 um die would also fit.
+     - low
+     - The die is snapped to the site and row grids from the band's
+       height. The floorplan check allows 0.01 from 3:2.
+     - the floorplan check's aspect, sign-off's size check
+   * - 45
+     - Scan stitching, shift-mode hold and the PHY's supply, halo and
+       interface timing are not shown in the section.
+     - low
+     - They are the revision's rules, held by the project's checks.
+     - the floorplan check's scan items, ``make scan-shift``, flat timing
+       in the shift mode, sign-off's IR, halo and slack checks at the top
 
 The review also worked through, and found sound, the slot arithmetic, the
 transform's parity banking and its two-port use with a drain between

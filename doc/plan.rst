@@ -1196,8 +1196,11 @@ The release's die width is two partitions, the 40 um channel and two
 150 um edge channels, and 3:2 then sets the height, so the band takes what
 is left. The die area therefore follows the partitions' width. A release
 partition is 1,762.56 um wide because the two coherent RAMs lie side by
-side along its south edge. Its cells and macros fill 0.86 mm2 of its
-1.60 mm2 core (52%), and 0.60 mm2 of that is the four RAMs.
+side along its south edge. Its outline was set from 52% utilization with
+macros after placement. Routed, its cells and macros fill 0.86 mm2 of its
+1.60 mm2 core (54%), and 0.60 mm2 of that is the four RAMs. The
+requirements set the release's outline from 52%, and the derivative's plan
+sets its own from 70%. The release, the grade and the revision keep 52%.
 
 Partition
 ~~~~~~~~~
@@ -1221,9 +1224,11 @@ The core is 1,531.20 x 805.14 um, 1,551.36 x 827.82 um with the 10 um
 margins (1,284,247 um2). After placement, cells of 0.243 mm2 and macros of
 0.602 mm2 fill 68.5% of the core.
 
-Each RAM has 206 functional pins along its 784 um pin edge, and every one
-of them reaches the datapath through the east end of the pin channel or
-over the RAMs on Metal5, which the RAMs leave free. The plan's first
+Each RAM has 206 functional pins along its 784 um pin edge, besides 142
+test inputs that are tied. The RAMs block Metal1 to Metal4 over their
+whole area, and Metal5 runs east and west, so a net leaves the channel
+only at its east end or, on Metal2 and Metal4, up the gap at the stack's
+west end. The plan's first
 channel of 60 um with the stack against the west edge overflowed by about
 two tracks an edge at the channel's east end and along the stack's west
 end in the trial route (run ``a01``, 630 tracks on 301 edges). The

@@ -49,3 +49,10 @@ set keep_clock_repeaters [expr {$level eq "bluetail_prach"}]
 if {$level eq "prach_antenna"} {
     set setup_margin 0.25
 }
+
+# POWER
+# The PHY's VSS lead took the first crossing via of its net, which the grid
+# had cut with two cuts where a strap only grazes a crossing, and the drop
+# at the PHY came to 1.362% of the top's 1.0% share. Each lead takes the
+# net's largest crossing via.
+set phy_lead_via largest

@@ -216,16 +216,32 @@ if {$level eq "bluetail_prach"} {
     set tech [ord::get_db_tech]
     set top_layer [$tech findLayer TopMetal2]
 
+    # The grid also cuts smaller vias where a strap only grazes a crossing.
+    # The releases join each lead through the first crossing via of its
+    # net, and the derivative through the largest (flow/compact.tcl).
     proc crossing_via {net} {
+        global phy_lead_via
+        set chosen NULL
+        set chosen_area 0
         foreach swire [$net getSWires] {
             foreach box [$swire getWires] {
                 if {[$box isVia] && [$box getBlockVia] ne "NULL"
                     && [[[$box getBlockVia] getBottomLayer] getName] eq "TopMetal1"} {
-                    return [$box getBlockVia]
+                    if {$phy_lead_via ne "largest"} {
+                        return [$box getBlockVia]
+                    }
+                    set area [expr {double([$box getDX]) * [$box getDY]}]
+                    if {$area > $chosen_area} {
+                        set chosen [$box getBlockVia]
+                        set chosen_area $area
+                    }
                 }
             }
         }
-        error "pdn: no TopMetal1 to TopMetal2 via on [$net getName]"
+        if {$chosen eq "NULL"} {
+            error "pdn: no TopMetal1 to TopMetal2 via on [$net getName]"
+        }
+        return $chosen
     }
 
     foreach pin {VDDPHY VDD VSS} {

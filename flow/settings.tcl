@@ -106,6 +106,7 @@ set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # POWER
+set phy_lead_via first                  ;# crossing via that joins each PHY lead to the grid
 if {$level eq "prach_antenna"} {
     set supply_layers {TopMetal1}
     set grid_layers {Metal1 Metal5 TopMetal1}
