@@ -29,6 +29,21 @@ bluetail_prach_122,setup_slack_ns,0.39097
 bluetail_prach_122,synth_cells,18559
 bluetail_prach_122,timed_endpoints,27976
 bluetail_prach_122,wire_length_um,2.2928e+06
+bluetail_prach_compact,bench_cycles,161021
+bluetail_prach_compact,bench_repetition_cycles,14145
+bluetail_prach_compact,cell_area_um2,506707
+bluetail_prach_compact,core_area_um2,7.53176e+06
+bluetail_prach_compact,die_area_um2,7.60644e+06
+bluetail_prach_compact,excepted_endpoints,8580
+bluetail_prach_compact,exceptions,9
+bluetail_prach_compact,hold_slack_ns,0.107175
+bluetail_prach_compact,max_delays_ns,68.68
+bluetail_prach_compact,period_ns,8.68
+bluetail_prach_compact,power_mw,79.7398
+bluetail_prach_compact,setup_slack_ns,0.327457
+bluetail_prach_compact,synth_cells,19321
+bluetail_prach_compact,timed_endpoints,28214
+bluetail_prach_compact,wire_length_um,2.19935e+06
 bluetail_prach_low_power,bench_cycles,161021
 bluetail_prach_low_power,bench_repetition_cycles,14145
 bluetail_prach_low_power,cell_area_um2,511666
