@@ -783,6 +783,114 @@ Liberty's 26.4 mW. Gated logic draws little outside slots, so a chip that
 keeps the block idle between subframes gains more than these figures show,
 and one that runs slots back to back should budget the last row.
 
+Compact derivative
+------------------
+
+The compact derivative (``doc/plan.rst``, "Compact derivative") is the
+low-power revision in a smaller die for an integration slot of the same
+3:2 shape. Its function, ports, clocks, modes, supplies, scan chains and
+power goals are the revision's. Its views come from ``make views
+GRADE=compact`` in ``build/views_compact``, under the release's file
+names, with the same checks. Figures below are from runs ``a07`` (the
+partition) and ``a08`` (the top), timed flat on sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - revision
+     - derivative
+   * - die
+     - 3,865.44 x 2,577.96 um
+     - 3,376.32 x 2,252.88 um (7,606,444 um2)
+   * - partition
+     - 1,762.56 x 941.22 um
+     - 1,551.36 x 827.82 um (1,284,247 um2)
+   * - partition places, lower left (R0 and MY)
+     - west 150.24 um, south 151.20 um
+     - west 117.12 um, east pair at 1,708.32 um, south 60.48 um, north
+       pair at 926.10 um
+   * - band above the partitions
+     - 505.5 um
+     - 498.96 um
+   * - partition pins
+     - west edge, within 300 um of the north end, Metal3
+     - the same
+   * - top pins
+     - lanes west, reports east, the rest north
+     - the same, in the same order
+
+The partition keeps its pin order and pin layers, and its pins still face
+the die's side edge. The north pair's north ends meet the band at
+1,753.92 um, and the south pair's lie 865.62 um below it. The stacked coherent RAMs in its
+south-west corner are ``u_coherent_ram_0`` (MX) and ``u_coherent_ram_1``
+(R0), with a 67.56 um pin channel between them.
+
+Port budgets, derived once from flat timing of run ``a06`` and met in
+``a08`` at three corners in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup (ns)
+     - hold (ns)
+     - used in ``a08``, slow (ns)
+   * - lane
+     - 1.6
+     - -0.3
+     - 0.783
+   * - coefficient
+     - 1.4
+     - -0.3
+     - 0.867
+   * - command
+     - 1.4
+     - -0.3
+     - 0.795
+   * - reset
+     - 5.1
+     - +0.7
+     - 3.068
+   * - result
+     - 2.4
+     - -0.3
+     - 1.287
+   * - status
+     - 1.3
+     - -0.3
+     - 0.758
+
+``constraints/prach_antenna_compact.sdc`` sets them, and scan and test
+ports keep 55% of the period (4.774 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - top, ``clk_core`` pin to any sink, flat (ns)
+     - 3.059
+     - 2.007
+     - 1.396
+   * - skew over every sink, flat (ns)
+     - 0.455
+     - 0.324
+     - 0.262
+   * - mean ``clk_core`` arrival at the top's registers, flat (ns)
+     - 2.698
+     - 1.730
+     - 1.175
+
+The chip must reach the ``clk_core`` pin within 5.1 - 3.059 = 2.041 ns of
+a common point at slow and balance it as a sink with the mean arrival
+above. Static IR drop is 0.03% (VDD) and 0.02% (VSS) in the partition and
+0.73% (VDD), 0.69% (VSS) and 0.01% (``VDDPHY``) at the top. Each of the
+PHY's VDD and VSS leads joins the grid through its net's largest crossing
+via. The power goals and figures are in ``runs/compact.rst``.
+
 Known limits and open items
 ---------------------------
 

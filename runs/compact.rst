@@ -103,8 +103,91 @@ Tree and budgets (a05 to a07)
    clock sinks top_registers         3867 pins, insertion 2.604 to 3.059 ns
    clock sinks partition_registers   6024 pins, insertion 2.675 to 2.999 ns
 
-The ``a`` runs' flat timing read the flow's own parasitics. Sign-off's
-extraction and the project's flat timing on it follow.
+The ``a`` runs' flat timing above read the flow's own parasitics.
+
+Sign-off (a07, a08)
+-------------------
+
+The partition's whole sign-off on ``a07`` passed (29 checks, DRC and LVS
+included) before the top's run on the same GDS. The top's first run failed
+one check:
+
+.. code-block:: text
+
+   FAIL  ir           2 of 3 items passed, 383 s
+           fail drop/VSS: 1.362 % (at most 1), 16.3 mV at u_phy (229.8, 2072.88)
+
+The grid next to the end of the PHY's VSS leads was at 1.8 mV, so 14.5 mV
+fell between the PHY and the grid, against 5.5 mV on its VDD leads. The
+VSS leads had joined their strap through the first TopMetal1 to TopMetal2
+via that the flow found on the net, which the grid had cut with two cuts
+where a strap only grazes a crossing. The VDD leads had found a full via
+of six cuts. In ``a08`` each lead takes its net's largest crossing via.
+The releases keep the first via, since the largest one changed the
+release top's DEF. The top was laid out again from its power grid on the
+partition of ``a07``, with the same signal routing figures.
+
+=====================  ==========  ==========
+drop, top              ``a07``     ``a08``
+=====================  ==========  ==========
+VDD                    0.73%       0.73%
+VSS                    1.362%      0.69%
+``VDDPHY``             0.01%       0.01%
+=====================  ==========  ==========
+
+.. code-block:: text
+
+   SIGNOFF PASS prach_antenna_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS bluetail_prach_compact: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Excerpts are in ``runs/signoff/prach_antenna_compact.txt`` and
+``runs/signoff/bluetail_prach_compact.txt``. Flat timing on sign-off's
+parasitics met every budget at three corners in both modes, with 0.455 ns
+of skew and 3.059 ns of insertion at the slow corner.
+
+Derivative against revision
+---------------------------
+
+Sign-off figures of ``a07`` and ``a08`` against the revision's in ``c08``.
+Flat figures are at the slow corner, hold at the fast one.
+
+==============================  ==========================  ==========================
+figure                          revision (``c08``)          derivative (``a07``, ``a08``)
+==============================  ==========================  ==========================
+die                             9,964,950 um2               7,606,444 um2
+partition                       1,658,957 um2               1,284,247 um2
+partition utilization, placed   52.6%                       68.5%
+side channels                   150 um                      117.12 and 116.64 um
+south channel                   150 um                      60.48 um
+wire length, partition          939,817 um                  908,685 um
+wire length, top                2,331,680 um                2,199,350 um
+insertion, flat                 3.834 ns                    3.059 ns
+skew over every sink, flat      0.789 ns                    0.455 ns
+setup, partition / top          +0.195 / +0.371 ns          +0.681 / +0.327 ns
+hold, partition / top           +0.109 / +0.123 ns          +0.114 / +0.107 ns
+setup, flat                     +0.311 ns                   +0.328 ns
+hold, flat                      +0.113 ns                   +0.107 ns
+power, partition / top          9.538 / 80.034 mW           9.655 / 79.740 mW
+static IR, top VDD / VSS        0.754% / 0.885%             0.73% / 0.69%
+==============================  ==========================  ==========================
+
+The partition's setup slack is larger because its port budgets now leave
+it more of the period. The partition draws 0.12 mW more and the top 0.29 mW
+less than the revision.
+
+Release DEFs (a09)
+------------------
+
+In a fresh clone at ``5a2c541``, with the derivative's flow changes, every
+level of releases 1.0 to 1.4 was laid out again at the thread counts that
+``make signoff`` uses. Every routed DEF is the file of ``c08``:
+``ffe53b94`` (partition), ``c63be831`` (top), ``9323cad4`` (top changed by
+metal), ``d2497a58`` and ``84422dff`` (grade), ``961eaed1`` and
+``0f67307c`` (revision). The first version of the PHY lead change, taking
+the largest via at every level, changed the release top's DEF
+(``d7204dda``), so the releases keep the first via, and the three tops were
+laid out again with that setting (``c63be831``, ``84422dff``,
+``0f67307c``).
 
 Floorplan check
 ---------------
