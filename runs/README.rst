@@ -707,3 +707,115 @@ and reduced with ``magick FILE -resize 720x -colors 64``. The revision's
 routed top, ``bluetail_prach_low_power_routed.png``, is made by
 ``make build/bluetail_prach_low_power/layout/routed.png GRADE=low_power``
 on the layout of ``l03``, which ``c08`` rebuilt to the same DEF.
+   * - ``a01``
+     - compact partition, then top on its abstract
+     - first floorplan (60 um pin channel), partition to detailed route,
+       top to global route: top overflow 7 tracks in the first pass, none
+       after; partition 630 tracks on 301 edges in the pin channel
+     - -0.08 (partition, port paths)
+     - n/a
+     - n/a
+     - 630 (partition), 0 (top)
+     - 0 (router, partition)
+     - 1551.36 x 827.82 um, 3376.32 x 2252.88 um
+     - ``compact.rst``
+   * - ``a02``
+     - compact partition
+     - global route with a 35% placement limit over the pin channel: the
+       channel emptied, 15,608 tracks over; given up
+     - n/a
+     - n/a
+     - n/a
+     - 15,608
+     - n/a
+     - as ``a01``
+     - ``compact.rst``
+   * - ``a03``
+     - compact partition
+     - global route, clock gates at the middle of their loads: tree spread
+       0.40 ns, 604 tracks over in the pin channel
+     - n/a
+     - n/a
+     - n/a
+     - 604
+     - n/a
+     - as ``a01``
+     - ``compact.rst``
+   * - ``a04``
+     - compact partition
+     - global route, 67.56 um pin channel and the stack one halo off the
+       west edge: 10 tracks on 9 edges, all within free tracks
+     - n/a
+     - n/a
+     - n/a
+     - 10, within free tracks
+     - n/a
+     - as ``a01``
+     - ``compact.rst``
+   * - ``a05``
+     - compact partition and top
+     - routed, partition tree to a 0.15 ns limit; flat skew 0.573 ns; the
+       reset driver lost to the repair, budgets withdrawn
+     - +0.28 / +0.58
+     - 0
+     - +0.12 / +0.11
+     - none
+     - 0 (router)
+     - as ``a01``
+     - ``compact.rst``
+   * - ``a06``
+     - compact top
+     - routed with the reset driver kept; port budgets derived from its
+       flat timing (reset 4.557 ns, result 1.841 ns used outside)
+     - +0.41
+     - 0
+     - +0.11
+     - none
+     - 0 (router)
+     - as ``a01``
+     - ``compact.rst``, ``doc/plan.rst``
+   * - ``a07``
+     - compact partition and top
+     - routed with the derived budgets; partition SIGNOFF PASS (29); top
+       sign-off failed only ``ir``, VSS 1.362% at the PHY
+     - +0.681 / +0.327
+     - 0
+     - +0.114 / +0.107
+     - none
+     - 0 / 0
+     - 1,284,247 and 7,606,444 um2
+     - ``compact.rst``, ``signoff/prach_antenna_compact.txt``
+   * - ``a08``
+     - compact top
+     - PHY leads through the largest crossing via; SIGNOFF PASS (30), VSS
+       0.69%; flat timing met every budget, skew 0.455 ns, insertion
+       3.059 ns
+     - +0.327, +0.328 flat
+     - 0
+     - +0.107, +0.107 flat
+     - none
+     - 0 / 0
+     - 7,606,444 um2
+     - ``compact.rst``, ``signoff/bluetail_prach_compact.txt``
+   * - ``a09``
+     - releases 1.0 to 1.4, fresh clone of ``5a2c541``
+     - every level laid out again with the derivative's flow changes:
+       every routed DEF the file of ``c08``
+     - as ``c08``
+     - n/a
+     - as ``c08``
+     - none
+     - n/a
+     - as ``c08``
+     - ``compact.rst``
+   * - ``i03``
+     - ``.ci/run`` in a clean clone of ``8d87210``, empty ``HOME``
+     - ``make ci``: 15 passed, 0 failed, with the derivative's early
+       checks; 19 minutes beside a sign-off run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
