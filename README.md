@@ -128,26 +128,26 @@ passed), run `r03` (`runs/grade.rst`). **Release 1.2 is commit
 `8492364`; release 1.1's RTL change is `eco/rtl.patch`, applied by `make`
 to a copy.
 
-| target | specification | release 1.1 at 115.2 MHz, runs `c04` and `f05` (the same in `c05`) | 122.88 MHz grade, run `c05` and its flat timing | low-power revision, runs `c08` and `p02` |
-|---|---|---|---|---|
-| `clk_core`, slow corner, setup | 8.680 ns; 8.138 ns for the grade | +0.446 ns (partition), +0.726 ns (top), +0.562 ns flat | +0.304 ns (partition), +0.391 ns (top), +0.303 ns flat | +0.195 ns (partition), +0.371 ns (top), +0.311 ns flat |
-| hold, fast corner | 0.05 ns uncertainty | +0.116 ns (partition), +0.081 ns (top), +0.081 ns flat | +0.118 ns (partition), +0.071 ns (top), +0.071 ns flat | +0.109 ns (partition), +0.123 ns (top), +0.113 ns flat |
-| partition reset, recovery (slow) and removal (fast) | met | +0.446 ns and met, two delay cells at the pin | +0.973 ns and +0.523 ns, no delay cell at the pin | met at both levels; reset 3.772 of 4.3 ns flat |
-| `hclk` | 20 ns, 0.6 ns uncertainty | met in both modes | met in both modes | met in both modes |
-| shift mode, 40 ns | met at every corner | +11.555 ns setup (slow), +0.116 ns hold (fast), flat | +12.513 ns setup (slow), +0.071 ns hold (fast), flat | +11.880 ns setup (slow), +0.123 ns hold (fast), flat |
-| slot interval | 14,400 cycles | 14,145 cycles (`FIGURE repetition_cycles`) | 14,145 cycles, 115.1 us of the 117.2 us slot | 14,145 cycles |
-| insertion to any sink | 5.1 ns | 3.131 ns (slow) | 3.564 ns (slow) | 3.834 ns (slow) |
-| skew over every sink | 0.8 ns | 0.564 ns (slow) | 0.661 ns (slow) | 0.789 ns (slow) |
-| partition port budgets | derived budgets (`doc/integration.rst`) | every group within its setup budget and hold window; reset 4.162 of 4.3 ns | every group within the grade's budgets; reset 3.986 of 4.3 ns, hold 0.699 ns against +0.4 ns | release 1.1's budgets, every group within them |
-| cells | about 78,000 | 76,731 after synthesis by sign-off's count (4 x 14,487 + 18,783), and 1,032 spare cells (4 x 192 + 264), of which the release 1.1 change uses 9 | 77,195 (4 x 14,659 + 18,559), and the same spare cells | 78,165 (4 x 14,711 + 19,321), and the release's spare cells |
-| partition utilization | 52% with macros | 52.6% after placement | 52.7% after placement | the release's outline and macros |
-| outline | 3:2, at most 9,965,000 um2 | 3865.44 x 2577.96 um, 9,964,950 um2 | the same | the same |
-| channels between partitions, PHY halo | 40 um max, 25 um cell-free | 39.84 and 37.80 um, halo empty | the same | the same |
-| power, workload | none | 123.8 mW, 17.0 mW a partition (estimate: the PHY's power is its Liberty's) | 131.0 mW, 18.3 mW a partition (the same estimate, run `c06`) | 80.03 mW whole run, 80.44 mW over whole slots, 85.35 mW over slots 0 to 8; 9.54, 9.63 and 10.71 mW a partition (goals 95.0 and 13.0 mW, run `p02`) |
-| static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | 0.035% (VDD), 0.028% (VSS) | 0.031% (VDD), 0.016% (VSS) |
-| static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% |
-| DRC, LVS | no marker | 0 and 0 at both levels; the kit's extra rules on the changed top, 0 (`d02`) | 0 and 0 at both levels; the kit's extra rules on the top, 0 (`d03`) | 0 and 0 at both levels |
-| release 1.1 change, metal only (`STATUS.NO_OCCASION`) | spare cells and metal only; setup and hold at most 20 ps and power at most 1% worse than the release top | 9 spare cells, 21 nets rerouted, no cell added, removed, moved or resized; setup +0.7264 against +0.7277 ns, hold +0.0807 against +0.0807 ns, 123.790 against 123.789 mW | built into the grade's RTL and laid out afresh | in the revision's RTL, from release 1.1's sources |
+| target | specification | release 1.1 at 115.2 MHz, runs `c04` and `f05` (the same in `c05`) | 122.88 MHz grade, run `c05` and its flat timing | low-power revision, runs `c08` and `p02` |compact derivative, runs `a07`, `a08` and `p03` |
+|---|---|---|---|---|---|
+| `clk_core`, slow corner, setup | 8.680 ns; 8.138 ns for the grade | +0.446 ns (partition), +0.726 ns (top), +0.562 ns flat | +0.304 ns (partition), +0.391 ns (top), +0.303 ns flat | +0.195 ns (partition), +0.371 ns (top), +0.311 ns flat |+0.681 ns (partition), +0.327 ns (top), +0.328 ns flat |
+| hold, fast corner | 0.05 ns uncertainty | +0.116 ns (partition), +0.081 ns (top), +0.081 ns flat | +0.118 ns (partition), +0.071 ns (top), +0.071 ns flat | +0.109 ns (partition), +0.123 ns (top), +0.113 ns flat |+0.114 ns (partition), +0.107 ns (top), +0.107 ns flat |
+| partition reset, recovery (slow) and removal (fast) | met | +0.446 ns and met, two delay cells at the pin | +0.973 ns and +0.523 ns, no delay cell at the pin | met at both levels; reset 3.772 of 4.3 ns flat |met at both levels; reset 3.068 of 5.1 ns flat |
+| `hclk` | 20 ns, 0.6 ns uncertainty | met in both modes | met in both modes | met in both modes |met in both modes |
+| shift mode, 40 ns | met at every corner | +11.555 ns setup (slow), +0.116 ns hold (fast), flat | +12.513 ns setup (slow), +0.071 ns hold (fast), flat | +11.880 ns setup (slow), +0.123 ns hold (fast), flat |+10.731 ns setup (slow), +0.107 ns hold (fast), flat |
+| slot interval | 14,400 cycles | 14,145 cycles (`FIGURE repetition_cycles`) | 14,145 cycles, 115.1 us of the 117.2 us slot | 14,145 cycles |14,145 cycles |
+| insertion to any sink | 5.1 ns | 3.131 ns (slow) | 3.564 ns (slow) | 3.834 ns (slow) |3.059 ns (slow) |
+| skew over every sink | 0.8 ns | 0.564 ns (slow) | 0.661 ns (slow) | 0.789 ns (slow) |0.455 ns (slow) |
+| partition port budgets | derived budgets (`doc/integration.rst`) | every group within its setup budget and hold window; reset 4.162 of 4.3 ns | every group within the grade's budgets; reset 3.986 of 4.3 ns, hold 0.699 ns against +0.4 ns | release 1.1's budgets, every group within them |derived again from `a06`, every group within them |
+| cells | about 78,000 | 76,731 after synthesis by sign-off's count (4 x 14,487 + 18,783), and 1,032 spare cells (4 x 192 + 264), of which the release 1.1 change uses 9 | 77,195 (4 x 14,659 + 18,559), and the same spare cells | 78,165 (4 x 14,711 + 19,321), and the release's spare cells |the revision's: 78,165 (4 x 14,711 + 19,321) |
+| partition utilization | 52% with macros | 52.6% after placement | 52.7% after placement | the release's outline and macros |68.5% after placement (the derivative plans 70%) |
+| outline | 3:2, at most 9,965,000 um2 | 3865.44 x 2577.96 um, 9,964,950 um2 | the same | the same |3376.32 x 2252.88 um, 7,606,444 um2 (goal 8,100,000); partition 1,284,247 um2 (goal 1,300,000) |
+| channels between partitions, PHY halo | 40 um max, 25 um cell-free | 39.84 and 37.80 um, halo empty | the same | the same |39.84 and 37.80 um, halo empty |
+| power, workload | none | 123.8 mW, 17.0 mW a partition (estimate: the PHY's power is its Liberty's) | 131.0 mW, 18.3 mW a partition (the same estimate, run `c06`) | 80.03 mW whole run, 80.44 mW over whole slots, 85.35 mW over slots 0 to 8; 9.54, 9.63 and 10.71 mW a partition (goals 95.0 and 13.0 mW, run `p02`) |79.74 mW, 9.65 mW a partition, whole run (goals 95.0 and 13.0 mW) |
+| static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | 0.035% (VDD), 0.028% (VSS) | 0.031% (VDD), 0.016% (VSS) |0.03% (VDD), 0.02% (VSS) |
+| static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% |VDD 0.73%, VSS 0.69%, VDDPHY 0.01% |
+| DRC, LVS | no marker | 0 and 0 at both levels; the kit's extra rules on the changed top, 0 (`d02`) | 0 and 0 at both levels; the kit's extra rules on the top, 0 (`d03`) | 0 and 0 at both levels |0 and 0 at both levels |
+| release 1.1 change, metal only (`STATUS.NO_OCCASION`) | spare cells and metal only; setup and hold at most 20 ps and power at most 1% worse than the release top | 9 spare cells, 21 nets rerouted, no cell added, removed, moved or resized; setup +0.7264 against +0.7277 ns, hold +0.0807 against +0.0807 ns, 123.790 against 123.789 mW | built into the grade's RTL and laid out afresh | in the revision's RTL, from release 1.1's sources |in the revision's RTL |
 
 The release 1.1 figures come from the clean run `c04` at commit `496ec74`
 and its flat timing (`f05`), and run `c05` gave the same layouts and
@@ -179,7 +179,8 @@ benches on that copy, the partition's flow through placement with its
 stage checks, the equivalence proof of the placed partition netlist against
 the RTL, `signoff run --early` on both levels, the 122.88 MHz grade's two
 configurations through `lock` and `design` and `--early` on the grade's
-placed partition and synthesized top, the floorplan check, the four-state
+placed partition and synthesized top, the same for the low-power revision
+with its top's bench, and for the compact derivative, the floorplan check, the four-state
 reset check and the partition's scan shift simulation, and ends with a line
 `N passed, N failed`.
 
@@ -201,8 +202,10 @@ Other targets:
 | `make units`, `make units-eco` | the unit benches on the frozen sources and on the release 1.1 copy |
 | `make TARGET GRADE=122` | the 122.88 MHz grade's levels, checks and views with the release's targets, in `build/LEVEL_122` and `build/views_122` (`grade/`, `doc/plan.rst`) |
 | `make TARGET GRADE=low_power` | the low-power revision's levels, checks, views and power in `build/LEVEL_low_power`, `build/views_low_power` and `build/power_low_power` (`low_power/`, `doc/plan.rst`) |
+| `make TARGET GRADE=compact` | the compact derivative's levels, checks, views and power in `build/LEVEL_compact`, `build/views_compact` and `build/power_compact` (`compact/`, `flow/compact.tcl`, `doc/plan.rst`) |
+| `make sources` | every copy of the sources that the grade, the revision and the derivative build from, made once before `make signoff` starts its chains |
 | `make low-power-equivalence` | the revision's changed units proved equal to release 1.1's units (`tests/equivalence/README.rst`), outside CI |
-| `make power-units`, `make power-slots` | power by unit, class and register activity from a level's sign-off run, and sign-off's power check over whole slots and over the back-to-back slots (`runs/power.rst`); with `GRADE=low_power` for the revision |
+| `make power-units`, `make power-slots` | power by unit, class and register activity from a level's sign-off run, and sign-off's power check over whole slots and over the back-to-back slots (`runs/power.rst`); with `GRADE=low_power` for the revision and `GRADE=compact` for the derivative |
 | `make mutant-draws` | sign-off's mutant check drawn at seeds 1 to 8 on the partition and on release 1.1's top, a line a draw (`runs/mutant_draws.rst`); about 25 minutes with `make -j4` |
 | `make no-occasion-periods` | the test `no_occasion` in the simulator at four `clk_core` periods, seeds 1 to 3 |
 | `make drc-extra`, `make drc-extra GRADE=122` | the kit's extra DRC rules on the delivered top's GDS, which the top's sign-off leaves out; over an hour |
