@@ -933,3 +933,20 @@ Known limits and open items
   while no pass runs. Dumps come a repetition apart, and the sequencer
   spaces its commands by the partitions' busy flags, so both hold in the
   design. The locked testbench passes on both levels' RTL and netlists.
+- Two spoiled copies of the revision's units end undecided in their
+  proofs rather than failing, since their faults show only at the end of
+  a 512-butterfly stage or a 1,024-bin pass (``tests/equivalence``).
+- The derivative's result budget of 2.4 ns includes repeaters that the
+  repair put outside a stage box in ``a06``, where the placer keeps every
+  cell but the stage's own. The cause stays in the flow. ``a08`` uses
+  1.287 ns of the budget.
+- The derivative's partition is placed at 68.5% with macros against its
+  plan's 70%, within the floorplan check's 2 points. The requirements set
+  the release's outline from 52%, and the derivative departs from that
+  rule by its own plan.
+- In the derivative's partition five gcell edges at the pin channel's
+  east end exceed the global router's adjusted capacity by 6 tracks, each
+  with free tracks, and the detailed route is clean (``a04``, ``a07``).
+- As in every release, the top's TopMetal1 straps end inside the lower
+  edge of the PHY's 25 um halo and one VSS strap runs 2 um into its east
+  edge. No strap crosses the PHY itself.
