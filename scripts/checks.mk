@@ -124,10 +124,10 @@ POWER_PARTITION_SIGNOFF ?= build/signoff/prach_antenna$(G)
 POWER_TOP_CONFIG ?= $(if $(GRADE),bluetail_prach$(G),bluetail_prach_metal_eco)
 POWER_TOP_SIGNOFF ?= build/signoff/$(POWER_TOP_CONFIG)
 POWER_SLOTS = $(POWER_OUT)/slots
-# The revision's goal on power_mw is judged in the window too, from the
-# locked limits, since sign-off's goals check also asks for figures that a
-# power run does not measure.
-POWER_SLOT_GOAL = $(if $(filter low_power,$(GRADE)),--goal signoff/$(1)$(G).limits.toml)
+# The goal on power_mw of the revision and the derivative is judged in the
+# window too, from the locked limits, since sign-off's goals check also asks
+# for figures that a power run does not measure.
+POWER_SLOT_GOAL = $(if $(filter low_power compact,$(GRADE)),--goal signoff/$(1)$(G).limits.toml)
 
 .PHONY: power-units power-slots
 power-units:
