@@ -414,3 +414,87 @@ Not traced
   state-dependent group. No other power tool was run.
 - The grouping is our own netlist tracing and is not kept in the
   repository.
+
+Compact derivative (``p03``)
+----------------------------
+
+``make power-units power-slots GRADE=compact`` on the sign-off runs of
+``a07`` (partition) and ``a08`` (top), against the revision's ``p02``.
+The derivative has the revision's RTL, so only the layout moves its
+power.
+
+==========================================  ==========  ==========  ==========  ==========
+window, mW                                  partition   partition   top         top
+                                            ``p02``     ``p03``     ``p02``     ``p03``
+==========================================  ==========  ==========  ==========  ==========
+whole run                                   9.538       9.655       80.034      79.740
+whole slots, edges 321 to 159,921           9.629       9.746       80.437      80.148
+slots 0 to 8, edges 321 to 129,921          10.706      10.838      85.349      85.114
+==========================================  ==========  ==========  ==========  ==========
+
+Every window meets the goals of 13.0 and 95.0 mW (``goal:`` lines of
+``make power-slots``).
+
+Partition, whole run, mW:
+
+======================  ========  ========  ========
+unit                    p02       p03       change
+======================  ========  ========  ========
+u_shared_multiplier     1.828     1.825     -0.003
+(clock tree)            1.503     1.499     -0.004
+(top level)             1.408     1.487     +0.079
+u_idft_engine           1.324     1.349     +0.025
+u_idft_ram_0            1.200     1.198     -0.002
+u_idft_ram_1            1.198     1.199     +0.001
+arrival_multiplier      0.316     0.318     +0.002
+u_coherent_accumulator  0.312     0.313     +0.001
+u_lane_deserializer     0.205     0.212     +0.007
+u_coherent_ram_0        0.082     0.082     +0.000
+u_coherent_ram_1        0.081     0.082     +0.001
+u_correlator            0.065     0.071     +0.006
+u_step_decoder          0.013     0.015     +0.002
+u_clock_gate            0.000     0.005     +0.005
+total                   9.538     9.655     +0.117
+======================  ========  ========  ========
+
+Top, whole run, mW (each partition at its own run's figure, the PHY at its
+Liberty's):
+
+=======================  ========  ========  ========
+unit                     p02       p03       change
+=======================  ========  ========  ========
+u_phy                    26.408    26.411    +0.003
+u_antenna_1              9.538     9.655     +0.117
+u_antenna_2              9.538     9.655     +0.117
+u_antenna_0              9.538     9.655     +0.117
+u_antenna_3              9.538     9.655     +0.117
+(clock tree)             5.229     4.621     -0.608
+u_coefficient_generator  2.581     2.596     +0.015
+u_lane_aligner           1.825     1.832     +0.007
+(top level)              1.608     1.441     -0.167
+u_result_adder           0.973     0.975     +0.002
+u_band_stage             0.927     0.922     -0.005
+u_partition_stage_0      0.412     0.412     +0.000
+u_partition_stage_2      0.404     0.405     +0.001
+u_partition_stage_3      0.402     0.399     -0.003
+u_partition_stage_1      0.402     0.399     -0.003
+u_slot_sequencer         0.361     0.360     -0.001
+u_power_accumulator      0.128     0.128     +0.000
+u_register_file          0.078     0.077     -0.001
+u_phy_control            0.025     0.026     +0.001
+u_peak_detector          0.023     0.024     +0.001
+u_ahb_slave              0.023     0.023     +0.000
+u_group_control          0.020     0.018     -0.002
+u_reset_synchronizer     0.015     0.015     +0.000
+u_report_port            0.013     0.013     +0.000
+u_drift_estimator        0.009     0.009     +0.000
+u_power_ram_1            0.008     0.008     +0.000
+u_power_ram_0            0.008     0.008     +0.000
+total                    80.034    79.740    -0.294
+=======================  ========  ========  ========
+
+The top's tree draws 0.61 mW less over a die 1.9 mm2 smaller, and its
+own glue 0.17 mW less. Each partition draws 0.12 mW more, 0.08 mW of it in
+cells at the partition's own top level and 0.03 mW in the transform
+engine, and the top as a whole draws 0.29 mW less. We did not trace the
+partition's top-level cells further.
