@@ -819,3 +819,16 @@ on the layout of ``l03``, which ``c08`` rebuilt to the same DEF.
      - n/a
      - n/a
      - none
+   * - ``p03`` (power)
+     - the derivative's partition and top, sign-off runs of ``a07`` and
+       ``a08``
+     - ``make power-units power-slots GRADE=compact``: whole run 9.655 and
+       79.740 mW, whole slots 9.746 and 80.148 mW, slots 0 to 8 10.838 and
+       85.114 mW; goals of 13.0 and 95.0 mW met in each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``power.rst``
