@@ -641,6 +641,21 @@ copy. Either level as a whole has no RTL proof against release 1.1, and
 each level's netlist is proved equal to its own RTL
 (``make equivalence-LEVEL GRADE=low_power``).
 
+Compact derivative
+------------------
+
+The derivative's RTL is the revision's (``build/compact/source`` holds the
+same files), so its configurations run the same testbench, cases, mutants
+and coverage on that copy. In its sign-off runs ``a07`` and ``a08`` the bench
+passed on the RTL and on both netlists at both levels, with
+``bench_repetition_cycles`` 14,145, and the mutant and coverage bars were
+met. The draw left the revision's survivors (partition 0, 93, 107 and 109,
+top 9, 17, 21, 90 and 103), whose reasons are listed above. Its own layouts are checked by the same project checks as the
+revision's, with the floorplan check held to the derivative's settings
+(``runs/compact.rst``), and each netlist is proved equal to its RTL
+(``make equivalence-LEVEL GRADE=compact``). The unit proofs above cover it
+through the revision's RTL.
+
 Own checks
 ----------
 
