@@ -140,7 +140,10 @@ VSS                    1.362%      0.69%
    SIGNOFF PASS prach_antenna_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS bluetail_prach_compact: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Excerpts are in ``runs/signoff/prach_antenna_compact.txt`` and
+The routed DEFs are ``22542ff0...`` (partition) and ``54ded956...`` (top),
+and a fresh clone laid both out again to the same files at the thread
+counts that ``make signoff`` uses. Excerpts are in
+``runs/signoff/prach_antenna_compact.txt`` and
 ``runs/signoff/bluetail_prach_compact.txt``. Flat timing on sign-off's
 parasitics met every budget at three corners in both modes, with 0.455 ns
 of skew and 3.059 ns of insertion at the slow corner.
