@@ -832,3 +832,34 @@ on the layout of ``l03``, which ``c08`` rebuilt to the same DEF.
      - n/a
      - n/a
      - ``power.rst``
+   * - ``c09``
+     - release, grade, revision and derivative, clean ``make signoff`` at
+       ``6d55fbc``
+     - one uninterrupted ``make signoff``, the source copies made first and
+       four chains side by side: SIGNOFF PASS for all nine configurations
+       (29, 31, 32, 29, 31, 30, 31, 30 and 31 passed), every project check
+       and the views pass in every chain, both power goals met in every
+       window of the revision and the derivative; every routed DEF of
+       releases 1.0 to 1.4 the same file as in ``c08``, and the
+       derivative's those of ``a07`` and ``a08``; 88 minutes. A first start
+       at ``23e83ab`` was stopped after 17 minutes to take in the
+       derivative's power goal over whole slots
+     - as ``c08``; derivative +0.681 / +0.327, +0.328 flat
+     - 0
+     - as ``c08``; derivative +0.114 / +0.107, +0.107 flat
+     - none
+     - 0 at every level
+     - as ``c08``; derivative 1,284,247 and 7,606,444 um2
+     - ``signoff/*.txt``, ``compact.rst``
+   * - ``r06``
+     - derivative, release bars, checkout of ``c09``
+     - ``signoff run --release`` on ``prach_antenna_compact`` and
+       ``bluetail_prach_compact``: SIGNOFF PASS, 30 and 31 passed; 18
+       minutes for both
+     - as ``c09``
+     - 0
+     - as ``c09``
+     - none
+     - 0 / 0
+     - as ``c09``
+     - ``signoff/*_compact_release.txt``

@@ -142,9 +142,7 @@ VSS                    1.362%      0.69%
 
 The routed DEFs are ``22542ff0...`` (partition) and ``54ded956...`` (top),
 and a fresh clone laid both out again to the same files at the thread
-counts that ``make signoff`` uses. Excerpts are in
-``runs/signoff/prach_antenna_compact.txt`` and
-``runs/signoff/bluetail_prach_compact.txt``. Flat timing on sign-off's
+counts that ``make signoff`` uses. Flat timing on sign-off's
 parasitics met every budget at three corners in both modes, with 0.455 ns
 of skew and 3.059 ns of insertion at the slow corner.
 
@@ -228,3 +226,28 @@ shape. The check reads "no core strap over the PHY" as over the PHY's body.
 The core grid's TopMetal1 straps end inside the halo's lower edge and the
 TopMetal2 straps start 5 um east of the PHY, as in every release, and the
 check does not fail on them.
+
+Clean run (c09) and release runs (r06)
+--------------------------------------
+
+``make signoff`` in a clean clone of ``6d55fbc`` with an empty ``build/``
+made the source copies first and ran the release, grade, revision and
+derivative chains side by side (88 minutes, exit 0). Every one of the nine
+configurations gave SIGNOFF PASS, every project check passed in every
+chain, and every routed DEF of releases 1.0 to 1.4 is the file of ``c08``.
+The derivative's DEFs are those of ``a07`` and ``a08``, and its figures
+are the same.
+
+.. code-block:: text
+
+   SIGNOFF PASS prach_antenna_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS bluetail_prach_compact: 31 passed; not applicable: frozen, rebuilt, faults
+   floorplan check of prach_antenna: 50 passed, 0 failed
+   floorplan check of bluetail_prach: 74 passed, 0 failed
+   PASS skew: 0.455 ns, limit 0.8 ns
+   goal: power_mw 9.746, at most 13.0
+   goal: power_mw 80.148, at most 95.0
+
+Excerpts of the nine runs are in ``runs/signoff/``. In the same checkout
+``signoff run --release`` gave SIGNOFF PASS for ``prach_antenna_compact`` (30 passed) and ``bluetail_prach_compact`` (31 passed) (run ``r06``,
+``runs/signoff/*_compact_release.txt``).

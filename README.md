@@ -22,6 +22,44 @@ channels.
 
 ## Status
 
+**Release 1.5 adds the compact derivative** (`doc/plan.rst`, "Compact
+derivative"): the low-power revision's RTL, function and targets laid out
+again in a 3:2 die of 3376.32 x 2252.88 um (7.61 mm2, goal 8.1 mm2, 23.7%
+under the release's 9.96 mm2), with 1551.36 x 827.82 um partitions
+(1.28 mm2, goal 1.3 mm2) at 68.5% utilization with macros. The coherent
+RAMs are stacked across a shared pin channel, which narrows the partition
+by 211 um, and the side channels come to 117 um. The partition's port
+budgets were derived again from flat timing of its first routed pair with
+the stage and reset-driver placements in. The skew over every sink is
+0.455 ns against 0.8 ns (the revision's 0.789 ns), after each clock gate
+was moved to the middle of its loads and the partition's tree was held to
+a tighter skew. Power is 9.65 mW a partition and 79.74 mW at the top
+(run `p03`). Its floorplan, trial routes and sign-off are recorded in
+`runs/compact.rst`. This release also makes every copy of the sources once
+before `make signoff` starts its chains, so that no chain deletes a copy
+that another reads, closes the proofs of every changed unit of the
+revision against release 1.1 (run `n02`), and traces the lane aligner's
+power (run `h01`, `runs/power.rst`).
+
+Run `c09` is one uninterrupted `make signoff` in a clean clone of
+`6d55fbc` with an empty `build/` (88 minutes, exit 0), four chains side
+by side. It gave `SIGNOFF PASS` for all nine configurations:
+`prach_antenna` (29 checks passed), `bluetail_prach` (31),
+`bluetail_prach_metal_eco` (32), `prach_antenna_122` (29),
+`bluetail_prach_122` (31), `prach_antenna_low_power` (30),
+`bluetail_prach_low_power` (31), `prach_antenna_compact` (30) and
+`bluetail_prach_compact` (31). Every project check passed in every chain,
+and every routed DEF of releases 1.0 to 1.4 is the same file as in `c08`.
+In the same checkout `signoff run --release` gave `SIGNOFF PASS` for
+`prach_antenna_compact` (30 passed) and `bluetail_prach_compact` (31
+passed), run `r06`. **Release 1.5 is commit `6d55fbc`.** Commits after it
+change only records and notes. CI_SENTENCE `signoff/pending` holds no row. Still open
+(`doc/integration.rst`, "Known limits and open items"): the derivative's
+result budget of 2.4 ns includes repeaters that the repair puts outside a
+partition stage box; the derivative departs from the requirements' 52%
+utilization rule by its own plan's 70%; and neither level of the revision
+as a whole is proved against release 1.1.
+
 **Release 1.4 adds the low-power revision** (`doc/plan.rst`, "Low-power
 revision"): release 1.1's function at 115.2 MHz in the release's
 footprint, built from a copy of release 1.1's sources with the changed
