@@ -792,7 +792,8 @@ low-power revision in a smaller die for an integration slot of the same
 power goals are the revision's. Its views come from ``make views
 GRADE=compact`` in ``build/views_compact``, under the release's file
 names, with the same checks. Figures below are from runs ``a07`` (the
-partition) and ``a08`` (the top), timed flat on sign-off's parasitics.
+partition) and ``a08`` (the top), timed flat on sign-off's parasitics, and
+the clean run ``c09`` gave the same layouts and figures.
 
 .. list-table::
    :header-rows: 1
