@@ -863,3 +863,14 @@ on the layout of ``l03``, which ``c08`` rebuilt to the same DEF.
      - 0 / 0
      - as ``c09``
      - ``signoff/*_compact_release.txt``
+   * - ``i04``
+     - ``.ci/run`` in a clean clone of ``6a7494b``, after release 1.5,
+       empty ``HOME``
+     - ``make ci``: 15 passed, 0 failed; 20 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none

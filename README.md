@@ -53,7 +53,8 @@ and every routed DEF of releases 1.0 to 1.4 is the same file as in `c08`.
 In the same checkout `signoff run --release` gave `SIGNOFF PASS` for
 `prach_antenna_compact` (30 passed) and `bluetail_prach_compact` (31
 passed), run `r06`. **Release 1.5 is commit `6d55fbc`.** Commits after it
-change only records and notes. `make ci` passed 15 of 15 steps in 19 minutes in a clean clone of `8d87210`, before the PHY lead change (run `i03`). `signoff/pending` holds no row. Still open
+change only records and notes. `make ci` passed 15 of 15 steps in 20 minutes in a clean clone of
+`6a7494b`, the release's records (run `i04`). `signoff/pending` holds no row. Still open
 (`doc/integration.rst`, "Known limits and open items"): the derivative's
 result budget of 2.4 ns includes repeaters that the repair puts outside a
 partition stage box; the derivative departs from the requirements' 52%
