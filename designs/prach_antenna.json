@@ -37,6 +37,7 @@
       "rtl/lane_aligner.v",
       "rtl/slot_sequencer.v",
       "rtl/cordic_rotator.v",
+      "rtl/root_inverse.v",
       "rtl/coefficient_generator.v",
       "rtl/drift_estimator.v",
       "rtl/group_control.v",

@@ -23,6 +23,7 @@ module coefficient_generator (
   localparam [9:0]  BINS = 10'd839;
   localparam [9:0]  LAST_BIN = 10'd838;
   localparam [31:0] ROOT_STEP = 32'd5119151;  // 2^32 / 839, rounded
+  localparam [9:0]  HALF = 10'd420;            // 1/2 modulo 839
 
   // Cycles from the request to the command in the output register, less two.
   // Root k leaves the rotator eight cycles after the arrival command and
@@ -50,8 +51,24 @@ module coefficient_generator (
   );
 
   // ROOT ANGLES
-  // Bin k takes eight cycles. Phase 0 sends the angle of m(k) and steps m
-  // and d. Phases 1 to 5 form m(k+1) * ROOT_STEP two bits of m at a time.
+  // The coefficient of bin k is the 839-point DFT of the root sequence, up
+  // to a constant phase: exp(+j*2*pi*m(k)/839) with m(k) = (k*k/u + k)/2
+  // mod 839, where 1/u is the root's inverse modulo 839 and 1/2 is 420.
+  // Steps: m(0) = 0, d(0) = (1/u + 1)/2, m(k+1) = m(k) + d(k),
+  // d(k+1) = d(k) + 1/u, all mod 839. Bin k takes eight cycles. Phase 0
+  // sends the angle of m(k) and steps m and d. Phases 1 to 5 form
+  // m(k+1) * ROOT_STEP two bits of m at a time.
+  wire [9:0] inverse;
+
+  root_inverse u_root_inverse (
+    .root    (root),
+    .inverse (inverse)
+  );
+
+  // Half of an odd value modulo 839 is (value - 1) / 2 + 420.
+  wire [9:0] inverse_next = (inverse == LAST_BIN) ? 10'd0 : inverse + 10'd1;
+  wire [9:0] first_d = {1'b0, inverse_next[9:1]} + (inverse_next[0] ? HALF : 10'd0);
+
   reg [2:0]  root_phase;
   reg [9:0]  root_bin;
   reg [9:0]  root_m;
@@ -59,7 +76,7 @@ module coefficient_generator (
   reg [31:0] root_product;
 
   wire [10:0] m_sum = {1'b0, root_m} + {1'b0, root_d};
-  wire [10:0] d_sum = {1'b0, root_d} + {1'b0, root};
+  wire [10:0] d_sum = {1'b0, root_d} + {1'b0, inverse};
   wire [9:0]  m_next = (m_sum >= {1'b0, BINS}) ? m_sum[9:0] - BINS : m_sum[9:0];
   wire [9:0]  d_next = (d_sum >= {1'b0, BINS}) ? d_sum[9:0] - BINS : d_sum[9:0];
 
@@ -88,7 +105,7 @@ module coefficient_generator (
 
   wire        root_multiply = (root_phase != 3'd0) & (root_phase <= 3'd5);
   wire [15:0] root_rounded = root_product[31:16] + {15'd0, root_product[15]};
-  wire [15:0] root_angle = 16'd0 - root_rounded;
+  wire [15:0] root_angle = root_rounded;
   wire        root_send = root_active & (root_phase == 3'd0);
 
   always @(posedge engine_clk or negedge rst_n) begin
@@ -104,7 +121,7 @@ module coefficient_generator (
       root_phase <= 3'd0;
       root_bin <= 10'd0;
       root_m <= 10'd0;
-      root_d <= root;
+      root_d <= first_d;
       root_product <= 32'd0;
     end else if (root_active) begin
       root_phase <= root_phase + 3'd1;

@@ -36,6 +36,8 @@ module step_decoder (
     localparam STEP_ACCUMULATE    = 3'd5;
     localparam STEP_DUMP          = 3'd6;
 
+    localparam LAST_STAGE   = 4'd9;
+
     localparam FORM_ADD     = 4'd0;
     localparam FORM_RESTART = 4'd1;
     localparam FORM_START   = 4'd2;
@@ -51,7 +53,8 @@ module step_decoder (
     wire start_configuration = command_valid & (step == STEP_CONFIGURATION);
 
     assign start_arrival = command_valid & (step == STEP_ARRIVAL);
-    assign start_stage = command_valid & (step == STEP_STAGE);
+    // Stage arguments 10 to 15 do nothing.
+    assign start_stage = command_valid & (step == STEP_STAGE) & (argument <= LAST_STAGE);
     assign start_correlation = command_valid & (step == STEP_CORRELATION);
     assign start_accumulate = command_valid & (step == STEP_ACCUMULATE);
     assign start_dump = command_valid & (step == STEP_DUMP);
