@@ -914,10 +914,11 @@ Known limits and open items
   group 19 has a buffer and a flop left and group 13 no NAND2. A later
   change near the register file reaches further for its cells.
 - The top's sign-off runs the kit's main DRC rules only, as a release run
-  does over 10,000 cells. The kit's extra rules ran once on each delivered
-  top with ``make drc-extra``, outside ``make signoff`` since each took
-  over 100 minutes: no marker on release 1.1's changed top (``d02``) nor
-  on the grade's top (``d03``), ``runs/grade.rst``.
+  does over 10,000 cells. The kit's extra rules ran once with
+  ``make drc-extra``, outside ``make signoff`` since each run took over
+  100 minutes, on release 1.1's changed top (``d02``) and on the grade's
+  top (``d03``), with no marker on either (``runs/grade.rst``). The
+  low-power and compact tops were checked with the main rules only.
 - Up to release 1.2 the grade's benches ran ``clk_core`` at 8.130 ns,
   and its power came from that workload. Since release 1.3 they run at
   8.138 ns (``doc/verification.rst``).

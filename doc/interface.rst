@@ -109,8 +109,10 @@ open or ``frm_first`` is 1. A marker is ignored otherwise:
 Only the second case sets ``STATUS.NO_OCCASION``: a marker that is ignored
 because ``CTRL.ENABLE`` is 0, because a slot is in progress or because the
 core is in reset leaves it as it is, whatever ``frm_first`` and the
-occasion are. The bit lets software see that an occasion lost its first
-repetition, which release 1.0 drops without a trace.
+occasion are. A marker ignored because ``CTRL.ENABLE`` is 0 or the core is
+in reset sets no status bit, even during a slot. The bit lets software see
+that an occasion lost its first repetition, which release 1.0 drops without
+a trace.
 
 ``frm_first`` opens an occasion and latches ``frm_root``, ``WINDOW``,
 ``SCALE`` and ``DRIFT`` for it. If an occasion is already open, it is
@@ -134,8 +136,10 @@ is sent as the eight nibbles of ``{I, Q}``, bits 31:28 first.
   set for each silent lane, and the remaining lane data of the slot is
   discarded. The occasion goes on as ``plan.rst`` describes.
 - Lanes may start up to 64 cycles apart. The aligner buffers the early ones.
-- A lane that runs dry after the arrival has started gives zero nibbles
-  from then on and sets ``STATUS.UNDERRUN``.
+- A lane that runs dry after its first nibble of the slot gives zero
+  nibbles from then on and sets ``STATUS.UNDERRUN``. In a slot that drops
+  its repetition only a lane that runs dry within 65 cycles after the
+  marker sets it, because the rest of that slot's lane data is discarded.
 - Nibbles outside an accepted slot, and beyond 6,712 in a slot, are
   discarded.
 
@@ -166,6 +170,11 @@ cycles after the end of the slot that closed the occasion. While
 ``rpt_ready`` is low the search stops once two reports wait. A half stays
 busy until its search ends, and a later occasion that needs it is
 discarded (``STATUS.DISCARD``).
+
+A preamble of cyclic shift ``C_v`` received with a delay of ``d`` samples
+peaks at delay bin ``1024 * ((d - C_v) mod 839) / 839``, rounded to a whole
+bin, for every root. Software sets the windows of ``SHIFT_WINDOW`` from
+this.
 
 Registers
 ---------
@@ -253,6 +262,16 @@ ignored.
 
 - ``STATUS.SATURATED`` is set at the end of a slot in which any partition's
   saturation flag was set.
+- The sticky ``STATUS`` bits, ``OCCASIONS`` and ``REP_CYCLES`` change at
+  most 5 ``clk_core`` cycles after their event. The events are a marker at
+  the pin (``OVERRUN``, ``NO_OCCASION``), the end of the 64-cycle lane
+  window (``LANE_SILENT``), a lane's first missing nibble (``UNDERRUN``) and
+  the end of a slot, when ``STATUS.BUSY`` falls (``SATURATED``,
+  ``OCCASIONS``, ``REP_CYCLES``). ``DISCARD``, ``GROUPS`` and ``ANGLE``
+  change during the slot that causes them, before ``BUSY`` falls.
+- ``BUSY`` and ``SEARCHING`` are live. When a ``frm_last`` slot hands its
+  half straight to the search, ``SEARCHING`` rises 2 cycles after ``BUSY``
+  falls, so both read 0 in between.
 - ``WINDOW``, ``SCALE`` and ``DRIFT`` are sampled when an occasion opens.
   ``THRESHOLD`` and ``SHIFT_WINDOW`` are sampled when a search starts.
   ``CTRL`` acts at once.
@@ -362,7 +381,8 @@ Partition ports
    * - ``sts_saturated``
      - out
      - 1
-     - a value was clamped since the last configuration step
+     - a value was clamped since the last reset or configuration step,
+       both of which clear it
 
 Every data port is registered inside the partition. The steps, and the
 cycles in which each word is sent or expected, are in ``plan.rst``.

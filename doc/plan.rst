@@ -227,8 +227,8 @@ scale. Software sizes it for the occasion's repetition count, leaving room
 for four antennas in a 32-bit bin.
 
 A partition's saturation flag is set when any ``sat16`` or ``sat32`` above
-clamps during a slot, and is cleared by the configuration step at the start
-of the next slot.
+clamps during a slot, and is cleared by reset and by the configuration step
+at the start of the next slot.
 
 Power and peaks
 ~~~~~~~~~~~~~~~
@@ -263,11 +263,21 @@ Root and twiddle coefficients come from one pipelined rotation CORDIC on a
 ``x`` and ``y`` are 18 bits and ``z`` 17 bits, signed.
 
 The root coefficient for bin ``k`` of root ``u`` (``frm_root`` taken modulo
-839) is ``exp(-j*pi*u*k*(k+1)/839)``. The generator keeps
-``m = u*k*(k+1)/2 mod 839`` by steps, ``m(0) = 0``, ``d(0) = u``,
-``m(k+1) = (m(k) + d(k)) mod 839``, ``d(k+1) = (d(k) + u) mod 839``, and
-takes the angle ``A = (65536 - ((m * 5119151 + 32768) >> 16)) mod 65536``
-(5119151 is ``2^32 / 839`` rounded). The twiddle of butterfly ``i`` of
+839) is the 839-point DFT of the root sequence
+``x_u(n) = exp(-j*pi*u*n*(n+1)/839)`` of TS 36.211 5.7.2 and TS 38.211
+6.3.3.1, up to one constant phase, which no report depends on. That DFT is
+``X_u(k) = X_u(0) * conj(x_u(k/u mod 839))``, where ``1/u`` is the inverse of
+``u`` modulo 839, so the coefficient is ``exp(+j*2*pi*m(k)/839)`` with
+``m(k) = (k*k/u + k)/2 mod 839`` (``1/2`` is 420 modulo 839). The generator
+reads ``1/u`` from a table that ``rtl/root_inverse.v`` builds at
+elaboration as ``u^837 mod 839``. It gives 0 for root 0, the one value of
+``u`` that no standard uses and that has no inverse. It keeps ``m`` by
+steps, ``m(0) = 0``, ``d(0) = 420 * (1/u + 1) mod 839``,
+``m(k+1) = (m(k) + d(k)) mod 839``, ``d(k+1) = (d(k) + 1/u) mod 839``, and
+takes the angle ``A = (m * 5119151 + 32768) >> 16`` (5119151 is
+``2^32 / 839`` rounded). A preamble of cyclic shift ``C_v`` received with a
+delay of ``d`` samples then peaks at delay bin
+``1024 * ((d - C_v) mod 839) / 839``, for every root. The twiddle of butterfly ``i`` of
 stage ``s`` has ``A = (i mod 2^s) << (15 - s)``.
 
 Schedule
@@ -323,8 +333,8 @@ Steps and the partition port
 A command is one cycle of ``seq_cmd`` with bit 7 set, the step in bits 6:4
 and its argument in bits 3:0. Coefficient words travel on ``coef_data``
 with ``coef_valid``, which is high with every word. Step codes 0 and 7 and
-stage arguments 10 to 15 do nothing, though ``sts_busy`` rises for them
-as for any command. Cycle numbers below count from the cycle in which the
+stage arguments 10 to 15 do nothing, and ``sts_busy`` is high for them in
+cycle 1 only. Cycle numbers below count from the cycle in which the
 command is in the partition's input register (cycle 0).
 
 .. list-table::
@@ -378,7 +388,10 @@ Lane nibbles come on ``lane_data`` with ``lane_valid``, one per cycle in
 bits 3:0.
 
 A partition holds ``sts_busy`` high from cycle 1 of a command until its
-last write and its last result word of that step are done. The sequencer
+last write and its last result word of that step are done. It is low again
+from cycle 3 of a configuration step, 6,718 of an arrival, 520 of a stage,
+``W_LEN + 11`` of a correlation (139 for 128 bins) and 1,036 of an
+accumulate pass or a dump. The sequencer
 issues the next command only once it has seen all four ``sts_busy`` low,
 and at least 8 cycles after the previous command, which covers the round
 trip of three register stages each way. Transform stages are the exception:
@@ -403,8 +416,11 @@ Slot sequence
 
 A dropped repetition skips steps 3 and 4 only. The next accepted repetition
 of the occasion then uses the start form if no group exists, and a
-``frm_last`` slot still runs its final dump. An occasion in which no
-repetition was accepted writes no power and gives no reports.
+``frm_last`` slot still runs its final dump. A slot that drops its
+repetition ends 71 cycles after its marker, or 1,119 cycles after it when it
+runs the final dump, so the next marker may come that many cycles after it
+(``REP_CYCLES`` reads 70 and 1,118). An occasion in which no repetition was
+accepted writes no power and gives no reports.
 
 The slot ends when all four partitions are idle after the last step and
 the power accumulator has written its last word. ``repetition_cycles`` is
@@ -451,8 +467,11 @@ Occasions use the two power halves alternately, half 0 first after reset.
 An occasion's half is taken at its first dump. If that half is still
 waiting for or under search, because ``rpt_ready`` was held low, the
 occasion's power is discarded, the sticky ``DISCARD`` bit is set and the
-next occasion tries the same half again. After its final dump a half waits
-for the search, and the search takes halves in the order they were
+next occasion tries the same half again. An abandoned occasion that had
+taken a half keeps its turn in the alternation, so the next occasion takes
+the other half and is discarded if that half is still busy. An occasion
+abandoned before its first dump takes no turn. After its final dump a half
+waits for the search, and the search takes halves in the order they were
 finished.
 
 Floorplan

@@ -174,7 +174,7 @@ to a copy.
 | partition reset, recovery (slow) and removal (fast) | met | +0.446 ns and met, two delay cells at the pin | +0.973 ns and +0.523 ns, no delay cell at the pin | met at both levels; reset 3.772 of 4.3 ns flat |met at both levels; reset 3.068 of 5.1 ns flat |
 | `hclk` | 20 ns, 0.6 ns uncertainty | met in both modes | met in both modes | met in both modes |met in both modes |
 | shift mode, 40 ns | met at every corner | +11.555 ns setup (slow), +0.116 ns hold (fast), flat | +12.513 ns setup (slow), +0.071 ns hold (fast), flat | +11.880 ns setup (slow), +0.123 ns hold (fast), flat |+10.731 ns setup (slow), +0.107 ns hold (fast), flat |
-| slot interval | 14,400 cycles | 14,145 cycles (`FIGURE repetition_cycles`) | 14,145 cycles, 115.1 us of the 117.2 us slot | 14,145 cycles |14,145 cycles |
+| slot interval | 14,400 cycles | 14,301 cycles in the `frm_last` slots of case `long` (`W_LEN` 128, an add pass, the final dump and a lane that starts 64 cycles after the marker); the workload's largest is 14,145 (`FIGURE repetition_cycles`) | 14,301 cycles in case `long`, 116.4 us of the 117.2 us slot | 14,301 cycles in case `long` |14,301 cycles in case `long` |
 | insertion to any sink | 5.1 ns | 3.131 ns (slow) | 3.564 ns (slow) | 3.834 ns (slow) |3.059 ns (slow) |
 | skew over every sink | 0.8 ns | 0.564 ns (slow) | 0.661 ns (slow) | 0.789 ns (slow) |0.455 ns (slow) |
 | partition port budgets | derived budgets (`doc/integration.rst`) | every group within its setup budget and hold window; reset 4.162 of 4.3 ns | every group within the grade's budgets; reset 3.986 of 4.3 ns, hold 0.699 ns against +0.4 ns | release 1.1's budgets, every group within them |derived again from `a06`, every group within them |
@@ -185,7 +185,7 @@ to a copy.
 | power, workload | none | 123.8 mW, 17.0 mW a partition (estimate: the PHY's power is its Liberty's) | 131.0 mW, 18.3 mW a partition (the same estimate, run `c06`) | 80.03 mW whole run, 80.44 mW over whole slots, 85.35 mW over slots 0 to 8; 9.54, 9.63 and 10.71 mW a partition (goals 95.0 and 13.0 mW, run `p02`) |79.74 mW, 9.65 mW a partition, whole run (goals 95.0 and 13.0 mW) |
 | static IR, partition share | 2.0% | 0.027% (VDD), 0.023% (VSS) | 0.035% (VDD), 0.028% (VSS) | 0.031% (VDD), 0.016% (VSS) |0.03% (VDD), 0.02% (VSS) |
 | static IR, top share and PHY supply | 1.0% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% | VDD 0.754%, VSS 0.885%, VDDPHY 0.014% |VDD 0.73%, VSS 0.69%, VDDPHY 0.01% |
-| DRC, LVS | no marker | 0 and 0 at both levels; the kit's extra rules on the changed top, 0 (`d02`) | 0 and 0 at both levels; the kit's extra rules on the top, 0 (`d03`) | 0 and 0 at both levels |0 and 0 at both levels |
+| DRC, LVS | no marker | 0 and 0 at both levels; the kit's extra rules on the changed top, 0 (`d02`) | 0 and 0 at both levels; the kit's extra rules on the top, 0 (`d03`) | 0 and 0 at both levels; the top with the kit's main rules only, as sign-off checks a release of over 10,000 cells |0 and 0 at both levels; the top with the kit's main rules only |
 | release 1.1 change, metal only (`STATUS.NO_OCCASION`) | spare cells and metal only; setup and hold at most 20 ps and power at most 1% worse than the release top | 9 spare cells, 21 nets rerouted, no cell added, removed, moved or resized; setup +0.7264 against +0.7277 ns, hold +0.0807 against +0.0807 ns, 123.790 against 123.789 mW | built into the grade's RTL and laid out afresh | in the revision's RTL, from release 1.1's sources |in the revision's RTL |
 
 The release 1.1 figures come from the clean run `c04` at commit `496ec74`
