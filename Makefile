@@ -32,8 +32,11 @@ SRAM_SLOW_LIBS = $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lib/$(maste
 SRAM_LEFS = $(foreach master,$(SRAM_MASTERS),$(KIT)/sg13g2_sram/lef/$(master).lef)
 
 # LEVELS
-# The RTL files of each level are those of its design description.
-design_config = $(if $(GRADE),$(GRADE_SOURCE_DIR)/)$(if $(filter bluetail_prach,$(1)),design.json,designs/$(1).json)
+# The RTL files of each level are those of its design description. The
+# release top is built from release 1.1's copy of the sources (eco/eco.mk),
+# and the partition, which release 1.1 did not change, from rtl/.
+RELEASE_TOP_DESIGN = build/eco/source/design.json
+design_config = $(if $(GRADE),$(GRADE_SOURCE_DIR)/$(if $(filter bluetail_prach,$(1)),design.json,designs/$(1).json),$(if $(filter bluetail_prach,$(1)),$(RELEASE_TOP_DESIGN),designs/$(1).json))
 design_files = $(shell test -f $(call design_config,$(1)) && python3 -c 'import json; print(" ".join(json.load(open("$(call design_config,$(1))"))["files"]))')
 
 prach_antenna_LIBS = $(SRAM_SLOW_LIBS)
@@ -59,7 +62,6 @@ placed_netlist = $(call PLACED_PREFIX,$(1)).v
 -include flow/layout.mk
 -include flow/views.mk
 -include scripts/checks.mk
--include flow/metal_eco.mk
 -include eco/eco.mk
 -include grade/grade.mk
 -include low_power/low_power.mk
@@ -121,17 +123,15 @@ define signoff_rules
 early-$(1): $$($(1)_EARLY)
 	signoff run signoff/$(1)$(G).toml --early $$($(1)_EARLY) --out build/early/$(1)$(G)
 
-bench-$(1):
+bench-$(1): $(call design_config,$(1))
 	signoff run signoff/$(1)$(G).toml --only lock,design,bench,coverage,mutants --out build/ci/$(1)$(G)
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 # The partition is signed off first, since the top's levels check needs
-# its whole run. Each level's run goes to build/signoff/LEVEL. The release
-# top is then changed by metal only (eco/eco.mk) and the changed top is
-# signed off in build/signoff/bluetail_prach_metal_eco. The project's own
-# checks, the comparison of the flow's slack with sign-off's and the hand-off
-# views follow, on the changed top. The 122.88 MHz grade runs the same steps
+# its whole run. Each level's run goes to build/signoff/LEVEL. The project's
+# own checks, the comparison of the flow's slack with sign-off's and the
+# hand-off views follow. The 122.88 MHz grade runs the same steps
 # on its own levels with GRADE=122, the low-power revision with
 # GRADE=low_power, with its power by unit and over whole slots, and the
 # compact derivative with GRADE=compact, as the revision. The four chains
@@ -143,10 +143,10 @@ SIGNOFF_JOBS ?= 4
 signoff-%: gds-%
 	signoff run signoff/$*$(G).toml -j $(SIGNOFF_JOBS)
 
-RELEASE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate signoff-eco scan-shift-eco power-units power-slots \
-    floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views
+RELEASE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate power-units power-slots \
+    floorplan-check-prach_antenna floorplan-check-bluetail_prach keep-out-bluetail_prach checks views
 GRADE_STEPS = signoff-prach_antenna signoff-bluetail_prach correlate \
-    floorplan-check-prach_antenna floorplan-check-bluetail_prach checks views
+    floorplan-check-prach_antenna floorplan-check-bluetail_prach keep-out-bluetail_prach checks views
 LOW_POWER_STEPS = $(GRADE_STEPS) equivalence-prach_antenna equivalence-bluetail_prach power-units power-slots
 COMPACT_STEPS = $(LOW_POWER_STEPS)
 
@@ -218,7 +218,7 @@ signoff:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the summary line counts the steps that failed.
-CI_STEPS = bench-prach_antenna bench-bluetail_prach bench-eco units-eco \
+CI_STEPS = bench-prach_antenna bench-bluetail_prach units-eco \
     place-prach_antenna equivalence-prach_antenna floorplan-check-prach_antenna \
     early-prach_antenna early-bluetail_prach grade-early low-power-early compact-early \
     xcheck-prach_antenna xcheck-bluetail_prach scan-shift-prach_antenna

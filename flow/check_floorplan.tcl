@@ -59,6 +59,65 @@ foreach inst [$block getInsts] {
     }
 }
 
+# KEEP-OUTS
+# No cell may overlap a macro's halo. The PHY's halo must hold no instance
+# at all, fill and macros included. Its rows are cut only one macro halo
+# out and a placement blockage alone keeps the rest clear, so the routed
+# DEFs are checked again with FLOW_CHECKS=keep_out.
+set phy_count 0
+foreach inst $macros {
+    set is_phy [expr {[[$inst getMaster] getName] eq "sample_link_phy"}]
+    incr phy_count $is_phy
+    set halo [expr {round(($is_phy ? $phy_halo : $macro_halo) * $dbu)}]
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] - $halo}]
+    set bottom [expr {[$box yMin] - $halo}]
+    set right [expr {[$box xMax] + $halo}]
+    set top [expr {[$box yMax] + $halo}]
+    set candidates [expr {$is_phy ? [$block getInsts] : $cells}]
+    set fill_count 0
+    set intruders {}
+    foreach cell $candidates {
+        if {$cell eq $inst} {
+            continue
+        }
+        if {[[$cell getMaster] getType] eq "CORE_SPACER"} {
+            incr fill_count
+        }
+        set cell_box [$cell getBBox]
+        if {[$cell_box xMax] > $left && [$cell_box xMin] < $right && [$cell_box yMax] > $bottom && [$cell_box yMin] < $top} {
+            lappend intruders $cell
+        }
+    }
+    set named [lmap cell [lrange $intruders 0 2] {format "%s (%s)" [$cell getName] [[$cell getMaster] getName]}]
+    set counted [expr {$is_phy ? "of [expr {[llength $candidates] - 1}] instances ($fill_count fill)" : "cells"}]
+    report [expr {[llength $intruders] == 0}] keep_out \
+        "[$inst getName] halo [um $halo] um holds [llength $intruders] $counted [join $named {, }]"
+    foreach cell [lrange $intruders 0 49] {
+        set cell_box [$cell getBBox]
+        puts "  [$cell getName] [[$cell getMaster] getName] [[$cell getMaster] getType] [$cell getPlacementStatus]\
+            at [um [$cell_box xMin]] [um [$cell_box yMin]] to [um [$cell_box xMax]] [um [$cell_box yMax]]"
+    }
+}
+if {$level eq "bluetail_prach"} {
+    report [expr {$phy_count == 1}] phy "$phy_count sample_link_phy instances, one planned"
+}
+
+proc finish {title} {
+    global passed failed
+    puts "$title: $passed passed, $failed failed"
+    exit [expr {$failed > 0}]
+}
+
+# A routed DEF is held to the keep-outs alone, since the tree, the repairs
+# and the router change what the other checks measure at placement.
+set checks [expr {[info exists ::env(FLOW_CHECKS)] ? $::env(FLOW_CHECKS) : "floorplan"}]
+if {$checks eq "keep_out"} {
+    finish "keep-out check of $level on $::env(FLOW_DEF)"
+} elseif {$checks ne "floorplan"} {
+    error "unknown FLOW_CHECKS value $checks"
+}
+
 # UTILIZATION
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
@@ -113,27 +172,6 @@ if {$die_area_limit ne {}} {
     set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
     report [expr {$die_area <= $die_area_limit}] die_area [format "%.0f um2 (%s x %s um), at most %.0f" \
         $die_area [um [$die dx]] [um [$die dy]] $die_area_limit]
-}
-
-# KEEP-OUTS
-# No cell may overlap a macro's halo, and at the top none may enter the
-# PHY's own halo.
-foreach inst $macros {
-    set halo [expr {round(([[$inst getMaster] getName] eq "sample_link_phy" ? $phy_halo : $macro_halo) * $dbu)}]
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] - $halo}]
-    set bottom [expr {[$box yMin] - $halo}]
-    set right [expr {[$box xMax] + $halo}]
-    set top [expr {[$box yMax] + $halo}]
-    set intruders {}
-    foreach cell $cells {
-        set cell_box [$cell getBBox]
-        if {[$cell_box xMax] > $left && [$cell_box xMin] < $right && [$cell_box yMax] > $bottom && [$cell_box yMin] < $top} {
-            lappend intruders [$cell getName]
-        }
-    }
-    report [expr {[llength $intruders] == 0}] keep_out \
-        "[$inst getName] halo [um $halo] um holds [llength $intruders] cells [lrange $intruders 0 2]"
 }
 
 # CHANNELS
@@ -514,7 +552,4 @@ while {[llength $nets] > 0} {
 report [expr {$reached == $scan_flops && $widest <= $scan_enable_fanout}] scan_enable \
     "$reached of $scan_flops scan enables reached, widest net $widest loads, at most $scan_enable_fanout"
 
-puts "floorplan check of $level: $passed passed, $failed failed"
-if {$failed > 0} {
-    exit 1
-}
+finish "floorplan check of $level"

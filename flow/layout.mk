@@ -110,6 +110,16 @@ floorplan-check-$(1): build/$(1)$(G)/layout/detail_place.def
 endef
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_rules,$(level))))
 
+# KEEP-OUTS AS DELIVERED
+# Port buffers, the tree, the repairs, diodes and fill are added after
+# detail placement, so the PHY's halo is checked again on the routed top.
+KEEP_OUT_DEF ?= build/bluetail_prach$(G)/layout/final.def
+
+.PHONY: keep-out-bluetail_prach
+keep-out-bluetail_prach: $(KEEP_OUT_DEF)
+	FLOW_LEVEL=bluetail_prach FLOW_CHECKS=keep_out $(GRADE_FLOW_ENV) FLOW_DEF=$< \
+	$(OPENROAD) -no_init -exit -threads $(LAYOUT_THREADS) flow/check_floorplan.tcl
+
 # PARTITION ABSTRACT
 # One session for each corner, on the routed partition and the corner's
 # own RC, with every test arc kept for the top's shift mode.

@@ -7,11 +7,10 @@
 VIEWS_DIR = build/views$(G)
 VIEW_LEVELS = prach_antenna bluetail_prach
 
-# The release's top is delivered as changed by metal after release
-# (eco/eco.mk). With GRADE set, the grade's views go to a folder of their
-# own, under the same file names.
+# With GRADE set, the grade's views go to a folder of their own, under the
+# same file names.
 VIEW_LAYOUT_prach_antenna = build/prach_antenna$(G)/layout
-VIEW_LAYOUT_bluetail_prach = $(if $(GRADE),build/bluetail_prach$(G)/layout,build/bluetail_prach/metal_eco)
+VIEW_LAYOUT_bluetail_prach = build/bluetail_prach$(G)/layout
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
 VIEW_THREADS ?= 4

@@ -32,10 +32,9 @@ $(foreach level,$(LEVELS),xcheck-$(level)): xcheck-%: $(if $(GRADE),$(GRADE_SOUR
 # every partition linked as its netlist and given its own parasitics. The
 # inputs are each level's sign-off outputs. The functional logs keep the
 # corner's name alone and the others take the mode's name in front. A run
-# passes only with a clean exit and a closing count without a miss. The top
-# is the one delivered, as changed by metal after release. With GRADE set,
-# the grade's own levels, sign-off runs and constraints are timed.
-FLAT_TOP_SIGNOFF ?= build/signoff/$(if $(GRADE),bluetail_prach$(G),bluetail_prach_metal_eco)
+# passes only with a clean exit and a closing count without a miss. With
+# GRADE set, the grade's own levels, sign-off runs and constraints are timed.
+FLAT_TOP_SIGNOFF ?= build/signoff/bluetail_prach$(G)
 FLAT_PARTITION_SIGNOFF ?= build/signoff/prach_antenna$(G)
 FLAT_CONSTRAINTS ?= constraints
 FLAT_OUT ?= build/flat$(G)
@@ -95,7 +94,7 @@ $(foreach level,$(LEVELS),correlate-$(level)): correlate-%:
 # the top's sign-off leaves out as a release run does over 10,000 cells.
 # They take over an hour on the top, so they run outside make signoff. With
 # GRADE set, the grade's top is checked.
-DRC_EXTRA_GDS ?= $(if $(GRADE),build/bluetail_prach$(G)/layout/final.gds,build/bluetail_prach/metal_eco/final.gds)
+DRC_EXTRA_GDS ?= build/bluetail_prach$(G)/layout/final.gds
 DRC_EXTRA_OUT ?= build/drc_extra$(G)
 DRC_EXTRA_THREADS ?= 4
 DRC_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
@@ -121,7 +120,7 @@ drc-extra: $(DRC_EXTRA_GDS)
 # GRADE set the grade's or revision's levels.
 POWER_OUT ?= build/power$(G)
 POWER_PARTITION_SIGNOFF ?= build/signoff/prach_antenna$(G)
-POWER_TOP_CONFIG ?= $(if $(GRADE),bluetail_prach$(G),bluetail_prach_metal_eco)
+POWER_TOP_CONFIG ?= bluetail_prach$(G)
 POWER_TOP_SIGNOFF ?= build/signoff/$(POWER_TOP_CONFIG)
 POWER_SLOTS = $(POWER_OUT)/slots
 # The goal on power_mw of the revision and the derivative is judged in the

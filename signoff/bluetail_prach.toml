@@ -1,5 +1,5 @@
 include = ["signoff/bluetail_prach.limits.toml", "signoff/corners.toml"]
-design = "design.json"
+design = "build/eco/source/design.json"
 
 [files]
 synth = "build/bluetail_prach/synth/bluetail_prach.v"

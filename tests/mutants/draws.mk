@@ -10,7 +10,7 @@
 DRAW_SEEDS ?= 1 2 3 4 5 6 7 8
 DRAW_JOBS ?= 4
 DRAW_DIR ?= build/draws
-DRAW_CONFIGS = prach_antenna bluetail_prach_metal_eco
+DRAW_CONFIGS = prach_antenna bluetail_prach
 DRAW_FOLDERS = $(foreach config,$(DRAW_CONFIGS),$(foreach seed,$(DRAW_SEEDS),$(DRAW_DIR)/$(config)/seed$(seed)))
 
 .PHONY: mutant-draws mutant-draws-list $(DRAW_FOLDERS)
@@ -21,7 +21,7 @@ mutant-draws: $(DRAW_FOLDERS)
 mutant-draws-list:
 	python3 tests/mutants/list_draws.py $(DRAW_FOLDERS)
 
-$(DRAW_DIR)/bluetail_prach_metal_eco/%: $(ECO_DESIGN)
+$(DRAW_DIR)/bluetail_prach/%: $(ECO_DESIGN)
 
 $(DRAW_FOLDERS):
 	@mkdir -p $(dir $@)
