@@ -1,6 +1,6 @@
 --- a/model/bluetail_model.py
 +++ b/model/bluetail_model.py
-@@ -57,6 +57,8 @@
+@@ -58,6 +58,8 @@
  STATUS_DISCARD = 1 << 5
  STATUS_SATURATED = 1 << 6
  STATUS_UNDERRUN = 1 << 7
@@ -9,7 +9,7 @@
  
  # test_mode during a slot, which changes only in a core reset
  TEST_MODE_LOW = 0
-@@ -473,7 +475,7 @@
+@@ -481,7 +483,7 @@
      def write(self, address, data):
          address &= 0xFFC
          if address == STATUS:
@@ -18,7 +18,7 @@
          elif address in WRITABLE:
              self.registers[address] = data & WRITABLE[address]
  
-@@ -492,12 +494,13 @@
+@@ -500,12 +502,13 @@
      def accept(self, slot):
          if not self.registers[CTRL] & 1:
              return "ignored, not enabled"
@@ -35,7 +35,7 @@
          return None
  
      # An abandoned occasion's half is free again at once. The half pointer is not
-@@ -674,7 +677,7 @@
+@@ -682,7 +685,7 @@
          self.occasion = None
  
      def result(self):
@@ -46,7 +46,7 @@
  
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -11,7 +11,10 @@
+@@ -12,7 +12,10 @@
  
  import bluetail_model as model
  
@@ -58,7 +58,7 @@
  COMMAND = "python3 model/gen_cases.py"
  PEAK_GAIN = model.BINS / model.POINTS
  CONTROL_ON = 0x000000F3
-@@ -53,7 +56,7 @@
+@@ -55,7 +58,7 @@
      def __init__(self, name, seed, occasions, gaps, noise, latest_start=8, gain_range=(0.5, 1.0),
                   win_len=64, win_count=16, drift_limit=0x800, dump_shift=None, threshold=None,
                   discarded_occasions=(), saturating=False, minimum_reports=1, window_length=None,
@@ -67,7 +67,7 @@
          self.name = name
          self.seed = seed
          self.occasions = occasions
-@@ -77,6 +80,10 @@
+@@ -79,6 +82,10 @@
          self.crafted = crafted or {}         # slot: lanes that carry the saturating butterfly block
          # Every clamp that the case may contain, as (step, partition, kind); None leaves them free.
          self.clamps = clamps
@@ -78,7 +78,7 @@
  
  
  def slot_gaps(first, count, later=model.SLOT_CYCLES):
-@@ -191,6 +198,11 @@
+@@ -193,6 +200,11 @@
          OccasionPlan(77, 2, [Path(354, 6000), Path(680, 4500)], -1500),
          OccasionPlan(333, 1, [Path(346, 6000), Path(940, 4500), Path(150, 4000)], 0),
      ], slot_gaps(200, 6), noise=2000),
@@ -90,7 +90,7 @@
  ]}
  
  
-@@ -250,11 +262,20 @@
+@@ -284,11 +296,20 @@
      return starts
  
  
@@ -112,7 +112,7 @@
          gains = antenna_gains(case, plan, rng)
          gains_by_occasion.append(gains)
          offset = rng.uniform(0, 2 * math.pi)
-@@ -578,6 +599,8 @@
+@@ -613,6 +634,8 @@
          status |= model.STATUS_DISCARD
      if case.saturating:
          status |= model.STATUS_SATURATED
@@ -121,7 +121,7 @@
      return status
  
  
-@@ -724,20 +747,33 @@
+@@ -759,20 +782,33 @@
  
  # FILES
  
@@ -163,7 +163,7 @@
      with open(path, "w") as handle:
          handle.write("\n".join(lines) + "\n")
  
-@@ -745,7 +781,7 @@
+@@ -780,7 +816,7 @@
  def write_expect(path, case, result):
      words = model.expect_words(result)
      count = 1 + 2 * len(result.reports)
@@ -174,7 +174,7 @@
      lines.append("// BUSY and SEARCHING read 0 once a case has ended.")
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -236,11 +236,12 @@
+@@ -283,11 +283,12 @@
      def test_generator_reproduces_files(self):
          scratch = tempfile.mkdtemp()
          try:
@@ -192,7 +192,7 @@
          finally:
              shutil.rmtree(scratch)
  
-@@ -288,6 +289,45 @@
+@@ -335,6 +336,45 @@
          self.assertEqual(result.status, 0xF)
          self.assertEqual((result.occasions, len(result.reports)), (1, 0))
  

@@ -13,6 +13,7 @@ STAGES = 10
 BUTTERFLIES = 512
 PARTITIONS = 4
 ROOT_STEP = 5119151
+HALF = 420  # inverse of 2 modulo 839
 GAIN_START = 19898
 ATAN = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0)
 GROUP_MAX = 255
@@ -144,15 +145,22 @@ def cordic_rotate(angle):
     return clamp15(x), clamp15(y)
 
 
-def zc_angles(root):
+def root_inverse(root):
     u = root % BINS
+    return pow(u, BINS - 2, BINS) if u else 0
+
+
+# Bin k of the root's 839-point DFT is exp(+j*2*pi*m/839) up to one constant
+# phase, with m = (k*k/u + k)/2 mod 839. Root 0 has no inverse and takes 0.
+def zc_angles(root):
+    inverse = root_inverse(root)
     m = 0
-    d = u
+    d = HALF * (inverse + 1) % BINS
     angles = []
     for _ in range(BINS):
-        angles.append((65536 - ((m * ROOT_STEP + 32768) >> 16)) % 65536)
+        angles.append((m * ROOT_STEP + 32768) >> 16)
         m = (m + d) % BINS
-        d = (d + u) % BINS
+        d = (d + inverse) % BINS
     return angles
 
 

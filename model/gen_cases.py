@@ -4,6 +4,7 @@ Usage: python3 model/gen_cases.py [NAME ...]
 """
 
 import cmath
+import functools
 import math
 import os
 import random
@@ -21,14 +22,15 @@ SIDELOBE_RATIO = 1000
 
 class Path:
     def __init__(self, delay, amplitude):
-        self.delay = delay
+        self.delay = delay                 # in delay bins, 839/1024 of a sample each
         self.amplitude = amplitude
 
 
 class OccasionPlan:
     def __init__(self, root, repetitions, paths, drift_step, jump=0, jump_at=None,
-                 silent=None, late=None, abandoned=False, dry=None):
+                 silent=None, late=None, abandoned=False, dry=None, shift=0):
         self.root = root
+        self.shift = shift                 # cyclic shift C_v, in samples
         self.repetitions = repetitions
         self.paths = paths                 # first path is the one the peak window follows
         self.drift_step = drift_step       # binary angle per repetition
@@ -88,7 +90,7 @@ def slot_gaps(first, count, later=model.SLOT_CYCLES):
 CASES = {case.name: case for case in [
     Case("workload", 1001, [
         OccasionPlan(129, 4, [Path(140, 5000), Path(410, 3500), Path(777, 3000)], 2500),
-        OccasionPlan(713, 1, [Path(136, 6000), Path(600, 4500)], 0),
+        OccasionPlan(713, 1, [Path(529, 6000), Path(993, 4500)], 0, shift=322),
         OccasionPlan(864, 3, [Path(147, 5000), Path(300, 3000), Path(910, 3500)], -4000),
         OccasionPlan(401, 2, [Path(143, 5500), Path(530, 4000)], 1200),
     ], slot_gaps(200, 9) + [30000], noise=3000, latest_start=12),
@@ -131,32 +133,32 @@ CASES = {case.name: case for case in [
         OccasionPlan(129, 2, [Path(260, 6000), Path(700, 4000)], 1800),
     ], slot_gaps(200, 2), noise=2000),
     Case("arrival_edge", 1014, [
-        OccasionPlan(250, 1, [Path(430, 9000), Path(820, 6000)], 0),
+        OccasionPlan(274, 1, [Path(430, 9000), Path(820, 6000)], 0),
     ], slot_gaps(200, 1), noise=1500, crafted={0: [(lane, "arrival edges") for lane in range(4)]}, clamps=[]),
     Case("clamp_arrival_real", 1015, [
-        OccasionPlan(250, 1, [Path(150, 9000), Path(700, 6000)], 0),
+        OccasionPlan(274, 1, [Path(150, 9000), Path(700, 6000)], 0),
     ], slot_gaps(200, 1), noise=1500, crafted={0: [(2, "arrival clamps", 0)]}, saturating=True,
         clamps=[("arrival", 2, "I high"), ("arrival", 2, "I low")]),
     Case("clamp_arrival_imag", 1016, [
-        OccasionPlan(250, 1, [Path(520, 9000), Path(90, 6000)], 0),
+        OccasionPlan(274, 1, [Path(520, 9000), Path(90, 6000)], 0),
     ], slot_gaps(200, 1), noise=1500, crafted={0: [(1, "arrival clamps", 1)]}, saturating=True,
         clamps=[("arrival", 1, "Q high"), ("arrival", 1, "Q low")]),
     Case("clamp_sum_imag", 1017, [
-        OccasionPlan(250, 1, [Path(609, 12000), Path(200, 7000)], 0),
+        OccasionPlan(274, 1, [Path(609, 12000), Path(200, 7000)], 0),
     ], slot_gaps(200, 1), noise=300, crafted={0: [(2, "butterfly", "sum Q", 1)]}, saturating=True,
         clamps=[("butterfly", 2, "sum Q")]),
     Case("clamp_difference_real", 1018, [
-        OccasionPlan(250, 1, [Path(333, 12000), Path(900, 7000)], 0),
+        OccasionPlan(274, 1, [Path(333, 12000), Path(900, 7000)], 0),
     ], slot_gaps(200, 1), noise=300, crafted={0: [(1, "butterfly", "difference I", -1)]}, saturating=True,
         clamps=[("butterfly", 1, "difference I")]),
     Case("clamp_difference_imag", 1019, [
-        OccasionPlan(250, 1, [Path(741, 12000), Path(40, 7000)], 0),
+        OccasionPlan(274, 1, [Path(741, 12000), Path(40, 7000)], 0),
     ], slot_gaps(200, 1), noise=300, crafted={0: [(3, "butterfly", "difference Q", 1)]}, saturating=True,
         clamps=[("butterfly", 3, "difference Q")]),
     Case("clamp_butterfly_signs", 1020, [
-        OccasionPlan(250, 1, [Path(481, 12000), Path(229, 7000)], 0),
+        OccasionPlan(274, 1, [Path(481, 12000), Path(229, 7000)], 0),
     ], slot_gaps(200, 1), noise=300, saturating=True,
-        crafted={0: [(0, "butterfly", "sum I", -1), (0, "butterfly", "sum I", 1, 108),
+        crafted={0: [(0, "butterfly", "sum I", -1), (0, "butterfly", "sum I", 1, 122),
                      (1, "butterfly", "sum Q", -1), (2, "butterfly", "difference I", 1),
                      (3, "butterfly", "difference Q", -1)]},
         clamps=[("butterfly", 0, "sum I"), ("butterfly", 1, "sum Q"), ("butterfly", 2, "difference I"),
@@ -172,7 +174,7 @@ CASES = {case.name: case for case in [
         gains=[[(0.25, 20)], [(1.0, 180)], [(1.0, 270)], [(0.25, 100)]],
         clamps=[("dump", 1, "I low"), ("dump", 2, "Q low")]),
     Case("long", 1009, [
-        OccasionPlan(250, 10, [Path(470, 9000), Path(160, 5000), Path(800, 4500)], 900, jump=14000, jump_at=3),
+        OccasionPlan(274, 10, [Path(470, 9000), Path(160, 5000), Path(800, 4500)], 900, jump=14000, jump_at=3),
         OccasionPlan(96, 2, [Path(466, 8000), Path(700, 5000)], -600),
     ], slot_gaps(200, 12), noise=2000, window_length=128, dump_shift=6, lead_sweep=14,
         crafted={5: [0, 1, 2, 3]}, saturating=True,
@@ -183,7 +185,7 @@ CASES = {case.name: case for case in [
         gains=[[(1.0, 90)], [(0.25, 20)], [(0.25, 150)], [(0.25, 260)]],
         clamps=[("dump", 0, "Q from 2^16 to 3 * 2^15 - 1")]),
     Case("clamp_transform", 1011, [
-        OccasionPlan(250, 1, [Path(610, 12000), Path(200, 7000)], 0),
+        OccasionPlan(274, 1, [Path(610, 12000), Path(200, 7000)], 0),
     ], slot_gaps(200, 1), noise=300, crafted={0: [0]}, saturating=True,
         clamps=[("butterfly", 0, "sum I")]),
     Case("abandon", 1012, [
@@ -196,18 +198,51 @@ CASES = {case.name: case for case in [
 
 # STIMULUS
 
-def zc_sequence(root):
+@functools.lru_cache(maxsize=None)
+def preamble_spectrum(root, shift):
+    """Subcarriers of a preamble, the 839-point DFT of the root sequence cyclically shifted by shift."""
     u = root % model.BINS
-    return [cmath.exp(-1j * math.pi * u * k * (k + 1) / model.BINS) for k in range(model.BINS)]
+    sequence = [cmath.exp(-1j * math.pi * u * n * (n + 1) / model.BINS) for n in range(model.BINS)]
+    shifted = [sequence[(n + shift) % model.BINS] for n in range(model.BINS)]
+    turns = [cmath.exp(-2j * math.pi * index / model.BINS) for index in range(model.BINS)]
+    scale = 1 / math.sqrt(model.BINS)
+    return tuple(scale * sum(value * turns[n * k % model.BINS] for n, value in enumerate(shifted))
+                 for k in range(model.BINS))
+
+
+def delay_ramp(delay):
+    """Phase ramp over the subcarriers of a delay given in delay bins."""
+    samples = delay * model.BINS / model.POINTS
+    return [cmath.exp(-2j * math.pi * k * samples / model.BINS) for k in range(model.BINS)]
+
+
+# A path's peak lies at 1024 * ((d - C_v) mod 839) / 839 for a delay of d
+# samples. The peak must fall this close to a whole bin, so that the report
+# gives that bin and no neighbour.
+PEAK_OFFSET = 0.05
+
+
+def peak_bin(plan, path):
+    samples = path.delay * model.BINS / model.POINTS
+    position = model.POINTS * ((samples - plan.shift) % model.BINS) / model.BINS
+    if abs(position - round(position)) > PEAK_OFFSET:
+        raise ValueError("root %d: the path at delay %d peaks at %.3f, between two bins"
+                         % (plan.root, path.delay, position))
+    return round(position) % model.POINTS
 
 
 def quantize(value):
     return max(-32768, min(32767, int(round(value))))
 
 
+# Fixed gains give the phase of a path after the arrival. The root's DFT
+# carries a constant phase of its own, that of its bin 0, which is taken off
+# here so that a crafted dump clamp keeps its part and direction.
 def antenna_gains(case, plan, rng):
     if case.gains is not None:
-        return [[cmath.rect(magnitude, math.radians(degrees)) for magnitude, degrees in antenna]
+        first = preamble_spectrum(plan.root, plan.shift)[0]
+        turn = abs(first) / first
+        return [[turn * cmath.rect(magnitude, math.radians(degrees)) for magnitude, degrees in antenna]
                 for antenna in case.gains]
     low, high = case.gain_range
     return [[cmath.rect(rng.uniform(low, high), rng.uniform(0, 2 * math.pi)) for _ in plan.paths]
@@ -222,16 +257,15 @@ def repetition_phase(plan, repetition, offset):
 
 
 def repetition_bins(case, plan, gains, phase, rng):
-    zc = zc_sequence(plan.root)
-    steering = [[cmath.exp(-2j * math.pi * k * path.delay / model.POINTS) for k in range(model.BINS)]
-                for path in plan.paths]
+    spectrum = preamble_spectrum(plan.root, plan.shift)
+    steering = [delay_ramp(path.delay) for path in plan.paths]
     doppler = cmath.exp(1j * phase)
     lanes = []
     for antenna in range(model.PARTITIONS):
         weights = [path.amplitude * gain * doppler for path, gain in zip(plan.paths, gains[antenna])]
         bins = []
         for k in range(model.BINS):
-            value = zc[k] * sum(weight * tone[k] for weight, tone in zip(weights, steering))
+            value = spectrum[k] * sum(weight * tone[k] for weight, tone in zip(weights, steering))
             value += complex(rng.gauss(0, case.noise), rng.gauss(0, case.noise))
             bins.append((quantize(value.real), quantize(value.imag)))
         lanes.append(bins)
@@ -295,12 +329,12 @@ def swept_starts(case, slot_number, rng):
 
 # SATURATING BUTTERFLY
 
-# With root 250, butterfly 1 of stage 2 in the block at transform words 848 to 855
+# With root 274, butterfly 1 of stage 2 in the block at transform words 384 to 391
 # sums to more than full scale in I when the block's seven bins lie at the edge of
 # what the arrival can give without a clamp. Each bin is pushed along the direction
 # that the first three stages turn onto that sum.
-CRAFT_ROOT = 250
-CRAFT_BLOCK = 106
+CRAFT_ROOT = 274
+CRAFT_BLOCK = 48
 CRAFT_DIRECTIONS = (1, -1, -1j, 1j, cmath.exp(-0.25j * math.pi), -cmath.exp(-0.25j * math.pi),
                     cmath.exp(-0.75j * math.pi))
 
@@ -355,7 +389,7 @@ def craft_block(bins, root):
 
 # SATURATING BUTTERFLY OF ANY KIND
 
-# Butterfly 1 of stage 2 in block 106 (or 108) clamps in any part of the sum or the
+# Butterfly 1 of stage 2 in block 48 (or 122) clamps in any part of the sum or the
 # difference, in either direction. Each bin is pushed along the direction that the
 # first three stages turn onto the chosen output. That word reaches only the delays
 # that share its position mod 8 (1 for the sum, 5 for the difference), so a case's
@@ -487,7 +521,7 @@ def craft_lane(bins, entry, root):
 # REGISTER CHOICE
 
 def window_register(case):
-    mains = [plan.paths[0].delay for plan in case.occasions]
+    mains = [peak_bin(plan, plan.paths[0]) for plan in case.occasions]
     start = min(mains) - 6
     length = max(mains) - min(mains) + 13
     if case.window_length is not None:
@@ -564,7 +598,8 @@ def planted(case):
     for number, plan in enumerate(case.occasions, start=1):
         if number in case.discarded_occasions or plan.abandoned or not plan.groups():
             continue
-        occasions.append(sorted((path.delay // case.win_len, path.delay) for path in plan.paths))
+        peaks = [peak_bin(plan, path) for path in plan.paths]
+        occasions.append(sorted((peak // case.win_len, peak) for peak in peaks))
     return occasions
 
 

@@ -27,6 +27,23 @@ ROTATION_TOLERANCE = 12
 VECTORING_TOLERANCE = 4
 
 
+# Against the root's DFT a root coefficient's phase may be off by 3.6 binary-angle units from
+# the rotation's angle table and by half a unit from rounding the angle of m.
+SPECTRUM_TOLERANCE = 4.5
+
+
+def preamble(root, shift, delay):
+    """Subcarriers of a preamble at unit magnitude: the 839-point DFT of the root
+    sequence cyclically shifted by shift, delayed by delay samples."""
+    u = root % 839
+    sequence = [cmath.exp(-1j * math.pi * u * n * (n + 1) / 839) for n in range(839)]
+    shifted = [sequence[(n + shift) % 839] for n in range(839)]
+    turns = [cmath.exp(-2j * math.pi * index / 839) for index in range(839)]
+    spectrum = [sum(value * turns[n * k % 839] for n, value in enumerate(shifted)) / math.sqrt(839)
+                for k in range(839)]
+    return [value * cmath.exp(-2j * math.pi * k * delay / 839) for k, value in enumerate(spectrum)]
+
+
 def turn(angle):
     return 2 * math.pi * angle / 65536
 
@@ -71,13 +88,29 @@ class CoefficientTest(unittest.TestCase):
         self.assertLessEqual(worst, ROTATION_TOLERANCE)
 
     def test_root_coefficients(self):
-        for root in (1, 129, 838, 968):
-            u = root % 839
+        for root in (1, 2, 129, 838, 968):
+            inverse = pow(root % 839, 837, 839)
+            self.assertEqual(root * inverse % 839, 1)
             coefficients = model.zc_coefficients(root)
             self.assertEqual(len(coefficients), 839)
-            for k in range(0, 839, 7):
-                ideal = FULL * cmath.exp(-1j * math.pi * u * k * (k + 1) / 839)
+            for k in range(839):
+                m = (k * k * inverse + k) * 420 % 839
+                ideal = FULL * cmath.exp(2j * math.pi * m / 839)
                 self.assertLessEqual(distance(coefficients[k], ideal), ROTATION_TOLERANCE + 1)
+
+    # Root 0 has no inverse, and the table's 0 gives m(k) = k/2 mod 839.
+    def test_root_zero(self):
+        angles = [(k * 420 % 839 * 5119151 + 32768) >> 16 for k in range(839)]
+        self.assertEqual(model.zc_angles(0), angles)
+        self.assertEqual(model.zc_angles(839), angles)
+
+    def test_root_spectrum(self):
+        for root in (129, 619):
+            spectrum = preamble(root, 0, 0.0)
+            products = [complex(*c) * x.conjugate() for c, x in zip(model.zc_coefficients(root), spectrum)]
+            mean = sum(product / abs(product) for product in products)
+            worst = max(abs(cmath.phase(product * mean.conjugate())) for product in products)
+            self.assertLess(worst * 65536 / (2 * math.pi), SPECTRUM_TOLERANCE)
 
     def test_twiddles(self):
         for stage in range(model.STAGES):
@@ -101,22 +134,36 @@ class TransformTest(unittest.TestCase):
                         for k, pair in enumerate(spectrum)) / 1024
             self.assertLessEqual(distance(profile[n], ideal), 4)
 
+    def profile_peak(self, root, shift, delay, amplitude):
+        bins = [(round(amplitude * value.real), round(amplitude * value.imag))
+                for value in preamble(root, shift, delay)]
+        words, saturated = model.arrival(bins, model.zc_coefficients(root))
+        self.assertFalse(saturated)
+        profile, saturated = model.idft(words)
+        self.assertFalse(saturated)
+        magnitudes = [abs(complex(*pair)) for pair in profile]
+        peak = max(range(1024), key=magnitudes.__getitem__)
+        return peak, magnitudes[peak]
+
     def test_delayed_preamble(self):
         amplitude = 12000
-        for root, delay in ((129, 0), (25, 317), (838, 1000)):
-            zc = gen_cases.zc_sequence(root)
-            bins = []
-            for k in range(839):
-                value = amplitude * zc[k] * cmath.exp(-2j * math.pi * k * delay / 1024)
-                bins.append((round(value.real), round(value.imag)))
-            words, saturated = model.arrival(bins, model.zc_coefficients(root))
-            self.assertFalse(saturated)
-            profile, saturated = model.idft(words)
-            self.assertFalse(saturated)
-            magnitudes = [abs(complex(*pair)) for pair in profile]
-            peak = max(range(1024), key=magnitudes.__getitem__)
-            self.assertEqual(peak, delay)
-            self.assertAlmostEqual(magnitudes[peak], amplitude * 839 / 1024, delta=40)
+        for root, shift, peak_bin in ((129, 0, 0), (25, 0, 317), (838, 0, 1000), (619, 517, 700), (16, 322, 45),
+                                      (1, 838, 1023), (129, 46, 512)):
+            delay = shift + peak_bin * 839 / 1024
+            peak, magnitude = self.profile_peak(root, shift, delay, amplitude)
+            self.assertEqual(peak, peak_bin, (root, shift))
+            self.assertAlmostEqual(magnitude, amplitude * 839 / 1024, delta=40)
+
+    # A preamble of shift C_v delayed by d samples peaks at 1024 * ((d - C_v) mod 839) / 839.
+    def test_shifted_preamble(self):
+        amplitude = 12000
+        for root, shift, delay in ((619, 517, 0), (16, 13, 300), (129, 0, 0), (838, 838, 838), (1, 1, 0),
+                                   (619, 0, 517), (16, 322, 322)):
+            position = 1024 * ((delay - shift) % 839) / 839
+            self.assertLess(abs(position - round(position)), 0.3)
+            peak, magnitude = self.profile_peak(root, shift, delay, amplitude)
+            self.assertEqual(peak, round(position) % 1024, (root, shift, delay))
+            self.assertGreater(magnitude, 0.8 * amplitude * 839 / 1024)
 
     def test_arrival_clamps(self):
         bins = [(32767, 32767)] * 839

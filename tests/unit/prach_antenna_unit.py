@@ -40,6 +40,7 @@ CHECK_SATURATED = 0x0A
 TWIDDLES = 0x0B
 LOAD_TRANSFORM = 0x0C
 STAGE = 0x0D
+IDLE_STAGE = 0x0E
 
 TWIDDLE_COUNT = 512
 
@@ -84,12 +85,15 @@ class Case:
         self.shifts = (cs, ds)
         self.saturated = False
 
-    def arrival(self, bins, root, dry_from=0):
+    def arrival(self, bins, root, dry_from=0, coefficients=None):
         """dry_from: first nibble delivered with lane_valid low (0 for none)."""
-        self.operation(ARRIVAL, dry_from, "arrival, root %d, lane dry from nibble %d" % (root, dry_from))
+        if coefficients is None:
+            coefficients = model.zc_coefficients(root)
+            self.operation(ARRIVAL, dry_from, "arrival, root %d, lane dry from nibble %d" % (root, dry_from))
+        else:
+            self.operation(ARRIVAL, dry_from, "arrival, given coefficients, lane dry from nibble %d" % dry_from)
         words = [model.pack16(pair) for pair in bins]
         self.data(words)
-        coefficients = model.zc_coefficients(root)
         self.data(model.pack16(pair) for pair in coefficients)
         if dry_from:
             received = []
@@ -111,6 +115,9 @@ class Case:
         self.operation(STAGE, number, "transform stage %d alone" % number)
         self.transform = list(self.transform)
         self.saturated |= model.idft_stage(self.transform, number)
+
+    def idle_stage(self, argument):
+        self.operation(IDLE_STAGE, argument, "stage argument %d, which does nothing" % argument)
 
     def correlate(self):
         self.operation(CORRELATE, comment="correlation")
@@ -335,7 +342,24 @@ def saturate_case():
     return case
 
 
-CASES = (group_case, saturate_case)
+def stage_arguments_case():
+    """Stage arguments 10 to 15, each after an arrival that passes its bins through unchanged."""
+    generator = random.Random(4)
+    case = Case("stage_arguments")
+    passing = [(32767, 0)] * model.BINS
+    for argument in range(10, 16):
+        case.config(0, 1, 0, 0)
+        bins = [(generator.randint(-8000, 8000), generator.randint(-8000, 8000)) for _ in range(model.BINS)]
+        case.arrival(bins, None, coefficients=passing)
+        case.idle_stage(argument)
+        case.check_transform()
+        case.start()
+        case.dump()
+        case.check_saturated()
+    return case
+
+
+CASES = (group_case, saturate_case, stage_arguments_case)
 MULTIPLIER_COUNTS = (1, 2, 3)
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 KIT_MODELS = [

@@ -28,6 +28,7 @@ module prach_antenna_unit_tb;
     localparam OP_TWIDDLES = 8'h0B;
     localparam OP_LOAD_TRANSFORM = 8'h0C;
     localparam OP_STAGE = 8'h0D;
+    localparam OP_IDLE_STAGE = 8'h0E;
 
     // STEP COMMANDS
     localparam [7:0] CMD_CONFIG = 8'h90;
@@ -307,6 +308,15 @@ module prach_antenna_unit_tb;
             run_stage(stage, stage == 9);
     endtask
 
+    // A stage argument above 9 takes no twiddles and must leave the
+    // transform memory as it was, with sts_busy high in cycle 1 alone.
+    task automatic run_idle_stage(input [3:0] argument);
+        issue(CMD_STAGE | argument);
+        coef_valid = 1'b0;
+        tick();
+        finish_step($sformatf("stage %0d", argument), 2, 0);
+    endtask
+
     task automatic run_correlation();
         issue(CMD_CORRELATE);
         tick();
@@ -410,6 +420,7 @@ module prach_antenna_unit_tb;
                 OP_ARRIVAL: run_arrival(operation[23:0]);
                 OP_STAGES: run_stages();
                 OP_STAGE: run_stage(operation[3:0], 1'b1);
+                OP_IDLE_STAGE: run_idle_stage(operation[3:0]);
                 OP_CORRELATE: run_correlation();
                 OP_ACCUMULATE: run_accumulate(operation[3:0]);
                 OP_DUMP: run_dump();

@@ -11,6 +11,8 @@ that SIM_RUN names, and the others in Verilator.
 """
 
 import argparse
+import cmath
+import math
 import os
 import random
 import re
@@ -86,6 +88,24 @@ def generator_vectors(work):
     return ["+vectors=" + path]
 
 
+def spectrum_vectors(work):
+    """Angle of every bin of the 839-point DFT of x_u(n) = exp(-j*pi*u*n*(n+1)/839), in 2^32 parts of a turn."""
+    bins = 839
+    roots = [1, 2, 129, 619, 838]
+    turns = [cmath.exp(-2j * math.pi * index / bins) for index in range(bins)]
+    path = os.path.join(work, "root_spectrum")
+    with open(path + ".roots", "w") as out:
+        for root in roots:
+            out.write("%03x\n" % root)
+    with open(path + ".hex", "w") as out:
+        for root in roots:
+            sequence = [cmath.exp(-1j * math.pi * root * n * (n + 1) / bins) for n in range(bins)]
+            for k in range(bins):
+                value = sum(x * turns[n * k % bins] for n, x in enumerate(sequence))
+                out.write("%08x\n" % (round(cmath.phase(value) / (2 * math.pi) * 2 ** 32) & 0xFFFFFFFF))
+    return ["+vectors=" + path]
+
+
 def power_vectors(work):
     """Occasions of one to three dumps, searched with random window settings and back-pressure."""
     generator = random.Random(3)
@@ -136,7 +156,8 @@ UNITS = {
     "lane_aligner": (["lane_aligner"], False, no_vectors),
     "cordic_rotator": (["cordic_rotator"], False, cordic_vectors),
     "drift_estimator": (["drift_estimator"], False, drift_vectors),
-    "coefficient_generator": (["coefficient_generator", "cordic_rotator", "clock_gate"], True, generator_vectors),
+    "coefficient_generator": (["coefficient_generator", "root_inverse", "cordic_rotator", "clock_gate"], True, generator_vectors),
+    "root_spectrum": (["coefficient_generator", "root_inverse", "cordic_rotator", "clock_gate"], True, spectrum_vectors),
     "power_search": (["result_adder", "power_accumulator", "peak_detector", "report_port", "clock_gate", "sram_1p_512x64"],
                      True, power_vectors),
 }
