@@ -90,6 +90,8 @@ set limit_margin 10                     ;# percent of slew and load limits
 # ROUTING
 set signal_layers Metal2-Metal5
 set chain_reach 20.0                     ;# um, buffer to buffer
+set repeater_spacing 1000.0              ;# um, on a routed net that breaks the slew limit
+set repeater_cell sg13g2_buf_8
 # Closing repair, ns. The repair times the router's extraction at nominal
 # RC, and the finish stage and sign-off time the slow corner at max RC,
 # which took 0.2 ns more off the top's worst path than off the partition's,
