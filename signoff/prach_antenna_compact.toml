@@ -34,7 +34,7 @@ input_ns = [-0.3, 1.6]
 
 [[timing.port]]
 name = ["coef_data*", "coef_valid"]
-input_ns = [-0.3, 1.4]
+input_ns = [-0.3, 2.0]
 
 [[timing.port]]
 name = ["seq_cmd*"]
