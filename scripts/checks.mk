@@ -23,9 +23,12 @@ scan-shift-bluetail_prach: $(call placed_netlist,bluetail_prach) $(call placed_n
 # every control output watched for an unknown value.
 xcheck: $(foreach level,$(LEVELS),xcheck-$(level))
 
-$(foreach level,$(LEVELS),xcheck-$(level)): xcheck-%: $(if $(GRADE),$(GRADE_SOURCE_DIR)/design.json)
-	SIM_RUN="$(SIM_RUN)" python3 scripts/xcheck/xcheck.py --level $* --threads $(CHECK_THREADS) \
-	    $(if $(GRADE),--design $(call design_config,$*) --work build/checks/xcheck/$*$(G))
+define xcheck_rule
+xcheck-$(1): $(call design_config,$(1))
+	SIM_RUN="$(SIM_RUN)" python3 scripts/xcheck/xcheck.py --level $(1) --threads $(CHECK_THREADS) \
+	    --design $(call design_config,$(1)) --work build/checks/xcheck/$(1)$(G)
+endef
+$(foreach level,$(LEVELS),$(eval $(call xcheck_rule,$(level))))
 
 # FLAT TIMING
 # Both routed levels in one timer session for each mode and corner, with
