@@ -1326,12 +1326,16 @@ arrival at the slow corner then spans 0.29 ns inside the partition
 Port budgets
 ~~~~~~~~~~~~
 
-The budgets were derived once, by the release's rule, from flat timing of
-the first routed pair with the stage placement and the reset driver's
+The budgets were derived by the release's rule from flat timing of the
+first routed pair with the stage placement and the reset driver's
 placement in (``a06``). In the pair before it (``a05``) the setup repair
 after the tree had replaced the partitions' reset driver with a chain of
 about 30 small buffers, so the flow now keeps that driver, and the budgets
-first taken from ``a05`` were withdrawn.
+first taken from ``a05`` were withdrawn. With the larger coefficient
+generator of release 1.6 the coefficient paths used 1.480 ns (``y03``),
+since partition 2's stage registers take their clock 0.295 ns after that
+partition's mean, and the coefficient budget was derived again by the
+same rule.
 
 .. list-table::
    :header-rows: 1
@@ -1349,9 +1353,9 @@ first taken from ``a05`` were withdrawn.
      - -0.007
      - -0.3
    * - coefficient
-     - 0.884
+     - 0.884 (1.480 in ``y03``)
      - 1.3
-     - 1.4
+     - 2.0
      - -0.005
      - -0.3
    * - command

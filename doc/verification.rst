@@ -4,12 +4,22 @@ Verification
 The design is checked against a bit-exact reference model
 (``model/bluetail_model.py``) that follows ``plan.rst`` and
 ``interface.rst``. The model's generator (``model/gen_cases.py``) plants
-Zadoff-Chu preambles at chosen delays, with a complex gain per antenna, a
+preambles as TS 36.211 5.7.3 and TS 38.211 5.3.2 build them, the 839-point
+DFT of the cyclically shifted root sequence scaled by ``1/sqrt(839)``, at
+chosen delays and cyclic shifts, with a complex gain per antenna, a
 Doppler step per repetition and noise, and writes each case's stimulus and
-expected reports to ``tests/cases/``. It refuses to write a case whose
-reports do not fall on the planted windows and bins, and a case meant to
-abandon an occasion whose occasion never took a power half. The model's
-own tests are run with ``python3 -m unittest model/test_model.py``.
+expected reports to ``tests/cases/``. It places a planted peak at delay
+bin ``1024 * ((d - C_v) mod 839) / 839`` and refuses a path that does not
+land within 0.05 bin of a whole bin, a case whose reports do not fall on
+the planted windows and bins, and a case meant to abandon an occasion
+whose occasion never took a power half. The workload's third occasion
+(root 713) carries the cyclic shift 322. The model's own tests are run
+with ``python3 -m unittest model/test_model.py``. Among them, a preamble
+built from the time-domain root sequence, shifted, transformed and delayed
+must peak at that bin through the model's fixed-point arrival and inverse
+transform, for roots 619 (``C_v`` 517), 16, 129, 838, 1 and 25 with whole
+and fractional delays, and the model's root coefficients must have one
+phase against the DFT of the root sequence computed in floating point.
 
 Testbench
 ---------
@@ -168,10 +178,15 @@ Mutant draws at other seeds
 
 Sign-off draws one set of mutants a level. ``make mutant-draws`` draws
 seeds 1 to 8 of the same check on ``signoff/prach_antenna.toml`` and on
-``signoff/bluetail_prach_metal_eco.toml`` (the delivered RTL), each into a
-folder of its own, and prints one line a draw. Before release 1.3 (run
-``w01``) eight of the 16 draws caught fewer than 26 of 30 over all modules
-(21 to 25), although every draw caught at least 15 of 20 in control logic.
+``signoff/bluetail_prach.toml`` (release 1.1's RTL), each into a folder of
+its own, and prints one line a draw. Runs ``w01`` and ``w02`` below drew
+the top on ``signoff/bluetail_prach_metal_eco.toml``, the configuration of
+release 1.0's top as changed by metal, which read release 1.1's copy of
+the RTL at their commits.
+
+Before release 1.3 (run ``w01``) eight of the 16 draws caught fewer than
+26 of 30 over all modules (21 to 25), although every draw caught at least
+15 of 20 in control logic.
 We read every survivor and grouped them by what no test reached:
 
 - clamps in one direction, one part or one partition alone: every clamp
@@ -209,7 +224,7 @@ below. Every draw catches 16 or more of 20 in control logic.
 .. list-table::
    :header-rows: 1
 
-   * - level
+   * - configuration
      - seed
      - run ``w01``, all modules
      - run ``w01``, control logic
@@ -394,9 +409,13 @@ Release 1.1: NO_OCCASION
 ------------------------
 
 Release 1.1 adds the sticky bit ``STATUS.NO_OCCASION`` (``interface.rst``,
-"Frame port"). The release 1.0 sources stay as they are, and the change is
-made by the patches in ``eco/``. ``make eco-sources`` applies them to a copy
-in ``build/eco/source``, which the ECO sign-off configuration reads:
+"Frame port"). The change is made by the patches in ``eco/``, and
+``rtl/``, ``model/`` and ``tb/`` stay without it. ``make eco-sources``
+applies the patches to a copy in ``build/eco/source``. The release top is
+built from that copy and ``signoff/bluetail_prach.toml`` reads it, so the
+top's bench, coverage, mutants and gate-level runs take release 1.1's
+twelve runs. The partition's configuration reads ``rtl/`` and ``tb/`` and
+takes their eleven runs. The patches are:
 
 - ``rtl.patch`` changes the RTL.
 - ``model.patch`` sets the bit in the model for a marker without
@@ -472,6 +491,8 @@ misses it and a write of one clears the bit" (offset 6 at 8.138 ns). One
 that takes any falling edge clear of the core edges, without matching the
 counts, failed 5 of the 12 runs of the matrix.
 
+Run ``v02`` gave the first results on the change:
+
 .. list-table::
    :header-rows: 1
 
@@ -519,22 +540,39 @@ reset and stuck at 1, and both were caught. Three of those draws stay under
 the bar over all modules (24, 25 and 21 of 30) through survivors in logic
 that release 1.1 does not change, listed in their ``mutants.csv``.
 
-The gate-level runs used a copy of the ECO configuration limited to that
-check (``build/v02/gs/gatesim.toml``), on the metal-only layout written at
-03:37 on 2026-12-22 (``build/bluetail_prach/metal_eco/final.def``).
+In ``v02`` the gate-level runs used a copy of
+``signoff/bluetail_prach_metal_eco.toml`` limited to that check
+(``build/v02/gs/gatesim.toml``), on the layout of release 1.0's top as
+changed by metal, written at 03:37 on 2026-12-22
+(``build/bluetail_prach/metal_eco/final.def``).
 
-The unit benches in ``tests/unit`` run with ``make units`` on the frozen
-sources and ``make units-eco`` on release 1.1's copy, which CI runs beside
-the patched bench. The first run on the copy (``u01``) failed the register
-file's bench in 11 of its 313 checks: every read of ``STATUS`` returned bit
-10 unknown, because the frozen bench leaves the new input
+The unit benches in ``tests/unit`` run with ``make units`` on the sources
+in ``rtl/`` and ``model/`` and ``make units-eco`` on release 1.1's copy,
+which CI runs beside the top's bench (``bench-bluetail_prach``). The first
+run on the copy (``u01``) failed the register file's bench in 11 of its
+313 checks: every read of ``STATUS`` returned bit 10 unknown, because the
+unpatched bench leaves the new input
 ``set_no_occasion`` open and the four-state simulator carries the unknown
 into the sticky bit. Release 1.1's patches now include ``eco/unit.patch``,
 which ties that input in the copy of the bench and adds eight checks of
 the new bit (set, kept over a write of 0, cleared by a write of 1). With
-it, ``units-eco`` passes all seven benches, 321 checks in the register
-file's (``u02``). The other six benches run files that release 1.1 does
-not change.
+it, ``units-eco`` passed all seven benches of that release, 321 checks
+in the register file's (``u02``). The benches that do not cover the
+register file run files that release 1.1 does not change.
+
+Two benches check the step decoder and the coefficient generator against
+the plan directly. The partition bench's case ``stage_arguments`` sends
+each stage argument from 10 to 15 after an arrival, with no twiddles, and
+checks that ``sts_busy`` is high in cycle 1 only, that the transform
+memory is unchanged and that the dump gives the arrival's powers. The
+bench ``root_spectrum`` checks the generator's words for roots 1, 2, 129,
+619 and 838 against the 839-point DFT of the root sequence, computed in
+floating point by ``run_units.py``, to one constant phase within 4.5
+binary-angle units (3.65 at worst). Both fail on the units of release 1.5
+and pass on the current ones, in ``rtl/`` and in the low-power copy (run
+``u03``): the old decoder kept ``sts_busy`` high until cycle 520, and the
+old generator's words were about 32,709 units off. ``make units`` and
+``make units-eco`` pass all eight benches (``u03``).
 
 122.88 MHz grade
 ----------------
@@ -669,20 +707,23 @@ Own checks
    * - scan shift through every chain of both levels, spare flops on no
        chain
      - ``scan-shift``
-   * - the same on the top as changed by metal after release
-     - ``scan-shift-eco``
    * - the flow's slack against sign-off's at the three worst setup and
        hold endpoints of each level
      - ``correlate``
    * - floorplan, halo, channels, pins, orientations, supply pins, grid
-       layers, chains, spare flops
+       layers, chains, spare flops, at detail placement
      - ``floorplan-check-LEVEL``
+   * - the PHY's 25 um halo on the routed top, every instance counted, fill,
+       taps and diodes included
+     - ``keep-out-bluetail_prach``
    * - flat timing in the functional and shift modes at three corners,
        insertion and skew over every sink, the partition's port budgets
      - ``flat-timing``
 
 Each prints a line per item and a closing count and fails on any miss, and
-each was seen to fail on a broken input.
+each was seen to fail on a broken input. The keep-out check failed on a
+copy of the routed release top with one fill cell moved 21 sites into the
+PHY's halo (``tests/cases/keep_out_fill_intruder.tcl``).
 
 Not covered
 -----------
