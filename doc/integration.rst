@@ -9,18 +9,18 @@ rests on them.
 
 Figures below name the run that made them (``runs/README.rst``). Those
 of the views, clocks, supplies and open items come from the closed
-layouts, signed off by the clean run ``c04`` and timed flat by ``f05``
-within it.
-Figures named after earlier runs describe how the budgets were derived.
+layouts of both levels, signed off and timed flat in the clean run
+``c10``. Figures named after earlier runs describe how the budgets were
+derived.
 
 Hand-off views
 --------------
 
 ``make views`` writes every view into ``build/views/`` from the routed
-databases of both levels. ``flow/views.mk`` holds the rules. From release
-1.1 on, the top's views come from the top as changed by metal after
-release (``build/bluetail_prach/metal_eco``, see "Release 1.1 change"
-below), and the partition's views are those of release 1.0's partition.
+databases of both levels. ``flow/views.mk`` holds the rules. The top's
+views come from ``build/bluetail_prach/layout``, laid out from release
+1.1's copy of the sources (see "Release 1.1 sources" below), and the
+partition's from ``build/prach_antenna/layout``, laid out from ``rtl/``.
 
 .. list-table::
    :header-rows: 1
@@ -50,14 +50,14 @@ below), and the partition's views are those of release 1.0's partition.
      - ``bluetail_prach.v``, ``prach_antenna.v``
      - none
      - with scan chains stitched
-     - ``final.v`` of the level's layout (``flow/finish.tcl``,
-       ``flow/metal_eco.tcl``), without fill cells
+     - ``final.v`` of the level's layout (``flow/finish.tcl``), without
+       fill cells
    * - SPEF
      - ``LEVEL.max.spef``, ``LEVEL.nom.spef``, ``LEVEL.min.spef``
      - max, nominal and min RC (below)
      - none
      - ``final.RC.spef`` of the level's layout (``flow/extraction.tcl``,
-       in the finish and metal-only change stages)
+       in the finish stage)
    * - SDC
      - ``LEVEL.MODE.CORNER.sdc``, twelve files
      - slow, typ, fast
@@ -133,13 +133,23 @@ characterised on the RC that sign-off pairs with it:
 The top's SPEF files cover its own nets only. Each partition instance
 takes the partition's file of the same RC (``read_spef -path
 u_antenna_N``). The router's own extractor read about 10% more
-capacitance than sign-off's on nets under 2 fF, so the finish and
-metal-only change stages have OpenROAD's extractor extract the written
-DEF instead (``flow/extract_def.tcl``). The partition's nominal SPEF then
-equals sign-off's typical SPEF line for line, and at the three worst setup
-and hold endpoints of each level the flow's slack and sign-off's agree
-within 1.4 ps (``make correlate``, run ``k03`` in
-``runs/correlation.rst``, and again in run ``c04``).
+capacitance than sign-off's on nets under 2 fF, so the finish stage has
+OpenROAD's extractor extract the written DEF instead
+(``flow/extract_def.tcl``). The partition's nominal SPEF then equals
+sign-off's typical SPEF line for line. ``make correlate`` compares the
+flow's slack with sign-off's at the three worst setup endpoints of each
+level at slow and the three worst hold endpoints at fast, with a 5 ps
+bound. In run ``k03`` (``runs/correlation.rst``) they agreed within
+1.4 ps. In run ``c10`` the levels of the grade, the revision and the
+derivative agree within 1.4 ps, and so do the release partition's hold
+endpoints and two of its setup endpoints. Its worst setup endpoint, the
+recovery check from ``rst_core_n`` to
+``u_coherent_accumulator.read_register_1[63]``, reads 23.6 ps less slack
+in the flow than in sign-off (461.3 against 484.9 ps). The two timers
+resolve the constraints' mean-arrival reference to different registers,
+whose late arrivals differ by 22.5 ps, so the flow is the pessimistic
+one. The miss stands in ``signoff/pending``, and the release top was not
+compared in that run.
 
 Stand-alone SDC
 ~~~~~~~~~~~~~~~
@@ -157,8 +167,8 @@ arrival, and the slack that the source constraints gave. The rule fails
 if a delivered file still sources a file or names the helper.
 
 The top's reference pins at the slow, typical and fast corners arrive at
-2.913, 1.874 and 1.284 ns for ``clk_core`` and at 0.388, 0.247 and
-0.166 ns for ``hclk`` (``make views`` in run ``c04``).
+2.683, 1.729 and 1.183 ns for ``clk_core`` and at 0.394, 0.249 and
+0.168 ns for ``hclk`` (``make views`` in run ``c10``).
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~
@@ -176,9 +186,10 @@ from 4.5 to 5.5 ns, whose port sum moved by 1.000 ns while the worst
 slack did not, and on the partition's nominal SPEF read at the slow
 corner, whose setup slack came out 0.530 ns against 0.448 ns.
 
-In run ``c04`` ``make views`` built 36 files and a manifest and passed
-all twelve sessions, eleven items each. Liberty views read with
-94 pins (partition), 212 pins (top) and 34 pins (PHY) at every corner.
+``make views`` builds 36 files and a manifest, and each session checks
+eleven items. In run ``c10`` it passed all twelve sessions. Liberty views
+read with 94 pins (partition), 212 pins (top) and 34 pins (PHY) at every
+corner.
 
 PHY views
 ---------
@@ -253,35 +264,35 @@ Clocks
      - fast
      - run
    * - partition tree, ``clk_core`` pin to its sinks (ns)
-     - 1.03 to 1.37
+     - 0.95 to 1.29
      -
      -
-     - ``c04``
+     - ``c10``
    * - partition view, clock-pin insertion over its slew table (ns)
-     - 1.11 to 1.43
-     - 0.72 to 0.96
-     - 0.51 to 0.68
-     - ``make views``, ``c04``
+     - 1.16 to 1.46
+     - 0.75 to 0.98
+     - 0.52 to 0.69
+     - ``make views``, ``c10``
    * - top, ``clk_core`` pin to any sink, flat (ns)
-     - 3.131
-     - 2.017
-     - 1.400
-     - ``f05``
+     - 3.094
+     - 1.962
+     - 1.312
+     - ``c10``
    * - skew over every sink, flat (ns)
-     - 0.564
-     - 0.398
-     - 0.327
-     - ``f05``
+     - 0.602
+     - 0.364
+     - 0.226
+     - ``c10``
    * - mean ``clk_core`` arrival at the top's registers, flat (ns)
-     - 2.751
-     - 1.765
-     - 1.207
-     - ``make flat-timing``, ``c05``
+     - 2.534
+     - 1.628
+     - 1.112
+     - ``c10``
    * - top, ``hclk`` pin to its 96 registers, flat (ns)
-     - 0.384 to 0.391
-     - 0.244 to 0.250
-     - 0.164 to 0.169
-     - ``make flat-timing``, ``c05``
+     - 0.389 to 0.400
+     - 0.245 to 0.254
+     - 0.164 to 0.172
+     - ``c10``
 
 The specification allows 5.1 ns of insertion and 0.8 ns of skew from the
 ``clk_core`` pin. Each partition builds its own tree from its pin, and
@@ -289,32 +300,31 @@ the top's tree builder reads the partitions' and the PHY's clock-pin
 insertion from their Liberty views and balances the sinks behind them.
 
 The PHY's capture flops lie 0.9 ns inside its ``clk`` pin at the slow
-corner. The top's tree reaches that pin at 1.852 ns, 0.90 ns before the
-mean arrival at the top's registers, 2.751 ns (``make flat-timing``, run
-``c05``), so the capture flops sit at 2.75 ns, at the registers' mean.
-Flat timing takes each register's arrival as the mean of its early and
-late arrival. The 2.915 ns given here before release 1.2 was read by hand
-after ``c04`` and lies near the late arrival of the delivered SDC's
-reference pin (2.913 ns), which carries the 5% late derate. Flat timing put them at
-2.752 ns at slow, 1.770 ns typical and 1.198 ns at fast (``f05``), the
-typical and fast figures on the estimated internal insertion of the PHY's
-views.
+corner, and the tree builder balances them with the top's registers. The
+top's tree reaches that pin at 1.680 ns. Flat timing counts every sink at
+its late arrival, and the capture flops at the late arrival at the PHY's
+pin plus the insertion of its view. That puts them at 2.580 ns at slow,
+1.679 ns typical and 1.149 ns at fast (``c10``), the typical and fast
+figures on the estimated internal insertion of the PHY's views. Only the
+mean ``clk_core`` arrival in the table averages each register's early
+and late arrival. The arrivals of the delivered SDC's reference pins
+(above) are late arrivals with the 5% late derate, so they lie above
+that mean.
 
 For the chip-level tree:
 
 - The port budgets count from the mean arrival at the block's port
   registers, so the chip must balance the ``clk_core`` pin as a sink with
-  2.75 ns of insertion at slow (1.77 ns typical, 1.21 ns fast) against the
-  registers that the frame and report ports talk to. The Liberty view's
-  clock-pin arcs give the same to a tree builder.
+  the mean ``clk_core`` arrival in the table above as its insertion,
+  against the registers that the frame and report ports talk to. The
+  Liberty view's clock-pin arcs give the same to a tree builder.
 - The uplink demodulator and frame timer are built to the same 5.1 ns cap.
   Where the chip counts that cap from a common point, the chip tree must
-  reach the block's ``clk_core`` pin within 5.1 - 3.131 = 1.969 ns of
+  reach the block's ``clk_core`` pin within 5.1 - 3.094 = 2.006 ns of
   that point at slow.
 - ``hclk`` has no insertion cap. The AHB-Lite budgets count from the mean
   arrival at the bus registers, so the fabric's tree must balance the
-  ``hclk`` pin with 0.39 ns of insertion at slow (0.25 ns typical,
-  0.17 ns fast).
+  ``hclk`` pin with the top's ``hclk`` insertion in the table above.
 
 Resets
 ------
@@ -438,10 +448,39 @@ figure is the ``-min`` that the flat design needs at the fast corner.
 
 The hold window did not move. The shift-mode flat run (``f02``) met the
 scan budgets at every corner, using at most 21.333 ns of the 22 ns at
-slow. On the closed layouts (``f05``, slow corner) the groups use 0.582 ns
-(lane), 0.707 ns (coefficient), 0.635 ns (command), 4.162 ns (reset),
-1.015 ns (result) and 0.694 ns (status) of their setup budgets, and every
-hold figure lies inside the window.
+slow. Flat timing of the closed layouts (``c10``) measures each group
+against its budgets, the scan ports in the shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup used outside, slow (ns)
+     - hold figure, fast (ns)
+   * - lane
+     - 0.875
+     - -0.044
+   * - coefficient
+     - 0.971
+     - -0.026
+   * - command
+     - 1.140
+     - 0.019
+   * - reset
+     - 4.235
+     - 1.088
+   * - result
+     - 0.774
+     - 0.031
+   * - status
+     - 0.626
+     - 0.053
+   * - ``scan_in``
+     - 20.988
+     - -0.044
+   * - ``scan_out``
+     - 21.100
+     - 0.131
 
 Test
 ----
@@ -470,14 +509,14 @@ synchronizers.
    * - top, 16 to 19
      - ``scan_in[19:16]``, ``scan_out[19:16]``
      - ``clk_core``
-     - 952, 953, 952 and 953
+     - 953, 952, 953 and 953
    * - top, 20
      - ``scan_in[20]``, ``scan_out[20]``
      - ``hclk``
      - 96
 
 Chain lengths are those that the stitch stage reported on the layouts of
-run ``c04``. Chain ``c`` of a partition has the same length in every copy.
+run ``c10``. Chain ``c`` of a partition has the same length in every copy.
 ``scan_en`` reaches every scan flop through its own buffer tree (559
 buffers at the top, 210 in each partition).
 
@@ -489,16 +528,16 @@ Supplies
 
    * - supply
      - where the chip grid joins it
-     - static drop, partition ``c04``
-     - static drop, top ``c04``
+     - static drop, partition ``c10``
+     - static drop, top ``c10``
    * - ``VDD`` (1.2 V core)
      - 51 horizontal TopMetal2 straps, 6 um wide at a 50.4 um pitch
-     - 0.027%
+     - 0.034%
      - 0.754%
    * - ``VSS``
      - 51 TopMetal2 straps as for ``VDD``, and one 2 um strap at
        y = 1116.8 um
-     - 0.023%
+     - 0.025%
      - 0.885%
    * - ``VDDPHY`` (1.2 V, PHY only)
      - two 10 x 10 um TopMetal2 pins on the west edge, at y = 2238 and
@@ -518,12 +557,13 @@ The specification's 3% for the core is shared out as 2.0% in a partition
 and 1.0% at the top, and ``VDDPHY`` is held to the top's 1.0% of its 2%.
 Each drop was measured with every strap of the level as an ideal source,
 so the chip grid must feed every strap, and its own drop to the straps
-adds to the figures above. Measured, the two levels take 0.91% of the 3%
-(``VSS``) and 0.014% of the 2% on ``VDDPHY``.
+adds to the figures above. Measured, the two levels together take 0.91%
+of the 3% on ``VSS``, the worse net, and ``VDDPHY`` takes the top's 0.014%
+of its 2%.
 
 Power on the testbench's workload is 123.8 mW at the typical corner
-(``c04``), with each partition counted at the 17.0 mW of its own run.
-Of the remaining 55.6 mW at the top, 26.4 mW is the PHY's typical
+(``c10``), with each partition counted at the 17.0 mW of its own run.
+Of the remaining 55.7 mW at the top, 26.4 mW is the PHY's typical
 Liberty figure (the data sheet's slow-corner currents at 1.2 V), so the
 total and the drop at the PHY's pins are estimates.
 
@@ -550,7 +590,7 @@ Pins and placement
    * - east
      - Metal3
      - ``rpt_valid``, ``rpt_ready``, ``rpt_data``
-     - y = 2223 to 2326 um
+     - y = 2221 to 2324 um
    * - west
      - Metal3
      - ``lane_rxp``, ``lane_rxn``
@@ -562,8 +602,14 @@ Pins and placement
 
 The block is 3865.44 x 2577.96 um. The PHY stands in the north-west
 corner, 4.8 um off the west edge, so the lane pads must face the block's
-west edge. Its 25 um halo holds no cells. The block's LEF obstructs every
-routing layer over the whole outline, so chip wires must not cross it.
+west edge. Its 25 um halo must hold no instance at all, fill, taps and
+diodes included. ``flow/check_floorplan.tcl`` counts every instance in it
+at detail placement (``make floorplan-check-bluetail_prach``) and again on
+the routed top (``make keep-out-bluetail_prach``, with
+``FLOW_CHECKS=keep_out``), both within ``make signoff``. On the routed top
+of run ``c10`` it held none of the 180,531 instances, of which 150,944 are
+fill. The block's LEF obstructs every routing layer over the whole
+outline, so chip wires must not cross it.
 
 A partition is 1762.56 x 941.22 um with all its signal pins on Metal3 on
 its outer edge, between y = 621 and 919 um from its south edge. The west
@@ -574,41 +620,44 @@ Spare cells
 -----------
 
 Both levels carry spare cells for metal-only changes, about 1% of their
-cells: 16 groups (192 cells) in each partition and 22 groups (264 cells)
-at the top. A group holds two scan flops (``sg13g2_sdfrbpq_1``), two NAND2,
-two NOR2, two inverters, a buffer and a 2:1 mux, with a low and a high tie
-cell (``spare_GROUP_tielo``, ``spare_GROUP_tiehi``) that hold every input.
-The cells are named ``spare_GROUP_KIND_INDEX``. The flops' clock pins are
-on ``clk_core`` and balanced in the tree, their resets are tied high, and
-they are on no scan chain. From release 1.1 on, ``spare_19_flop_1`` holds
-``STATUS.NO_OCCASION`` and is on the register file's core reset. The groups stand among the logic: the core is
+cells: 16 groups (192 cells) in each partition and 24 groups (288 cells)
+at the top (``c10``). A group holds two scan flops (``sg13g2_sdfrbpq_1``),
+two NAND2, two NOR2, two inverters, a buffer and a 2:1 mux, with a low and
+a high tie cell (``spare_GROUP_tielo``, ``spare_GROUP_tiehi``) that hold
+every input. The cells are named
+``spare_GROUP_KIND_INDEX``. The flops' clock pins are on ``clk_core`` and
+balanced in the tree, their resets are tied high, and they are on no scan
+chain. No spare is in use. The groups stand among the logic: the core is
 cut into an even grid of bins and each group is placed at the middle cell
 of a bin that holds cells, so the top's groups lie in the band and the
-edge channels. ``flow/metal_eco.tcl`` (``make metal-eco-LEVEL``) applies a
-patch that reconnects spares on a routed database and reroutes only the
-touched nets, and ``signoff/prach_antenna_metal_eco.toml`` and
-``signoff/bluetail_prach_metal_eco.toml`` judge the result against the
-frozen layout (``runs/metal_eco.rst``). The release 1.1 change uses nine of
-the top's spare cells, in groups 13 and 19 (``c04``).
+edge channels.
 
-Release 1.1 change
-------------------
+The stage that reconnects spares on a routed database and reroutes only
+the touched nets (``flow/metal_eco.tcl``, with its rules in
+``flow/metal_eco.mk``) is not part of the build. It runs at commit
+``6d55fbc`` (release 1.5) with ``make metal-eco-LEVEL``, and
+``signoff/prach_antenna_metal_eco.toml`` and
+``signoff/bluetail_prach_metal_eco.toml`` judge its result against the
+frozen layout there (``runs/metal_eco.rst``).
 
-Release 1.1 adds ``STATUS.NO_OCCASION`` (``interface.rst``) to the routed
-release top by metal alone. The frozen RTL, testbench, model and scripts
-rebuild the release database unchanged. The change lives in ``eco/``: the
-RTL, model, testbench and design description as patches that ``make``
-applies to a copy in ``build/eco/source``, and the layout patch
-``eco/bluetail_prach.metal.tcl``, which ``flow/metal_eco.tcl`` runs on
-the routed release top. The patch wires spare cells of the top's own
-spare groups (``flow/spares.tcl``), adds, moves and resizes no cell, and
-routes only the nets that it touched. The new register is a spare scan
-flop on the register file's core reset. It stays off the scan chains,
-with its scan inputs tied as placed, so the chains are those of release
-1.0. ``signoff/bluetail_prach_metal_eco.toml`` signs the changed top off
-against the patched RTL, with the release limits, a ``[frozen]`` table
-and goals that hold it to the release top's setup, hold and power.
-``runs/metal_eco.rst`` records the change.
+Release 1.1 sources
+-------------------
+
+Release 1.1 adds ``STATUS.NO_OCCASION`` (``interface.rst``). Its changes
+to the RTL, model, testbench, unit benches and design description are
+patches in ``eco/``, which ``make eco-sources`` applies to a copy of the
+sources in ``build/eco/source`` (``eco/eco.mk``). The release top is
+synthesized and laid out from that copy, and
+``signoff/bluetail_prach.toml`` signs it off against
+``build/eco/source/design.json``. The copies of the grade, the revision
+and the derivative are made from it as well. Release 1.1 does not change
+the partition, which is built from ``rtl/``
+(``designs/prach_antenna.json``).
+
+The layout patch ``eco/bluetail_prach.metal.tcl`` makes the same change
+on release 1.0's routed top by metal alone. It names nets of that
+layout's netlist, so it runs only with the stage above at commit
+``6d55fbc``.
 
 122.88 MHz grade
 ----------------
@@ -618,7 +667,7 @@ The grade (``doc/plan.rst``, "122.88 MHz grade") is release 1.1 with
 the partition outline, pins, macros, the PHY with its halo and both grids
 are the release's. Its views come from ``make views GRADE=122`` in
 ``build/views_122``, under the release's file names, with the same checks.
-Every figure below is from run ``c05``.
+Every figure below is from run ``c10``.
 
 The grade assumes that the PHY runs its lanes at 122.88 MHz. The PHY's
 views are still those of its data sheet at 115.2 MHz, and its timing
@@ -633,34 +682,35 @@ confirm.
      - typical
      - fast
    * - partition view, clock-pin insertion over its slew table (ns)
-     - 1.16 to 1.45
-     - 0.77 to 0.98
-     - 0.54 to 0.70
+     - 1.38 to 1.78
+     - 0.87 to 1.17
+     - 0.59 to 0.79
    * - top, ``clk_core`` pin to any sink, flat (ns)
-     - 3.564
-     - 2.280
-     - 1.566
+     - 3.128
+     - 2.027
+     - 1.378
    * - skew over every sink, flat (ns)
-     - 0.661
-     - 0.400
-     - 0.275
+     - 0.794
+     - 0.516
+     - 0.336
    * - mean ``clk_core`` arrival at the top's registers, flat (ns)
-     - 3.108
-     - 1.998
-     - 1.368
+     - 2.676
+     - 1.726
+     - 1.177
    * - top, ``hclk`` pin to its 96 registers, flat (ns)
-     - 0.366 to 0.375
-     - 0.234 to 0.239
+     - 0.380 to 0.386
+     - 0.240 to 0.243
      - 0.158 to 0.162
 
 The chip must balance the ``clk_core`` pin as a sink with the mean
-arrival above, and reach it within 5.1 - 3.564 = 1.536 ns of a common
+arrival above, and reach it within 5.1 - 3.128 = 1.972 ns of a common
 point at slow where the cap counts from there. The ``hclk`` pin is
-balanced with about 0.37 ns of insertion at slow.
+balanced with about 0.38 ns of insertion at slow. The skew over every
+sink leaves 6 ps to its limit at slow.
 
 The port budgets at the block's pins are the release's in ns. The
 partitions' budgets were derived again from flat timing of the grade's
-layouts:
+layouts. The least hold figure is taken over the three corners.
 
 .. list-table::
    :header-rows: 1
@@ -673,41 +723,41 @@ layouts:
    * - lane
      - 1.4
      - -0.3
-     - 0.745
-     - -0.044
+     - 1.003
+     - 0.030
    * - coefficient
      - 1.4
      - -0.3
-     - 0.992
-     - -0.081
+     - 1.070
+     - 0.028
    * - command
      - 1.2
      - -0.3
-     - 1.021
-     - -0.043
+     - 0.876
+     - 0.071
    * - reset
      - 4.3
      - +0.4
-     - 3.986
-     - 0.699
+     - 4.126
+     - 0.782
    * - result
      - 1.6
      - -0.3
-     - 0.888
-     - 0.041
+     - 0.673
+     - 0.034
    * - status
      - 1.4
      - -0.3
-     - 0.762
-     - 0.124
+     - 0.533
+     - 0.003
    * - test and scan
      - 55% of the period (4.476 ns, 22 ns in shift)
      - -0.3
-     - 20.992 in shift
-     - -0.051 in shift
+     - 21.188 in shift
+     - -0.038 in shift
 
 A partition used on its own must see its reset pin change no earlier than
-0.4 ns after its mean clock edge. The grade's top delivers 0.699 ns at the
+0.4 ns after its mean clock edge. The grade's top delivers 0.782 ns at the
 fast corner.
 
 Low-power revision
@@ -721,8 +771,7 @@ the partition outline, pins and their order, macros, the PHY with its halo
 and both grids are the release's, and so are the partition's port budgets.
 Its views come from ``make views GRADE=low_power`` in
 ``build/views_low_power``, under the release's file names, with the same
-checks. Every figure below is from run ``c07``, and ``c08`` gave the same
-layouts and figures.
+checks. Every figure below is from run ``c10``.
 
 Every clock gate is the kit's latch-based gate behind the ``clock_gate``
 wrapper, and ``test_mode`` drives each gate's test enable, so every flop
@@ -740,27 +789,27 @@ gated.
      - typical
      - fast
    * - top, ``clk_core`` pin to any sink, flat (ns)
-     - 3.834
-     - 2.475
-     - 1.696
+     - 3.334
+     - 2.178
+     - 1.520
    * - skew over every sink, flat (ns)
-     - 0.789
-     - 0.500
-     - 0.338
+     - 0.467
+     - 0.325
+     - 0.258
    * - mean ``clk_core`` arrival at the top's registers, flat (ns)
-     - 3.404
-     - 2.203
-     - 1.519
+     - 3.071
+     - 1.985
+     - 1.365
    * - top, ``hclk`` pin to its 96 registers, flat (ns)
-     - 0.665 to 0.674
-     - 0.419 to 0.426
-     - 0.277 to 0.288
+     - 0.660 to 0.670
+     - 0.418 to 0.424
+     - 0.281 to 0.287
 
-The top's tree is about 0.7 ns longer than the release's, because the
-tree is balanced across the gates. The chip must reach the ``clk_core``
-pin within 5.1 - 3.834 = 1.266 ns of a common point at slow where the cap
-counts from there, and balance it as a sink with the mean arrival above.
-The skew over every sink leaves 11 ps to its limit.
+The top's tree is 0.240 ns longer than the release's at slow, because
+the tree is balanced across the gates. The chip must reach the
+``clk_core`` pin within 5.1 - 3.334 = 1.766 ns of a common point at slow
+where the cap counts from there, and balance it as a sink with the mean
+arrival above.
 
 .. list-table::
    :header-rows: 1
@@ -768,15 +817,15 @@ The skew over every sink leaves 11 ps to its limit.
    * - power, typical corner, ``workload`` run
      - partition
      - top
-   * - whole run (``p02``)
-     - 9.538
-     - 80.034
-   * - whole slots, edges 321 to 159,921 (``p02``)
-     - 9.629
-     - 80.437
-   * - slots 0 to 8, back to back, edges 321 to 129,921 (``p02``)
-     - 10.706
-     - 85.349
+   * - whole run (``c10``)
+     - 9.615
+     - 79.523
+   * - whole slots, edges 321 to 159,921 (``c10``)
+     - 9.705
+     - 79.925
+   * - slots 0 to 8, back to back, edges 321 to 129,921 (``c10``)
+     - 10.787
+     - 84.853
 
 The top counts each partition at its own figure and the PHY at its
 Liberty's 26.4 mW. Gated logic draws little outside slots, so a chip that
@@ -791,9 +840,8 @@ low-power revision in a smaller die for an integration slot of the same
 3:2 shape. Its function, ports, clocks, modes, supplies, scan chains and
 power goals are the revision's. Its views come from ``make views
 GRADE=compact`` in ``build/views_compact``, under the release's file
-names, with the same checks. Figures below are from runs ``a07`` (the
-partition) and ``a08`` (the top), timed flat on sign-off's parasitics, and
-the clean run ``c09`` gave the same layouts and figures.
+names, with the same checks. Figures below are from run ``c10``, timed
+flat on sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -812,7 +860,7 @@ the clean run ``c09`` gave the same layouts and figures.
      - west 117.12 um, east pair at 1,708.32 um, south 60.48 um, north
        pair at 926.10 um
    * - band above the partitions
-     - 505.5 um
+     - 506.52 um
      - 498.96 um
    * - partition pins
      - west edge, within 300 um of the north end, Metal3
@@ -827,8 +875,9 @@ the die's side edge. The north pair's north ends meet the band at
 south-west corner are ``u_coherent_ram_0`` (MX) and ``u_coherent_ram_1``
 (R0), with a 67.56 um pin channel between them.
 
-Port budgets, derived once from flat timing of run ``a06`` and met in
-``a08`` at three corners in both modes:
+Port budgets, derived from flat timing of run ``a06``, the coefficient
+budget again from run ``y03``, and met in ``c10`` at three corners in
+both modes:
 
 .. list-table::
    :header-rows: 1
@@ -836,31 +885,31 @@ Port budgets, derived once from flat timing of run ``a06`` and met in
    * - group
      - setup (ns)
      - hold (ns)
-     - used in ``a08``, slow (ns)
+     - used in ``c10``, slow (ns)
    * - lane
      - 1.6
      - -0.3
-     - 0.783
+     - 1.023
    * - coefficient
-     - 1.4
+     - 2.0
      - -0.3
-     - 0.867
+     - 1.025
    * - command
      - 1.4
      - -0.3
-     - 0.795
+     - 1.025
    * - reset
      - 5.1
      - +0.7
-     - 3.068
+     - 4.859
    * - result
      - 2.4
      - -0.3
-     - 1.287
+     - 0.819
    * - status
      - 1.3
      - -0.3
-     - 0.758
+     - 0.486
 
 ``constraints/prach_antenna_compact.sdc`` sets them, and scan and test
 ports keep 55% of the period (4.774 ns).
@@ -873,19 +922,19 @@ ports keep 55% of the period (4.774 ns).
      - typical
      - fast
    * - top, ``clk_core`` pin to any sink, flat (ns)
-     - 3.059
-     - 2.007
-     - 1.396
+     - 3.341
+     - 2.134
+     - 1.462
    * - skew over every sink, flat (ns)
-     - 0.455
-     - 0.324
-     - 0.262
+     - 0.633
+     - 0.397
+     - 0.275
    * - mean ``clk_core`` arrival at the top's registers, flat (ns)
-     - 2.698
-     - 1.730
-     - 1.175
+     - 3.022
+     - 1.932
+     - 1.318
 
-The chip must reach the ``clk_core`` pin within 5.1 - 3.059 = 2.041 ns of
+The chip must reach the ``clk_core`` pin within 5.1 - 3.341 = 1.759 ns of
 a common point at slow and balance it as a sink with the mean arrival
 above. Static IR drop is 0.03% (VDD) and 0.02% (VSS) in the partition and
 0.73% (VDD), 0.69% (VSS) and 0.01% (``VDDPHY``) at the top. Each of the
@@ -896,7 +945,7 @@ Known limits and open items
 ---------------------------
 
 - Power and the drop at the PHY's supply pins are estimates, since the
-  PHY's power is only what its Liberty view states (``c04``).
+  PHY's power is only what its Liberty view states.
 - The PHY's typical and fast views are estimates scaled from its slow
   figures, and its hold, capacitances and transitions are our margins.
 - The top's Liberty arcs through the partitions and the PHY are estimates.
@@ -904,29 +953,33 @@ Known limits and open items
   rules. The flow reads about 10% more capacitance on nets under 2 fF, and
   one setup path of the top's drift estimator 42 ps worse than sign-off
   does (``k01``, ``runs/correlation.rst``).
+- ``make correlate`` fails on the release partition, whose worst recovery
+  check reads 23.6 ps less slack in the flow than in sign-off
+  ("Parasitics" above).
 - Six partition outputs drive nothing at the top (``res_valid`` and
   ``res_kind`` of ``u_antenna_1`` to ``u_antenna_3``), since synthesis of
   the top merged them with those of ``u_antenna_0`` (``f01``).
-- The metal-only change stage has run one functional change, release
-  1.1's at the top (``c04``). At the partition it was tried once, with a
-  function-neutral patch on an earlier layout (``e01``).
-- The release 1.1 change uses nine spare cells of groups 13 and 19, so
-  group 19 has a buffer and a flop left and group 13 no NAND2. A later
-  change near the register file reaches further for its cells.
+- The metal-only change stage has not run on the current layouts. It runs
+  at commit ``6d55fbc`` only, on release 1.0's layouts
+  (``runs/metal_eco.rst``).
 - The top's sign-off runs the kit's main DRC rules only, as a release run
-  does over 10,000 cells. The kit's extra rules ran once with
-  ``make drc-extra``, outside ``make signoff`` since each run took over
-  100 minutes, on release 1.1's changed top (``d02``) and on the grade's
-  top (``d03``), with no marker on either (``runs/grade.rst``). The
-  low-power and compact tops were checked with the main rules only.
+  does over 10,000 cells. ``make drc-extra`` runs the kit's extra rules on
+  the release top's GDS (another top's with ``GRADE`` set), outside
+  ``make signoff`` since each run takes over 100 minutes. They have not
+  run on the current layouts. Runs ``d02`` and ``d03`` found no marker
+  on two tops of run ``c05``, the release top as changed by metal for
+  release 1.1 and the grade's top (``runs/grade.rst``). The low-power and compact tops were
+  checked with the main rules only.
 - Up to release 1.2 the grade's benches ran ``clk_core`` at 8.130 ns,
   and its power came from that workload. Since release 1.3 they run at
   8.138 ns (``doc/verification.rst``).
 - The grade takes the PHY's views at 115.2 MHz unchanged. Its lane rate
   of 122.88 MHz is for the PHY's owners to confirm.
-- The low-power revision's skew over every sink is 0.789 ns at the slow
-  corner, 11 ps inside its limit (``c07``), and its top's insertion is
-  0.7 ns longer than the release's.
+- The grade's skew over every sink at the slow corner comes within 6 ps
+  of its 0.8 ns limit ("122.88 MHz grade" above).
+- The low-power revision's top has a longer tree than the release's, so
+  the chip tree has less of the 5.1 ns cap left ("Low-power revision"
+  above).
 - Every changed unit of the revision is proved equal to release 1.1's
   unit, but either level as a whole has no such proof
   (``tests/equivalence/README.rst``). The power accumulator's proof
@@ -940,15 +993,31 @@ Known limits and open items
   a 512-butterfly stage or a 1,024-bin pass (``tests/equivalence``).
 - The derivative's result budget of 2.4 ns includes repeaters that the
   repair put outside a stage box in ``a06``, where the placer keeps every
-  cell but the stage's own. The cause stays in the flow. ``a08`` uses
-  1.287 ns of the budget.
-- The derivative's partition is placed at 68.5% with macros against its
+  cell but the stage's own. The cause stays in the flow. ``c10`` uses
+  0.819 ns of the budget.
+- The derivative's partition is placed at 68.6% with macros against its
   plan's 70%, within the floorplan check's 2 points. The requirements set
   the release's outline from 52%, and the derivative departs from that
   rule by its own plan.
-- In the derivative's partition five gcell edges at the pin channel's
-  east end exceed the global router's adjusted capacity by 6 tracks, each
-  with free tracks, and the detailed route is clean (``a04``, ``a07``).
+- In the derivative's partition the global route leaves 106 gcell edges
+  over the router's adjusted capacity, by 119 tracks in all, each with
+  free tracks. They lie mostly at the east end of the coherent RAM stack
+  and its pin channel. The detailed route is clean (``c10``).
 - As in every release, the top's TopMetal1 straps end inside the lower
   edge of the PHY's 25 um halo and one VSS strap runs 2 um into its east
   edge. No strap crosses the PHY itself.
+- Rows are cut 10 um around every macro, the PHY included, so sites
+  between 10 and 25 um from the PHY exist and only the placement blockage
+  keeps cells out of them. The keep-out check counts every instance on the
+  routed tops, and the nearest stand 25.44 um from the PHY.
+- The plan gives the accumulate step the arguments 0 to 2. Arguments 3 to
+  15 hold ``sts_busy`` for a pass of 1,035 cycles and write nothing; no
+  test sends them, since the sequencer never does.
+- The case generator places a planted path only where
+  ``1024 * C_v / 839`` lands within 0.05 bin of a whole bin, so a shifted
+  preamble's cyclic shift is chosen to suit. One occasion of one
+  repetition (the workload's third, ``C_v`` 322) carries a shift. The
+  partition's unit bench builds its bins from the model's coefficients,
+  which is consistent but not the standards' construction, and the
+  ``root_spectrum`` bench checks the phase of each word, leaving its cycle
+  to the generator's own bench.

@@ -635,8 +635,8 @@ balanced to them, and their reset pins are tied high. The groups are named
 ``spare_GROUP_KIND_INDEX`` and are placed after scan stitching, so they
 are on no chain. The core is cut into an even grid of bins and each group
 stands at the middle cell of a bin that holds logic. That puts the
-partition's 16 groups (192 cells) in its datapath and the top's 22 groups
-(264 cells) in its band and channels. All but the flops are marked
+partition's 16 groups (192 cells) in its datapath and the top's 24 groups
+(288 cells) in its band and channels. All but the flops are marked
 dont-touch, which the tree builder refuses on a register. The equivalence
 proof passes with them in place, since they drive nothing.
 
