@@ -699,14 +699,6 @@ The power trace ``h01`` is listed with them.
      - n/a
      - n/a
      - ``power.rst``
-
-The pictures ``LEVEL_placed.png``, ``LEVEL_routed.png`` and
-``congestion_CORNER.png`` are made by ``make build/LEVEL/layout/placed.png``,
-``make build/LEVEL/layout/routed.png`` and ``make congestion-bluetail_prach``,
-and reduced with ``magick FILE -resize 720x -colors 64``. The revision's
-routed top, ``bluetail_prach_low_power_routed.png``, is made by
-``make build/bluetail_prach_low_power/layout/routed.png GRADE=low_power``
-on the layout of ``l03``, which ``c08`` rebuilt to the same DEF.
    * - ``a01``
      - compact partition, then top on its abstract
      - first floorplan (60 um pin channel), partition to detailed route,
@@ -874,3 +866,176 @@ on the layout of ``l03``, which ``c08`` rebuilt to the same DEF.
      - n/a
      - n/a
      - none
+   * - ``j01``
+     - top, the locked testbench with this release's cases on the RTL of
+       release 1.5
+     - ``signoff run signoff/bluetail_prach.toml --only bench`` in a copy
+       with release 1.5's generator and step decoder: 0 of 12 runs pass
+       (``workload`` gave 0 of 10 reports), so the new cases fail on the old
+       coefficients
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_6.rst``
+   * - ``u03``
+     - unit benches, ``rtl/`` and release 1.1's copy
+     - ``make units`` and ``make units-eco``: 8 of 8 benches pass on each,
+       among them ``root_spectrum`` (5 roots within 4.5 binary-angle units of
+       one phase) and ``stage_arguments`` at 1, 2 and 3 multipliers; both
+       fail on release 1.5's units
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_6.rst``
+   * - ``n03``
+     - revision, step decoder against release 1.1's
+     - ``tests/equivalence/run.sh step_decoder``: k-induction, proof in 1 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``tests/equivalence/README.rst``
+   * - ``j02``
+     - top, longest slot
+     - the locked testbench's test ``long`` on release 1.1's RTL, the
+       revision's RTL and at 8.138 ns: ``REP_CYCLES`` reads 14,301 in both
+       ``frm_last`` slots (``W_LEN`` 128, an add pass, the final dump and a
+       lane that starts 64 cycles after the marker)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_6.rst``
+   * - ``o01``
+     - tops, PHY keep-out on the routed layouts
+     - ``make keep-out-bluetail_prach`` for the four configurations: 0
+       instances in the halo, fill included; a copy with one fill cell moved
+       into the halo fails, and the check of release 1.5 passes it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_6.rst``
+   * - ``y01``
+     - all eight configurations, new layouts, main build
+     - ``signoff run CONFIG -j 4 --record``: SIGNOFF PASS for seven; the
+       grade's top failed electrical on one pin (``rebuffer7150/A``, slew
+       2.684 ns against 1.0 ns) on a 3.6 mm two-pin net
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_6.rst``
+   * - ``y02``
+     - grade's top after the closing repair's repeaters
+     - three repeaters on the net, four nets rerouted; SIGNOFF PASS, 30
+       passed; the other seven routed DEFs unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_6.rst``
+   * - ``y03``
+     - derivative, flat timing of the new pair
+     - ``make checks GRADE=compact``: the coefficient group used 1.480 ns at
+       ``u_antenna_2/coef_data[5]`` against its 1.4 ns budget; budget derived
+       again, 2.0 ns
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_6.rst``
+   * - ``y04``
+     - derivative's pair with the new coefficient budget
+     - ``signoff run -j 8 --record``: SIGNOFF PASS, 29 (partition) and 30
+       (top) passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_6.rst``
+   * - ``k04``
+     - release, grade, revision, derivative, slack correlation of the new
+       layouts
+     - ``make correlate``: the grade and the revision within 5 ps; the
+       release partition 23.6 ps off at a recovery path from ``rst_core_n``
+       (reference register of the mean-arrival helper) and the derivative's
+       partition 14.1 ps off at an SRAM output path, both with the flow
+       pessimistic (``signoff/pending``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_6.rst``
+   * - ``y05``
+     - the project's copies of the locked files
+     - ``signoff lock`` in the project's checkout at ``11ac069``, whose
+       locked files are those of ``f9b6387``: LOCK PASS, 0 of 14 locked files
+       missing or changed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_6.rst``
+   * - ``c10``
+     - release, grade, revision and derivative, clean ``make signoff`` at
+       ``f9b6387``
+     - one uninterrupted ``make signoff``, the source copies made first and
+       four chains side by side, 83 minutes: SIGNOFF PASS for all eight
+       configurations (28, 30, 28, 30, 29, 30, 29 and 30 passed, the lock
+       item not applicable in the clone); every routed DEF the same file as
+       in ``y01``, ``y02`` and ``y04``; every project check passed but the
+       release partition's slack correlation (23.6 ps against 5 ps), so make
+       ended with exit 2
+     - release +0.485 / +0.628, +0.573 flat; grade +0.604 / +0.420; revision
+       +0.397 / +0.763; derivative +0.453 / +0.777
+     - 0
+     - release +0.117 / +0.108, +0.095 flat; derivative +0.094 / +0.112
+     - none
+     - 0 at every level
+     - as ``c09``
+     - ``signoff/*.txt``, ``release_1_6.rst``
+   * - ``k05``
+     - release top, slack correlation in the checkout of ``c10``
+     - ``make correlate-bluetail_prach`` after ``c10``, since ``make
+       correlate`` stopped at the partition: 10 passed, all six endpoints
+       within 1.1 ps
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``release_1_6.rst``
+
+The pictures ``LEVEL_routed.png`` are made by
+``make build/LEVEL/layout/routed.png`` (with ``GRADE`` for the grade, the
+revision and the derivative), here from the layouts of ``c10``, and
+reduced with ``convert FILE -resize 720x -colors 256``. The placement and
+congestion pictures, ``LEVEL_placed.png`` and ``*congestion*.png``, are
+made by ``make build/LEVEL/layout/placed.png`` and ``make congestion-LEVEL``
+and show the layouts of the runs that their records name.
