@@ -1031,6 +1031,17 @@ The power trace ``h01`` is listed with them.
      - n/a
      - n/a
      - ``release_1_6.rst``
+   * - ``i05``
+     - ``.ci/run`` in a clean clone of ``11ac069``, after release 1.6, empty
+       ``HOME``
+     - ``make ci``: 14 passed, 0 failed; 18 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - none
 
 The pictures ``LEVEL_routed.png`` are made by
 ``make build/LEVEL/layout/routed.png`` (with ``GRADE`` for the grade, the
