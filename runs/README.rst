@@ -1042,6 +1042,19 @@ The power trace ``h01`` is listed with them.
      - n/a
      - n/a
      - none
+   * - ``r07``
+     - release pair, release bars, checkout of ``c10``
+     - ``signoff run --release`` on ``prach_antenna`` and ``bluetail_prach``:
+       SIGNOFF PASS, 28 and 30 passed (lock not applicable in the clone); 40
+       minutes for both
+     - as ``c10``
+     - 0
+     - as ``c10``
+     - none
+     - 0 / 0
+     - as ``c10``
+     - ``signoff/prach_antenna_release.txt``,
+       ``signoff/bluetail_prach_release.txt``
 
 The pictures ``LEVEL_routed.png`` are made by
 ``make build/LEVEL/layout/routed.png`` (with ``GRADE`` for the grade, the

@@ -257,6 +257,11 @@ Flat timing of ``c10``:
      - 0.633
      - 4.859 of 5.1
 
+In the checkout of ``c10``, ``signoff run --release`` gave SIGNOFF PASS
+for ``prach_antenna`` (28 passed) and ``bluetail_prach`` (30 passed),
+run ``r07``. ``make ci`` in a clean clone of ``11ac069`` passed 14 of 14
+steps in 18 minutes (``i05``).
+
 Not run in this release: the kit's extra DRC rules on the new tops, the
-release runs (``signoff run --release``) and the mutant draws at other
-seeds.
+release runs of the grade, the revision and the derivative, and the
+mutant draws at other seeds.

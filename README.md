@@ -67,6 +67,8 @@ window.
 release partition, whose flow slack at one recovery path is 23.6 ps below
 sign-off's against the 5 ps bound (`signoff/pending`). **Release 1.6 is
 commit `f9b6387`.** Commits after it change only records and notes.
+In the same checkout `signoff run --release` gave `SIGNOFF PASS` for
+`prach_antenna` (28 passed) and `bluetail_prach` (30 passed), run `r07`.
 `make ci` passed 14 of 14 steps in 18 minutes in a clean clone of
 `11ac069` with an empty `HOME` (run `i05`).
 
@@ -89,8 +91,10 @@ Open items (`doc/integration.rst`, "Known limits and open items"):
   cells out of the rest of its 25 um halo.
 - The kit's extra DRC rules have not run on this release's tops (`make
   drc-extra`, over an hour each). They ran on release 1.1's changed top
-  (`d02`) and the grade's top (`d03`) of earlier releases. No release run
-  (`signoff run --release`) has run on this release's layouts.
+  (`d02`) and the grade's top (`d03`) of earlier releases. Release runs
+  (`signoff run --release`) ran on the release's two configurations only
+  (`r07`, both `SIGNOFF PASS`), not on the grade, the revision or the
+  derivative.
 
 Earlier releases, each with its records in `runs/`: 1.5 (`6d55fbc`, the
 compact derivative, run `c09`), 1.4 (`41376fb`, the low-power revision,
