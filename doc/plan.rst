@@ -418,8 +418,9 @@ A dropped repetition skips steps 3 and 4 only. The next accepted repetition
 of the occasion then uses the start form if no group exists, and a
 ``frm_last`` slot still runs its final dump. A slot that drops its
 repetition ends 71 cycles after its marker, or 1,119 cycles after it when it
-runs the final dump, so the next marker may come that many cycles after it
-(``REP_CYCLES`` reads 70 and 1,118). An occasion in which no repetition was
+runs the final dump (1,117 when the occasion's power is discarded), so the
+next marker may come that many cycles after it (``REP_CYCLES`` reads 70,
+1,118 and 1,116 in run ``j03``). An occasion in which no repetition was
 accepted writes no power and gives no reports.
 
 The slot ends when all four partitions are idle after the last step and

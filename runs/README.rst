@@ -1055,6 +1055,20 @@ The power trace ``h01`` is listed with them.
      - as ``c10``
      - ``signoff/prach_antenna_release.txt``,
        ``signoff/bluetail_prach_release.txt``
+   * - ``j03``
+     - top, end of a dropped ``frm_last`` slot whose power is discarded
+     - simulator runs of release 1.1's and the revision's RTL with a scratch
+       testbench task: ``REP_CYCLES`` 1,116 and the first accepted marker
+       1,117 cycles after the last, both when the final dump is discarded
+       and after a discarded restart dump; 1,118 and 1,119 with the half
+       free
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``slot_end.rst``
 
 The pictures ``LEVEL_routed.png`` are made by
 ``make build/LEVEL/layout/routed.png`` (with ``GRADE`` for the grade, the
